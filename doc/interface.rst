@@ -1,0 +1,226 @@
+==========================================
+sarabande-df interface
+==========================================
+
+1. Ports
+========
+
+Every valid and data input and every output has a register next to its pin.
+The ready inputs are the exception: ``res_ready`` drives the load enable of the
+result output registers, and ``s_axi_bready`` and ``s_axi_rready`` drive the
+response registers, because a registered ready without a skid word would lose
+or repeat transfers.
+
+.. table:: Ports
+
+   ==================  =====  =====  ========  ===============================================
+   Port                Dir    Width  Clock     Function
+   ==================  =====  =====  ========  ===============================================
+   clk_core            in     1      -         Engine clock, 127.5 MHz
+   clk_cfg             in     1      -         Register clock, 63.75 MHz, edges aligned to clk_core
+   rst_core_n          in     1      async     Engine reset, active low
+   rst_cfg_n           in     1      async     Register file reset, active low
+   test_mode           in     1      static    Clock gates open, raw resets
+   scan_en             in     1      static    Scan shift enable
+   scan_in             in     32     both      Scan chain inputs
+   scan_out            out    32     both      Scan chain outputs
+   smp_valid           in     1      clk_core  Sample valid, always accepted
+   smp_data            in     192    clk_core  Element e at [24e+23:24e], I at the low 12 bits
+   res_data            out    64     clk_core  Result word
+   res_valid           out    1      clk_core  Result word valid
+   res_ready           in     1      clk_core  Result word taken
+   irq                 out    1      clk_cfg   Interrupt, active high
+   s_axi_awaddr        in     12     clk_cfg   Write address (byte address, bits [1:0] ignored)
+   s_axi_awvalid       in     1      clk_cfg
+   s_axi_awready       out    1      clk_cfg
+   s_axi_wdata         in     32     clk_cfg
+   s_axi_wstrb         in     4      clk_cfg   Must be 4'b1111
+   s_axi_wvalid        in     1      clk_cfg
+   s_axi_wready        out    1      clk_cfg
+   s_axi_bresp         out    2      clk_cfg   OKAY (0) or SLVERR (2)
+   s_axi_bvalid        out    1      clk_cfg
+   s_axi_bready        in     1      clk_cfg
+   s_axi_araddr        in     12     clk_cfg
+   s_axi_arvalid       in     1      clk_cfg
+   s_axi_arready       out    1      clk_cfg
+   s_axi_rdata         out    32     clk_cfg
+   s_axi_rresp         out    2      clk_cfg   OKAY (0) or SLVERR (2)
+   s_axi_rvalid        out    1      clk_cfg
+   s_axi_rready        in     1      clk_cfg
+   ==================  =====  =====  ========  ===============================================
+
+2. Samples
+==========
+
+A sample set is taken in every clk_core cycle in which smp_valid is high; there
+is no ready. Capture writes it while it is not frozen and the engine is out of
+reset, and drops it otherwise. The samples of all eight elements are written
+at one shared pointer, so the snapshot of every element covers the same
+1,024 sample sets. A pair is written when its odd sample arrives. A freeze
+discards an even sample that waits for its pair.
+
+3. Result stream
+================
+
+A completed search offers six words, in the order of the plan's result table
+(*sarabande-df design specification*, section 3.10). A word is transferred at
+each rising clk_core edge where res_valid and res_ready are both high.
+res_valid stays high and res_data stays unchanged until the word is taken.
+res_ready may toggle in any cycle, and the engine waits for it. A search stays
+BUSY until its last word is taken.
+
+4. Register file
+================
+
+4.1 Bus behaviour
+-----------------
+
+The slave handles one write and one read at a time. A write is performed once
+both its address and its data have been accepted. When a read and a write are
+accepted in the same cycle, the write is performed first and the read returns
+the written value. Otherwise accesses are performed in the order of their
+address handshakes. A write of CONTROL answers only after the engine has taken
+or refused the command. Every other access answers within four clk_cfg cycles
+of its last handshake. BVALID and RVALID stay high, and their payload
+unchanged, until BREADY or RREADY.
+
+An access answers SLVERR, with no change and RDATA zero, in these cases:
+
+* an address that the map below does not list;
+* a write with s_axi_wstrb other than 4'b1111;
+* a write to a read-only register;
+* a write of configuration while the engine is busy;
+* a write of VEC_COUNT outside 1 to 64;
+* a CONTROL write with other than exactly one command bit set;
+* a command that the engine refuses;
+* a CONTROL write, a RESULT or CYCLES read or a SURFACE read while the engine
+  is in reset.
+
+4.2 Register map
+----------------
+
+Addresses are byte addresses of 32-bit registers. Unused bits read as zero and
+are ignored on writes. Configuration registers read back what was written.
+
+.. table:: Registers
+
+   ==============  ================  ======  ========  ==========================================
+   Address         Name              Access  Reset     Contents
+   ==============  ================  ======  ========  ==========================================
+   0x000           CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
+   0x004           STATUS            R/W1C   0         See below
+   0x008           IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY
+   0x00C           REF_ELEMENT       RW cfg  0         [2:0] reference element
+   0x010           VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
+   0x014           CYCLES            R       0         Cycles of the last completed search
+   0x020 + 4b      BIN_FREQ[b]       RW cfg  0         [23:0] frequency word of bin b, b = 0 to 3
+   0x030           CODE_I_POLY       RW cfg  0         [23:0] I code feedback mask
+   0x034           CODE_I_INIT       RW cfg  0         [23:0] I code initial state
+   0x038           CODE_Q_POLY       RW cfg  0         [23:0] Q code feedback mask
+   0x03C           CODE_Q_INIT       RW cfg  0         [23:0] Q code initial state
+   0x040 + 4(7k+i) PROJ[k][i]        RW cfg  0         [15:0] projection, k = 0 to 1, i = 0 to 6
+   0x080 + 4(2i+k) BASE[i][k]        RW cfg  0         [15:0] baseline matrix, i = 0 to 6, k = 0 to 1
+   0x0C0 + 8n      RESULT[n] low     R       0         Result word n, bits [31:0], n = 0 to 5
+   0x0C4 + 8n      RESULT[n] high    R       0         Result word n, bits [63:32]
+   0x400 + 4v      AMBIG[v]          RW cfg  0         n(v, i) at [4i+3:4i], i = 0 to 6, v = 0 to 63
+   0x800 + 4h      SURFACE[h]        R       -         Surface entry h of the readable bank
+   ==============  ================  ======  ========  ==========================================
+
+.. table:: STATUS
+
+   ====  ==========  ======  =================================================================
+   Bit   Name        Access  Meaning
+   ====  ==========  ======  =================================================================
+   0     BUSY        R       A search runs, from its START to its last word or its abort
+   1     FROZEN      R       Capture is frozen
+   2     FULL        R       1,024 sample sets written since the last engine reset or resume
+   3     ABORTED     R       The last search was aborted; cleared when a search starts
+   4     CORE_RESET  R       The engine is in reset
+   5     BANK        R       Surface bank that SURFACE reads
+   8     DONE        W1C     A search completed
+   9     REFUSED     W1C     A command was refused because the engine was busy
+   10    NOT_READY   W1C     A START was refused because capture was not frozen or not full
+   ====  ==========  ======  =================================================================
+
+The irq output is high while any of STATUS[10:8] is set with its IRQ_ENABLE
+bit. A write of one clears a sticky bit; an event in the same cycle as its
+clear leaves the bit set. Bits 0 to 5 read zero, apart from CORE_RESET, while
+the engine is in reset.
+
+4.3 Commands
+------------
+
+.. table:: Commands
+
+   =======  ==================================  ===========================================
+   Command  Taken when                          Effect
+   =======  ==================================  ===========================================
+   START    not BUSY, FROZEN and FULL           Search starts; BUSY set, ABORTED cleared
+   FREEZE   not BUSY                            Capture stops; no change if already frozen
+   RESUME   not BUSY                            Capture restarts; FROZEN and FULL clear,
+                                                and the fill count restarts from zero.
+                                                No change if not frozen
+   =======  ==================================  ===========================================
+
+A command refused because the engine is busy sets REFUSED. A START refused
+because capture is not frozen or not full sets NOT_READY. Either answers
+SLVERR.
+
+5. Requests that meet
+=====================
+
+.. table:: Outcomes where requests meet on one address or resource
+
+   ==================================================  =================================================
+   Case                                                Outcome
+   ==================================================  =================================================
+   AXI write and read of one register in one cycle     The write is performed first; the read returns
+                                                       the written value
+   START during a search                               SLVERR, REFUSED set, the search goes on unchanged
+   FREEZE or RESUME during a search                    SLVERR, REFUSED set, capture unchanged
+   Configuration write during a search                 SLVERR, no change; the search uses the values
+                                                       at its START
+   IRQ_ENABLE or STATUS write during a search          Performed
+   Host read of the surface                            Always the readable bank, never the bank that a
+                                                       search writes. If a search completes while the
+                                                       read waits, the entry comes from either bank
+                                                       (the order is free)
+   RESULT read while a search ends                     The old or the new word (the order is free)
+   Result back-pressure                                The word holds until taken, the engine waits,
+                                                       and the wait counts in the cycle figure
+   Samples while frozen, busy or in engine reset       Dropped
+   STATUS sticky bit set and cleared in one cycle      Stays set
+   ==================================================  =================================================
+
+6. Resets
+=========
+
+Each reset must stay low for at least two clk_cfg cycles (31.4 ns) with both
+clocks running. Assertion clears every control register of its domain
+asynchronously, and the other domain's synchroniser asserts asynchronously
+too, so a reset of that length is seen by both domains. Release takes two
+edges of the domain's own clock. The two clk_cfg cycles cover a command pulse
+(one clk_cfg cycle) and an engine answer (two clk_core cycles) that are in
+flight when the reset starts, so no command or answer survives it.
+
+.. table:: One domain's reset alone
+
+   =============  ================================================================
+   Reset          Outcome
+   =============  ================================================================
+   rst_core_n     Search stops; res_valid falls and no further word is sent.
+                  Capture is not frozen and its fill count is zero. STATUS bits
+                  0 to 5 and the sticky bits, RESULT and CYCLES are cleared; bank 1
+                  is readable. Configuration and IRQ_ENABLE are kept. Until the
+                  register file sees the engine out of reset, CONTROL writes and
+                  RESULT, CYCLES and SURFACE reads answer SLVERR
+   rst_cfg_n      The register file returns to its reset values and irq falls.
+                  AXI ready and response outputs are low during the reset, and a
+                  transfer in progress is lost. A search whose first result word
+                  has not been offered is aborted: BUSY falls, ABORTED is set, no
+                  word is sent and the banks do not swap. Capture keeps its state.
+                  A search whose words have started completes
+   =============  ================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The first
+access after a reset ends is served normally.

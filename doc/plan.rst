@@ -1,0 +1,482 @@
+==========================================
+sarabande-df design specification
+==========================================
+
+.. contents::
+   :depth: 2
+
+1. Design
+=========
+
+sarabande-df is the direction-finding correlator and bearing engine of a
+beacon homing receiver. It captures 1,024 complex samples from each of eight
+antenna elements, searches 512 code phases by 4 frequency bins on one
+reference element, estimates the carrier phase of every element at the best
+hypothesis and fits a bearing to the phase differences. It is delivered as one
+flat hard macro, ``sarabande_df``, in IHP SG13G2, with ten single-port SRAMs.
+
+The samples are 12-bit complex baseband at two samples per chip of the
+38.4 kchip/s OQPSK beacon signal. The engine runs on ``clk_core`` at
+127.5 MHz. The host programs it over AXI4-Lite on ``clk_cfg`` at 63.75 MHz and
+receives the results as 64-bit words on a valid/ready stream. Ports and
+registers are specified in the interface document (*sarabande-df interface*).
+
+The sizing parameter is ``GROUPS``, the number of frequency groups, with
+default 4 and range 2 to 5. Fewer than 4 groups cannot meet the cycle bound of
+section 7.
+
+2. Operation
+============
+
+Normal operation is a loop of capture, freeze and search.
+
+1. Capture writes every valid sample into the snapshot SRAM of its element,
+   circularly, while it is not frozen.
+2. The host freezes capture. A search may start once the snapshot holds
+   1,024 samples written since the last core reset or resume.
+3. The host starts a search. The engine searches 512 code phases by 4 bins on
+   the reference element and writes the best bin of every code phase into the
+   surface.
+4. The peak finder reads the surface and reports the best and the runner-up
+   code phase.
+5. Two phase passes correlate every element at the best code phase and bin.
+   Symbol decisions from the reference element remove the data, and a CORDIC
+   gives each element its phase.
+6. The bearing fitter tests the ambiguity vectors against the phase
+   differences and keeps the least residual.
+7. Six result words go out on the result stream, the STATUS register shows
+   DONE and the interrupt rises if it is enabled.
+
+The capture stays frozen until the host resumes it. The surface of the search
+stays readable by the host until the next search completes.
+
+3. Arithmetic
+=============
+
+Every rule below is bit-exact. The reference model in ``model/`` follows it,
+and the testbench compares every result with the model. ``>>`` is an
+arithmetic (flooring) shift of a two's complement value. Chip bits are 0 for
++1 and 1 for -1.
+
+3.1 Samples and snapshot
+------------------------
+
+A sample of element e is ``smp_data[24e+23:24e]``: I in the low 12 bits and Q
+in the high 12 bits, both two's complement. Capture writes the samples in
+pairs. Word w of an element's SRAM holds the even sample at bits [23:0], the
+odd sample at bits [47:24] and zero at bits [63:48].
+
+When capture freezes, the word that would be written next is the oldest word,
+``start``. Snapshot sample s (0 to 1023) is half ``s mod 2`` of word
+``(start + s / 2) mod 512``. All elements share the write pointer.
+
+3.2 Code
+--------
+
+Each code is a 24-bit Fibonacci LFSR with a programmable feedback mask F and
+initial state S0 (CODE_I_POLY, CODE_I_INIT and CODE_Q_POLY, CODE_Q_INIT). Chip
+n of a code is bit 0 of the state after n steps. One step is::
+
+    feedback = parity(state & F)
+    state    = {feedback, state[23:1]}
+
+A register shorter than 24 stages is written as its 24-stage equivalent, with
+the first 24 chips as initial state.
+
+A code phase h (0 to 511) is counted in half-chips. At snapshot sample s the
+I chip is chip ``(s + h + 1) / 2`` of the I code and the Q chip is chip
+``(s + h) / 2`` of the Q code, so the Q code is delayed by one sample. A search
+uses I chips up to 768 and Q chips up to 767.
+
+3.3 Carrier removal
+-------------------
+
+Bin b has the 24-bit frequency word BIN_FREQ[b]. The NCO phase at snapshot
+sample s is ``theta = (s * BIN_FREQ[b]) mod 2**24``, and the table index is
+``i = theta[23:14]``.
+
+The sine/cosine table is built from a quarter wave of 256 entries::
+
+    Q(k) = floor(8191 * sin(2 * pi * (k + 0.5) / 1024) + 0.5),  k = 0 .. 255
+
+    SIN(i) = Q(i)          for i in 0 .. 255
+           = Q(511 - i)    for i in 256 .. 511
+           = -Q(i - 512)   for i in 512 .. 767
+           = -Q(1023 - i)  for i in 768 .. 1023
+    COS(i) = SIN((i + 256) mod 1024)
+
+``model/sincos.py`` computes Q and writes the table module of the RTL. With
+sample (xI, xQ), c = COS(i) and s = SIN(i), the rotator removes the carrier
+and rounds half up to 14 bits::
+
+    rI = (xI * c + xQ * s + 2048) >> 12
+    rQ = (xQ * c - xI * s + 2048) >> 12
+
+Both results lie in -8191 to 8191.
+
+3.4 Despreading
+---------------
+
+OQPSK carries separate symbols on I and Q. Each lane therefore correlates the
+rotated samples with both the conjugate code (cI - j cQ), which collects equal
+I and Q symbols, and the code itself (cI + j cQ), which collects opposite
+ones. With ``S = rI + rQ``, ``D = rI - rQ``, ``x = cI_bit xor cQ_bit`` and
+``sigma`` the value (+1 or -1) of the I chip, every valid sample adds::
+
+    P_I += sigma * (x ? D : S)        P_Q += sigma * (x ? S : -D)
+    M_I += sigma * (x ? S : D)        M_Q += sigma * (x ? -D : S)
+
+A segment is 64 chips, 128 samples (samples 128k to 128k + 127, k = 0 to 7).
+The four accumulators are 22-bit two's complement, start each segment at zero
+and cannot overflow. At the segment end the lane keeps the top 16 bits of each
+(``v >> 6``) and forms the two magnitudes and the segment figure::
+
+    mP = PI16**2 + PQ16**2        mM = MI16**2 + MQ16**2
+    m  = max(mP, mM)                                      (32-bit unsigned)
+
+The total of a task is the sum of its eight segment figures, saturating at
+``2**32 - 1`` after each addition.
+
+3.5 Search and surface
+----------------------
+
+The search covers tasks t = 0 to 127: code-phase block ``t / 4``
+(code phases ``16 * (t / 4)`` to ``16 * (t / 4) + 15``) at bin ``t mod 4``.
+Pass p gives group g the task ``t = p * GROUPS + g``. Tasks of 128 or more do
+not exist, and a group without a task neither accumulates nor writes. Lane j
+of a group works at code phase ``16 * (t / 4) + j``.
+
+A surface entry is 32 bits: the top 29 bits of the best total (``T >> 3``) at
+[31:3] and its bin at [2:0]. A code phase's first task in the search (bin 0)
+writes its entry without a compare. Each later task replaces the entry only if
+its top 29 bits are greater, so the lower bin wins a tie and the surface does
+not depend on GROUPS.
+
+The two surface SRAMs form a ping-pong pair. A search writes the active bank.
+When the search completes, the active bank becomes the readable bank, and the
+next search writes the other one. Core reset makes bank 1 readable and bank 0
+active. A search that is aborted does not swap the banks.
+
+3.6 Peak finder
+---------------
+
+The peak finder reads the active bank at code phases 0 to 511 in order. The
+best starts as entry 0. The runner-up starts as magnitude 0, code phase 0,
+bin 0. For each code phase h from 1 to 511, with magnitude a = entry[31:3]::
+
+    if a > best.magnitude:         runner_up = best;  best = entry h
+    elif a > runner_up.magnitude:  runner_up = entry h
+
+The best code phase h* and its bin b* drive the phase passes.
+
+3.7 Phase estimation
+--------------------
+
+Two phase passes correlate elements at code phase h* and bin b*, with every
+NCO started from phase zero at snapshot sample 0 so that the element phases
+compare. Phase pass k runs elements 4k to 4k + 3 on groups 0 to 3 (lane
+``h* mod 16`` of each group, block ``h* / 16``). The pass that holds the
+reference element r runs first. A fifth group idles.
+
+For each element and segment k the lane gives the four values PI16, PQ16,
+MI16 and MQ16 of section 3.4. The reference element decides, at each segment::
+
+    mode_k = 1 if mM > mP else 0           (from the reference's values)
+    Z_k    = (MI16, MQ16) if mode_k else (PI16, PQ16)
+    s_0    = +1
+    s_k    = s_(k-1)  if Re(Z_k * conj(Z_(k-1))) >= 0 else -s_(k-1),  k >= 1
+
+where ``Re(Z_k * conj(Z_(k-1))) = ZI_k * ZI_(k-1) + ZQ_k * ZQ_(k-1)`` uses the
+reference's selected values. Every element e, the reference included, then
+sums its own values with the reference's mode and sign::
+
+    A_e = sum over k of s_k * Z_(e,k)            (I and Q, 19-bit signed)
+
+3.8 CORDIC
+----------
+
+One vectoring CORDIC of 16 iterations serves the eight element phases and the
+azimuth. Its input (x, y) is sign-extended to 24 bits and the angle z is
+16 bits, 65,536 units to a turn. No step overflows 24 bits::
+
+    if x < 0:  x, y, z = -x, -y, 32768
+    else:      z = 0
+    for i in 0 .. 15:
+        if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:       x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+    phase = z mod 65536
+
+``ATAN[i] = floor(atan(2**-i) * 65536 / (2 * pi) + 0.5)``, which gives 8192,
+4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. The element
+phase is ``phi_e = CORDIC(A_e)``.
+
+3.9 Bearing fit
+---------------
+
+The seven elements other than the reference r, in increasing element number,
+give the differences ``delta_i = phi_e - phi_r`` (i = 0 to 6), taken modulo
+65,536 as 16-bit two's complement. The host writes the 2 x 7 projection
+PROJ[k][i] and the 7 x 2 baseline matrix BASE[i][k] as 16-bit two's
+complement, VEC_COUNT (1 to 64) and the ambiguity vectors AMBIG[v], each
+seven 4-bit two's complement integers n(v, i). For each vector v from 0 to
+VEC_COUNT - 1::
+
+    psi_i  = delta_i + 65536 * n(v, i)
+    d_k    = clamp16((sum over i of PROJ[k][i] * psi_i + 32768) >> 16),   k = 0, 1
+    pred_i = (BASE[i][0] * d_0 + BASE[i][1] * d_1 + 128) >> 8
+    R_v    = sum over i of (psi_i - pred_i)**2
+
+``clamp16`` limits to -32768 to 32767. R_v is below ``2**50``. The fitter keeps
+the vector with the least R_v, the lower v winning a tie. Its d_0 and d_1 are
+the direction cosines (16384 stands for 1.0 when PROJ is scaled as the
+integration notes describe), and the azimuth is ``CORDIC(d_0, d_1)``.
+
+3.10 Result words
+-----------------
+
+A completed search sends six 64-bit words in order on the result stream. They
+are also readable as RESULT registers.
+
+.. table:: Result words
+
+   ====  =========  ==========================================================
+   Word  Bits       Contents
+   ====  =========  ==========================================================
+   0     [8:0]      Best code phase h*
+   0     [18:16]    Best bin b*
+   0     [40:32]    Runner-up code phase
+   0     [50:48]    Runner-up bin
+   0     [63:56]    Search number, counted from 0 after core reset
+   1     [28:0]     Best magnitude (entry[31:3])
+   1     [60:32]    Runner-up magnitude
+   2     [63:0]     phi_e of elements 0 to 3, element e at [16e+15:16e]
+   3     [63:0]     phi_e of elements 4 to 7, element e at [16e-49:16e-64]
+   4     [15:0]     d_0
+   4     [31:16]    d_1
+   4     [47:32]    Azimuth
+   4     [53:48]    Best ambiguity vector v
+   5     [55:0]     Least residual R_v
+   ====  =========  ==========================================================
+
+All other bits are zero.
+
+4. Units
+========
+
+Each unit is one module in one file under ``rtl/``. The top, ``sarabande_df``,
+holds the resets, the register file on ``clk_cfg`` and the engine on
+``clk_core``.
+
+.. table:: Units
+
+   ===================  =========  ===================================================
+   Module               Clock      Function
+   ===================  =========  ===================================================
+   sarabande_df         both       Ports, reset synchronisers, register file, engine
+   register_file        clk_cfg    AXI4-Lite slave, configuration, status, irq
+   engine               clk_core   Units below and their connections
+   capture              clk_core   Input registers, pairing, circular write, freeze
+   snapshot_read        clk_core   Read addressing, read-data registers, element select
+   frequency_group      clk_core   NCO, table, rotator, code generator, 16 lanes
+   nco                  clk_core   24-bit phase accumulator
+   sincos_table         clk_core   Quarter-wave table and fold (generated)
+   rotator              clk_core   Complex multiply, round half up to 14 bits
+   code_generator       clk_core   LFSR pair and lane tap line
+   despread_lane        clk_core   Four accumulators, squarer, saturating total
+   surface_writer       clk_core   Bin merge, surface write, stall
+   peak_finder          clk_core   Best and runner-up
+   phase_estimator      clk_core   Reference decisions, element sums
+   cordic               clk_core   16-iteration vectoring CORDIC
+   bearing_fitter       clk_core   Ambiguity search, least residual
+   sequencer            clk_core   Search, phase and fit control, cycle count
+   result_stream        clk_core   Result words, output registers
+   sram_512x64          clk_core   Snapshot SRAM wrapper
+   sram_512x32          clk_core   Surface SRAM wrapper
+   clock_gate           any        sg13g2_slgcp_1 wrapper
+   reset_sync           any        Two-stage reset synchroniser
+   ===================  =========  ===================================================
+
+The SRAM wrappers tie the BIST inputs off, A_DLY to 1 and the bit mask to all
+ones. ``clock_gate`` opens when test_mode is high. ``reset_sync`` asserts
+asynchronously, releases after two edges of its clock and passes its input
+through unchanged when test_mode is high.
+
+4.1 Snapshot read pipeline
+--------------------------
+
+The SRAM read access at the slow corner takes 6.4 to 6.6 ns of the 7.843 ns
+period, so its data is registered beside the macro with no logic in front of
+the register. The read path takes 9 cycles from address to accumulate.
+
+.. table:: Read pipeline
+
+   =====  ==========================================================
+   Cycle  Stage
+   =====  ==========================================================
+   0      Read address register, in the channel between the SRAM rows
+   1      SRAM access
+   2      Read-data register beside the SRAM
+   3      Word half and column select, register at the column
+   4      Register at each group input (the die-wide hop)
+   5, 6   Rotator multiply, then sum and round
+   7      S and D registers, broadcast to 16 lanes
+   8      Lane accumulate register
+   9-11   Segment end only: hold, square, add into the total
+   =====  ==========================================================
+
+The NCO and table run in parallel, started by issue markers that leave the
+sequencer with the address, and meet the samples at cycle 5. The code
+generator steps with the same markers and meets them at cycle 8.
+
+Every sample carries a valid bit. The sequencer issues the 1,024 reads of a
+pass and then holds the address until the surface writer has taken the
+totals, so that a gap of invalid cycles separates passes. The next task's NCO
+and code therefore start with its sample 0 and no sample of one task is
+processed with another task's code or carrier.
+
+4.2 Pass end and stall
+----------------------
+
+When the last segment figure of a pass is in every total, the surface writer
+raises its stall for the cycles that it takes to read the 16 totals of every
+group and write the surface. The stall is computed one cycle ahead and
+registered in one copy for each group and one for the read pipeline, each
+copy placed among its loads. A group's copy gates the whole group (NCO,
+table, code generator, rotator, broadcast registers and lanes) through its
+clock gates. The read copy gates stages 0 to 4, including the read address
+counter, and drops the snapshot SRAMs' read enable, since a macro's output
+holds while it is not read. The lanes' totals therefore hold while the writer
+reads them, and the accumulators and the next task start on the first edge
+after the stall falls.
+
+4.3 Surface writer
+------------------
+
+At 4 groups the four tasks of a pass share one block, so the writer merges the
+four bins of each code phase in logic and writes each entry once, 16 writes a
+pass. At other sizes a block's tasks can fall in two passes, and the writer
+reads the entry, compares and writes back, as section 3.5 states.
+
+4.4 Clocking and the cross-clock interface
+------------------------------------------
+
+``clk_core`` and ``clk_cfg`` come from one source with aligned rising edges,
+and ``clk_cfg`` has twice the period. They are timed as synchronous clocks and
+every path between them has one ``clk_core`` period.
+
+.. table:: Signals between the register file and the engine
+
+   ===================  ========  =====================================================
+   Signal               From      Form
+   ===================  ========  =====================================================
+   command              clk_cfg   start, freeze, resume: pulses one clk_cfg cycle long
+   command answer       clk_core  taken, refused busy, refused not ready: held 2 cycles
+   configuration        clk_cfg   levels, unchanged while the engine is busy
+   ambiguity index      clk_core  6-bit index, word returned in the same cycle
+   surface request      clk_cfg   pulse one clk_cfg cycle long, with a 9-bit address
+   surface answer       clk_core  32-bit word, held 2 cycles
+   status               clk_core  busy, frozen, full, aborted: levels
+   done event           clk_core  held 2 cycles
+   results              clk_core  six 64-bit words and the cycle count: levels
+   ===================  ========  =====================================================
+
+The engine takes a command on the rising edge of its pulse. Answers held for
+two ``clk_core`` cycles are sampled by exactly one ``clk_cfg`` edge.
+
+4.5 Resets
+----------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
+released through a two-stage ``reset_sync`` in their own clock. Each domain
+also sees the other's reset through a ``reset_sync`` in its own clock and
+ignores what comes from the other domain while that reset is asserted. The
+outcome of each reset alone is in the interface document.
+
+4.6 Scan and clock gating
+-------------------------
+
+Scan is full scan with 32 chains, each on one clock, of balanced length and
+none ending on a synchroniser's first stage. test_mode forces every clock gate
+open and selects the raw resets. The scan ports stand in the RTL with
+scan_out tied low, and the flow stitches the chains.
+
+5. Floorplan
+============
+
+The floorplan follows the data flow from south to north. The figures below
+come from the plan estimate and are replaced by the first synthesis's counts.
+
+.. table:: Bands, south to north
+
+   ==========  ===========  ===========================================================
+   Band        Height (um)  Contents
+   ==========  ===========  ===========================================================
+   Snapshot    about 500    Elements 0 to 3 on the south core edge (MX, pins up),
+                            120 um channel, elements 4 to 7 (R0, pins down)
+   Lanes       about 680    Group g above column g, NCO, table and rotator on its south side
+   Control     about 240    Surface SRAMs at the north edge centre (R0, pins down), writer,
+                            peak finder, phase estimator, CORDIC, fitter, sequencer,
+                            register file, result stream
+   ==========  ===========  ===========================================================
+
+The die is a 2.5:1 rectangle. At 1.9 mm2 of cells and 1.36 mm2 of macros and
+63% starting utilisation, the core is about 3,650 x 1,418 um and the die about
+3,720 x 1,488 um, with a 35 um inset for the ring. Four macros of 784.48 um
+leave five gaps of (3,650 - 4 x 784.48) / 5 = 102 um, which carry all vertical
+routing across the SRAM rows, since the macros block Metal1 to Metal4.
+
+.. table:: Pin edges
+
+   =====  =============================================================
+   Edge   Ports
+   =====  =============================================================
+   West   clk_core, clk_cfg, rst_core_n, rst_cfg_n, test_mode, scan_*
+   South  smp_valid, smp_data
+   North  s_axi_* (west half), res_*, irq (east half)
+   =====  =============================================================
+
+6. Clocks and power
+===================
+
+.. table:: Clocks
+
+   ========  ==========  ====================
+   Clock     Mode        Period (ns)
+   ========  ==========  ====================
+   clk_core  func        7.843 (127.5 MHz)
+   clk_cfg   func        15.686 (63.75 MHz)
+   both      shift       40.0 (25 MHz)
+   ========  ==========  ====================
+
+The timing corner is slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C)
+for hold, with 235 ps setup and 50 ps hold uncertainty and 5% OCV. The clock
+tree keeps skew below 0.6 ns and insertion delay below 3.0 ns. clk_core enters
+at the middle of the west edge, and a trunk on Metal5 with strong buffers at
+long spacing reaches the die centre and an H-tree to the four quarters.
+clk_cfg has its own smaller tree, balanced to clk_core's insertion.
+
+Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal
+straps and TopMetal1 vertical straps, which are the block's supply pins.
+Metal5 straps cross each SRAM's Metal4 supply pins. Nothing is drawn on
+TopMetal2. Static IR drop is held to 3% per rail.
+
+7. Cycle budget
+===============
+
+The limit is 40,000 clk_core cycles from the command that starts a search to
+the last result word. The estimate at 4 groups is below.
+
+.. table:: Cycle budget, 4 groups
+
+   ============================================  ========
+   Phase                                         Cycles
+   ============================================  ========
+   Search, 32 passes of 1,024 samples            32,768
+   Pass gaps (fill, totals read), 32 x about 30  960
+   Peak finder, one read of 512 entries          530
+   Phase passes, 2 x (1,024 + 30)                2,108
+   CORDIC, 9 vectors x 17                        153
+   Bearing fitter, 64 vectors at 16 or fewer     1,024
+   Result words                                  20
+   Total                                         37,563
+   ============================================  ========
