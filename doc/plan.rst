@@ -86,7 +86,7 @@ the first 24 chips as initial state.
 A code phase h (0 to 511) is counted in half-chips. At snapshot sample s the
 I chip is chip ``(s + h + 1) / 2`` of the I code and the Q chip is chip
 ``(s + h) / 2`` of the Q code, so the Q code is delayed by one sample. A search
-uses I chips up to 768 and Q chips up to 767.
+uses chips 0 to 767 of both codes.
 
 3.3 Carrier removal
 -------------------
@@ -105,7 +105,7 @@ The sine/cosine table is built from a quarter wave of 256 entries::
            = -Q(1023 - i)  for i in 768 .. 1023
     COS(i) = SIN((i + 256) mod 1024)
 
-``model/sincos.py`` computes Q and writes the table module of the RTL. With
+``model/gen_sincos_table.py`` computes Q and writes the table module of the RTL. With
 sample (xI, xQ), c = COS(i) and s = SIN(i), the rotator removes the carrier
 and rounds half up to 14 bits::
 
@@ -135,7 +135,10 @@ and cannot overflow. At the segment end the lane keeps the top 16 bits of each
     m  = max(mP, mM)                                      (32-bit unsigned)
 
 The total of a task is the sum of its eight segment figures, saturating at
-``2**32 - 1`` after each addition.
+``2**32 - 1`` after each addition. Note that 12-bit samples cannot reach the
+saturation: a rotated sample's magnitude is at most 5,793, so a segment figure
+stays below ``2**28`` and a total below ``2**31``. The saturating adder is kept
+because the customer's requirements ask for it.
 
 3.5 Search and surface
 ----------------------
