@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// reset_sync.sv  Two-stage reset synchroniser
+// ----------------------------------------------------------------------------
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // raw reset in test mode so scan controls it directly
+  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+
+endmodule
