@@ -1,0 +1,386 @@
+// ----------------------------------------------------------------------------
+// frequency_group.sv  NCO, rotator, code generator and 16 lanes
+// ----------------------------------------------------------------------------
+
+module frequency_group #(
+  // GROUP belongs to the common port list and only names the instance.
+  // verilator lint_off UNUSEDPARAM
+  parameter int GROUP = 0
+  // verilator lint_on UNUSEDPARAM
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        stall_early,
+  input  logic        mark_valid,
+  input  logic        mark_first,
+  input  logic        task_active,
+  input  logic [23:0] task_freq,
+  input  logic [23:0] code_i_state,
+  input  logic [23:0] code_q_state,
+  input  logic [23:0] code_i_poly,
+  input  logic [23:0] code_q_poly,
+  input  logic        sample_valid,
+  input  logic [11:0] sample_i,
+  input  logic [11:0] sample_q,
+  output logic        totals_done,
+  input  logic [3:0]  total_lane,
+  output logic [31:0] total_value,
+  input  logic [3:0]  seg_lane,
+  output logic        seg_valid,
+  output logic [63:0] seg_values
+);
+
+  // --------------------------------------------------------------------------
+  // Stall copy and clock gates
+  // --------------------------------------------------------------------------
+
+  // The stall copy runs on the free clock, because it must see its own fall.
+  logic stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_early;
+    end
+  end
+
+  logic group_clk;
+  logic accumulate_clk;
+  logic hold_clk;
+  logic square_clk;
+  logic figure_clk;
+  logic total_clk;
+  logic accumulate_enable;
+  logic hold_enable;
+  logic square_enable;
+  logic figure_enable;
+  logic total_enable;
+
+  clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .test_mode (test_mode),
+    .gated_clk (group_clk)
+  );
+
+  clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (accumulate_enable),
+    .test_mode (test_mode),
+    .gated_clk (accumulate_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_enable),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
+
+  clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (square_enable),
+    .test_mode (test_mode),
+    .gated_clk (square_clk)
+  );
+
+  clock_gate u_figure_gate (
+    .clk       (clk),
+    .enable    (figure_enable),
+    .test_mode (test_mode),
+    .gated_clk (figure_clk)
+  );
+
+  clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (total_enable),
+    .test_mode (test_mode),
+    .gated_clk (total_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Issue markers (cycles 2 and 3)
+  // --------------------------------------------------------------------------
+
+  logic marker_valid;
+  logic marker_first;
+  logic stage3_first;
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_valid <= 1'b0;
+      marker_first <= 1'b0;
+      stage3_first <= 1'b0;
+    end else begin
+      marker_valid <= mark_valid;
+      marker_first <= mark_valid && mark_first;
+      stage3_first <= marker_first;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // NCO (cycle 3) and table (cycle 4)
+  // --------------------------------------------------------------------------
+
+  logic        [23:0] frequency;
+  logic        [23:0] phase;
+  logic signed [13:0] cosine;
+  logic signed [13:0] sine;
+
+  // A local copy of the frequency word takes the long wire off the phase
+  // adder. The word is first added for sample 1, a cycle after mark_first,
+  // when the copy already holds it.
+  always_ff @(posedge group_clk) begin
+    frequency <= task_freq;
+  end
+
+  nco u_nco (
+    .clk       (group_clk),
+    .restart   (marker_first),
+    .advance   (marker_valid),
+    .frequency (frequency),
+    .phase     (phase)
+  );
+
+  sincos_table u_sincos_table (
+    .clk    (group_clk),
+    .index  (phase[23:14]),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  // --------------------------------------------------------------------------
+  // Group input register (cycle 4)
+  // --------------------------------------------------------------------------
+
+  logic               stage4_valid;
+  logic               stage4_first;
+  logic signed [11:0] stage4_i;
+  logic signed [11:0] stage4_q;
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+      stage4_first <= 1'b0;
+    end else begin
+      stage4_valid <= sample_valid;
+      stage4_first <= sample_valid && stage3_first;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    stage4_i <= sample_i;
+    stage4_q <= sample_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rotator (cycles 5 and 6)
+  // --------------------------------------------------------------------------
+
+  logic signed [13:0] rotated_i;
+  logic signed [13:0] rotated_q;
+  logic               stage5_valid;
+  logic               stage5_first;
+  logic               stage6_valid;
+
+  rotator u_rotator (
+    .clk       (group_clk),
+    .sample_i  (stage4_i),
+    .sample_q  (stage4_q),
+    .cosine    (cosine),
+    .sine      (sine),
+    .rotated_i (rotated_i),
+    .rotated_q (rotated_q)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage5_valid <= 1'b0;
+      stage5_first <= 1'b0;
+      stage6_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+      stage5_first <= stage4_first;
+      stage6_valid <= stage5_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // S and D broadcast (cycle 7)
+  // --------------------------------------------------------------------------
+
+  // A group without a task broadcasts zero, so its totals end at zero.
+  logic signed [14:0] sum;
+  logic signed [14:0] difference;
+
+  always_ff @(posedge group_clk) begin
+    if (task_active) begin
+      sum        <= 15'(rotated_i) + 15'(rotated_q);
+      difference <= 15'(rotated_i) - 15'(rotated_q);
+    end else begin
+      sum        <= '0;
+      difference <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sample count (cycle 6) and segment flags (cycle 7)
+  // --------------------------------------------------------------------------
+
+  logic       stage7_valid;
+  logic [9:0] sample_index;
+  logic       segment_start;
+  logic       segment_end;
+  logic       first_segment;
+  logic       last_segment;
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index  <= '0;
+      stage7_valid  <= 1'b0;
+      segment_start <= 1'b0;
+      segment_end   <= 1'b0;
+      first_segment <= 1'b0;
+      last_segment  <= 1'b0;
+    end else begin
+      if (stage5_valid) begin
+        sample_index <= stage5_first ? 10'd0 : sample_index + 10'd1;
+      end
+      stage7_valid  <= stage6_valid;
+      segment_start <= stage6_valid && sample_index[6:0] == 7'd0;
+      segment_end   <= stage6_valid && sample_index[6:0] == 7'd127;
+      if (stage6_valid && sample_index[6:0] == 7'd127) begin
+        first_segment <= sample_index[9:7] == 3'd0;
+        last_segment  <= sample_index[9:7] == 3'd7;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Code generator (cycle 6)
+  // --------------------------------------------------------------------------
+
+  // The lanes register their chips, so the taps serve the sample at stage 6.
+  logic [15:0] lane_i;
+  logic [15:0] lane_q;
+
+  code_generator u_code_generator (
+    .clk     (group_clk),
+    .load    (stage5_valid && stage5_first),
+    .step    (stage5_valid && !stage5_first && sample_index[0]),
+    .odd     (sample_index[0]),
+    .i_state (code_i_state),
+    .q_state (code_q_state),
+    .i_poly  (code_i_poly),
+    .q_poly  (code_q_poly),
+    .lane_i  (lane_i),
+    .lane_q  (lane_q)
+  );
+
+  // --------------------------------------------------------------------------
+  // Segment end sequence (cycles 8 to 17)
+  // --------------------------------------------------------------------------
+
+  // One bit per cycle after the last accumulate of a segment. The edge at the
+  // end of cycle 8 loads the holds, those of cycles 9 to 12 the squarer
+  // operands and those of cycles 10, 11, 12 and 14 the squares. The lane
+  // adder forms the figure at the ends of cycles 11, 12, 14 and 15 and the
+  // total at the ends of cycles 13 and 16, so the squarer keeps MI^2 over
+  // cycle 13 while the adder serves the total.
+  logic [16:8] segment_step;
+  logic        totals_complete;
+  logic [1:0]  square_select;
+  logic        total_step;
+  logic        total_restart;
+  logic        figure_load;
+  logic        figure_negate;
+
+  // The controls that reach every lane come straight from registers.
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_step    <= '0;
+      totals_complete <= 1'b0;
+      square_select   <= '0;
+      total_step      <= 1'b0;
+      total_restart   <= 1'b0;
+    end else begin
+      segment_step     <= {segment_step[15:8], segment_end};
+      totals_complete  <= segment_step[16] && last_segment;
+      square_select[1] <= segment_step[10] || segment_step[11];
+      square_select[0] <= segment_step[9] || segment_step[11];
+      total_step       <= segment_step[12] || segment_step[15];
+      total_restart    <= segment_step[12] && first_segment;
+    end
+  end
+
+  assign figure_load       = segment_step[11];
+  assign figure_negate     = segment_step[14];
+
+  assign accumulate_enable = !stall && stage7_valid;
+  assign hold_enable       = !stall && segment_step[8];
+  assign square_enable     = !stall && (|segment_step[12:9] || segment_step[14]);
+  assign figure_enable     = !stall && (segment_step[11] || segment_step[12] ||
+                                        segment_step[14] || segment_step[15]);
+  assign total_enable      = !stall && total_step;
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  logic [15:0][31:0] lane_total;
+  logic [15:0]       lane_saturated;
+  logic [15:0][63:0] lane_segment_values;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
+    despread_lane u_lane (
+      .clk                (group_clk),
+      .accumulate_clk     (accumulate_clk),
+      .hold_clk           (hold_clk),
+      .square_clk         (square_clk),
+      .figure_clk         (figure_clk),
+      .total_clk          (total_clk),
+      .sum                (sum),
+      .difference         (difference),
+      .chip_i             (lane_i[lane]),
+      .chip_q             (lane_q[lane]),
+      .segment_start      (segment_start),
+      .square_select      (square_select),
+      .figure_load        (figure_load),
+      .figure_negate      (figure_negate),
+      .total_step         (total_step),
+      .total_restart      (total_restart),
+      .segment_values     (lane_segment_values[lane]),
+      .total              (lane_total[lane]),
+      .saturated          (lane_saturated[lane])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  // A pulse register that is frozen by the stall shows only in the cycle in
+  // which the group clock runs again, so it is seen exactly once.
+  assign seg_valid   = segment_step[9] && !stall;
+  assign totals_done = totals_complete && !stall;
+  assign seg_values  = lane_segment_values[seg_lane];
+  assign total_value = lane_total[total_lane] | {32{lane_saturated[total_lane]}};
+
+  // --------------------------------------------------------------------------
+  // Stall assertions
+  // --------------------------------------------------------------------------
+
+  // Scan mode opens every clock gate, so the checks hold in functional mode.
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(phase));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_code_generator.i_code));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_code_generator.q_code));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.plus_i));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.plus_q));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_i));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_q));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_total[0]));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_saturated[0]));
+
+endmodule
