@@ -46,17 +46,17 @@ module frequency_group #(
     end
   end
 
-  logic group_clk;
-  logic accumulate_clk;
-  logic hold_clk;
-  logic square_clk;
-  logic figure_clk;
-  logic total_clk;
-  logic accumulate_enable;
-  logic hold_enable;
-  logic square_enable;
-  logic figure_enable;
-  logic total_enable;
+  logic       group_clk;
+  logic       accumulate_clk;
+  logic       hold_clk;
+  logic       square_clk;
+  logic       figure_clk;
+  logic [3:0] total_clk;
+  logic       accumulate_enable;
+  logic       hold_enable;
+  logic       square_enable;
+  logic       figure_enable;
+  logic [3:0] total_enable;
 
   clock_gate u_group_gate (
     .clk       (clk),
@@ -93,12 +93,15 @@ module frequency_group #(
     .gated_clk (figure_clk)
   );
 
-  clock_gate u_total_gate (
-    .clk       (clk),
-    .enable    (total_enable),
-    .test_mode (test_mode),
-    .gated_clk (total_clk)
-  );
+  // Lane k of every quad takes its total from gate k.
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_total_gate
+    clock_gate u_total_gate (
+      .clk       (clk),
+      .enable    (total_enable[lane]),
+      .test_mode (test_mode),
+      .gated_clk (total_clk[lane])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Issue markers (cycles 2 and 3)
@@ -280,80 +283,122 @@ module frequency_group #(
   );
 
   // --------------------------------------------------------------------------
-  // Segment end sequence (cycles 8 to 17)
+  // Segment end sequence (cycles 8 to 28)
   // --------------------------------------------------------------------------
 
-  // One bit per cycle after the last accumulate of a segment. The edge at the
-  // end of cycle 8 loads the holds, those of cycles 9 to 12 the squarer
-  // operands and those of cycles 10, 11, 12 and 14 the squares. The lane
-  // adder forms the figure at the ends of cycles 11, 12, 14 and 15 and the
-  // total at the ends of cycles 13 and 16, so the squarer keeps MI^2 over
-  // cycle 13 while the adder serves the total.
-  logic [16:8] segment_step;
-  logic        totals_complete;
-  logic [1:0]  square_select;
-  logic        total_step;
-  logic        total_restart;
-  logic        figure_load;
-  logic        figure_negate;
+  // The holds load at the end of cycle 8. In cycles 9 to 24 every quad
+  // selects its 16 held values in turn, PI, PQ, MI and MQ of lane 0 first,
+  // and value n reaches the operand register in cycle n + 10, the square
+  // register in cycle n + 11 and the figure register in cycle n + 12. The
+  // total of lane k adds in cycles 4k + 13 and 4k + 15, so the last total is
+  // complete in cycle 28.
+  logic [9:8] segment_step;
+  logic       select_active;
+  logic [3:0] select_index;
+  logic       operand_valid;
+  logic [3:0] operand_index;
+  logic       square_valid;
+  logic [3:0] square_index;
+  logic       figure_load;
+  logic       figure_negate;
+  logic       total_step;
+  logic [1:0] total_select;
+  logic       total_restart;
+  logic       final_total;
+  logic       totals_complete;
 
-  // The controls that reach every lane come straight from registers.
+  // The controls that reach every quad come straight from registers.
   always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_step    <= '0;
-      totals_complete <= 1'b0;
-      square_select   <= '0;
+      select_active   <= 1'b0;
+      select_index    <= '0;
+      operand_valid   <= 1'b0;
+      operand_index   <= '0;
+      square_valid    <= 1'b0;
+      square_index    <= '0;
+      figure_load     <= 1'b0;
+      figure_negate   <= 1'b0;
       total_step      <= 1'b0;
+      total_select    <= '0;
       total_restart   <= 1'b0;
+      final_total     <= 1'b0;
+      totals_complete <= 1'b0;
     end else begin
-      segment_step     <= {segment_step[15:8], segment_end};
-      totals_complete  <= segment_step[16] && last_segment;
-      square_select[1] <= segment_step[10] || segment_step[11];
-      square_select[0] <= segment_step[9] || segment_step[11];
-      total_step       <= segment_step[12] || segment_step[15];
-      total_restart    <= segment_step[12] && first_segment;
+      segment_step <= {segment_step[8], segment_end};
+
+      if (segment_step[8]) begin
+        select_active <= 1'b1;
+        select_index  <= '0;
+      end else if (select_active) begin
+        select_active <= select_index != 4'd15;
+        select_index  <= select_index + 4'd1;
+      end
+
+      operand_valid   <= select_active;
+      operand_index   <= select_index;
+      square_valid    <= operand_valid;
+      square_index    <= operand_index;
+      figure_load     <= operand_index[1:0] == 2'd0;
+      figure_negate   <= operand_index[1:0] == 2'd2;
+
+      total_step      <= square_valid && square_index[0];
+      total_select    <= square_index[3:2];
+      total_restart   <= square_valid && square_index[1:0] == 2'd1 && first_segment;
+      final_total     <= square_valid && square_index == 4'd15;
+      totals_complete <= final_total && last_segment;
     end
   end
 
-  assign figure_load       = segment_step[11];
-  assign figure_negate     = segment_step[14];
-
   assign accumulate_enable = !stall && stage7_valid;
   assign hold_enable       = !stall && segment_step[8];
-  assign square_enable     = !stall && (|segment_step[12:9] || segment_step[14]);
-  assign figure_enable     = !stall && (segment_step[11] || segment_step[12] ||
-                                        segment_step[14] || segment_step[15]);
-  assign total_enable      = !stall && total_step;
+  assign square_enable     = !stall && (select_active || operand_valid);
+  assign figure_enable     = !stall && square_valid;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_total_enable
+    assign total_enable[lane] = !stall && total_step && total_select == 2'(lane);
+  end
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
+  logic [15:0][63:0] lane_segment_values;
   logic [15:0][31:0] lane_total;
   logic [15:0]       lane_saturated;
-  logic [15:0][63:0] lane_segment_values;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
     despread_lane u_lane (
-      .clk                (group_clk),
-      .accumulate_clk     (accumulate_clk),
-      .hold_clk           (hold_clk),
-      .square_clk         (square_clk),
-      .figure_clk         (figure_clk),
-      .total_clk          (total_clk),
-      .sum                (sum),
-      .difference         (difference),
-      .chip_i             (lane_i[lane]),
-      .chip_q             (lane_q[lane]),
-      .segment_start      (segment_start),
-      .square_select      (square_select),
-      .figure_load        (figure_load),
-      .figure_negate      (figure_negate),
-      .total_step         (total_step),
-      .total_restart      (total_restart),
-      .segment_values     (lane_segment_values[lane]),
-      .total              (lane_total[lane]),
-      .saturated          (lane_saturated[lane])
+      .clk            (group_clk),
+      .accumulate_clk (accumulate_clk),
+      .hold_clk       (hold_clk),
+      .sum            (sum),
+      .difference     (difference),
+      .chip_i         (lane_i[lane]),
+      .chip_q         (lane_q[lane]),
+      .segment_start  (segment_start),
+      .segment_values (lane_segment_values[lane])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Quads
+  // --------------------------------------------------------------------------
+
+  // Lanes 4q to 4q + 3 share the squarer, figure and total adders of quad q.
+  for (genvar quad = 0; quad < 4; quad++) begin : gen_quad
+    segment_unit u_segment_unit (
+      .square_clk     (square_clk),
+      .figure_clk     (figure_clk),
+      .total_clk      (total_clk),
+      .held_values    (lane_segment_values[4*quad+3:4*quad]),
+      .operand_select (select_index),
+      .figure_load    (figure_load),
+      .figure_negate  (figure_negate),
+      .total_lane     (total_select),
+      .total_restart  (total_restart),
+      .totals         (lane_total[4*quad+3:4*quad]),
+      .saturated      (lane_saturated[4*quad+3:4*quad])
     );
   end
 
@@ -382,5 +427,7 @@ module frequency_group #(
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_q));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_total[0]));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_saturated[0]));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_quad[0].u_segment_unit.figure));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_total[15]));
 
 endmodule
