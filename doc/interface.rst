@@ -108,7 +108,7 @@ are ignored on writes. Configuration registers read back what was written.
    Address         Name              Access  Reset     Contents
    ==============  ================  ======  ========  ==========================================
    0x000           CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
-   0x004           STATUS            R/W1C   0         See below
+   0x004           STATUS            R/W1C   0x20      See below
    0x008           IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY
    0x00C           REF_ELEMENT       RW cfg  0         [2:0] reference element
    0x010           VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
@@ -158,8 +158,8 @@ the engine is in reset.
    START    not BUSY, FROZEN and FULL           Search starts; BUSY set, ABORTED cleared
    FREEZE   not BUSY                            Capture stops; no change if already frozen
    RESUME   not BUSY                            Capture restarts; FROZEN and FULL clear,
-                                                and the fill count restarts from zero.
-                                                No change if not frozen
+                                                and the fill count and the pairing restart
+                                                from zero. No change if not frozen
    =======  ==================================  ===========================================
 
 A command refused because the engine is busy sets REFUSED. A START refused
