@@ -309,10 +309,17 @@ module phase_estimator #(
           azimuth_pending <= 1'b1;
         end
 
+        // Each phase slot is written at a constant position, because a
+        // part-select write with a variable base reads wrongly in netlist
+        // simulation.
         if (cordic_done && converting) begin
-          converting                       <= 1'b0;
-          phases[16*convert_element +: 16] <= cordic_phase;
-          converted[convert_element]       <= 1'b1;
+          converting                 <= 1'b0;
+          converted[convert_element] <= 1'b1;
+          for (int e = 0; e < 8; e++) begin
+            if (convert_element == 3'(e)) begin
+              phases[16*e +: 16] <= cordic_phase;
+            end
+          end
         end
 
         if (cordic_done && azimuth_running) begin

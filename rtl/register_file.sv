@@ -270,6 +270,9 @@ module register_file (
   // ==========================================================================
 
   logic [2:0]  irq_enable;
+  logic [23:0] bin_freq [4];
+  logic [15:0] proj [14];
+  logic [15:0] base [14];
   logic [27:0] ambiguity [64];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,13 +280,17 @@ module register_file (
       irq_enable      <= 3'd0;
       cfg_ref_element <= 3'd0;
       cfg_vec_count   <= 7'd1;
-      cfg_bin_freq    <= '0;
       cfg_code_i_poly <= 24'd0;
       cfg_code_i_init <= 24'd0;
       cfg_code_q_poly <= 24'd0;
       cfg_code_q_init <= 24'd0;
-      cfg_proj        <= '0;
-      cfg_base        <= '0;
+      for (int n = 0; n < 4; n++) begin
+        bin_freq[n] <= 24'd0;
+      end
+      for (int n = 0; n < 14; n++) begin
+        proj[n] <= 16'd0;
+        base[n] <= 16'd0;
+      end
       for (int v = 0; v < 64; v++) begin
         ambiguity[v] <= 28'd0;
       end
@@ -295,16 +302,29 @@ module register_file (
           6'b000010: irq_enable      <= write_data[2:0];
           6'b000011: cfg_ref_element <= write_data[2:0];
           6'b000100: cfg_vec_count   <= write_data[6:0];
-          6'b0010??: cfg_bin_freq[24 * write_address[1:0] +: 24] <= write_data[23:0];
+          6'b0010??: bin_freq[write_address[1:0]] <= write_data[23:0];
           6'b001100: cfg_code_i_poly <= write_data[23:0];
           6'b001101: cfg_code_i_init <= write_data[23:0];
           6'b001110: cfg_code_q_poly <= write_data[23:0];
           6'b001111: cfg_code_q_init <= write_data[23:0];
-          6'b01????: cfg_proj[16 * write_address[3:0] +: 16] <= write_data[15:0];
-          6'b10????: cfg_base[16 * write_address[3:0] +: 16] <= write_data[15:0];
+          6'b01????: proj[write_address[3:0]]    <= write_data[15:0];
+          6'b10????: base[write_address[3:0]]    <= write_data[15:0];
           default:   ;
         endcase
       end
+    end
+  end
+
+  // Multi-word fields are held as word arrays and packed here, because a
+  // part-select write with a variable base reads wrongly in netlist
+  // simulation.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      cfg_bin_freq[24*n +: 24] = bin_freq[n];
+    end
+    for (int n = 0; n < 14; n++) begin
+      cfg_proj[16*n +: 16] = proj[n];
+      cfg_base[16*n +: 16] = base[n];
     end
   end
 
