@@ -199,7 +199,9 @@ Each reset must stay low for at least two clk_cfg cycles (31.4 ns) with both
 clocks running. Assertion clears every control register of its domain
 asynchronously, and the other domain's synchroniser asserts asynchronously
 too, so a reset of that length is seen by both domains. Release takes two
-edges of the domain's own clock. The two clk_cfg cycles cover a command pulse
+edges of the domain's own clock, and inside the engine two more, because each
+region of the engine (every frequency group, the read pipeline and the
+control units) releases through its own synchroniser. The two clk_cfg cycles cover a command pulse
 (one clk_cfg cycle) and an engine answer (two clk_core cycles) that are in
 flight when the reset starts, so no command or answer survives it.
 

@@ -398,7 +398,10 @@ two ``clk_core`` cycles are sampled by exactly one ``clk_cfg`` edge.
 ----------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
-released through a two-stage ``reset_sync`` in their own clock. Each domain
+released through a two-stage ``reset_sync`` in their own clock. Inside the
+engine every frequency group, the read pipeline and the control units each
+release through a further ``reset_sync`` of their own, so that the reset's
+recovery paths stay inside a region of the die. Each domain
 also sees the other's reset through a ``reset_sync`` in its own clock and
 ignores what comes from the other domain while that reset is asserted. The
 outcome of each reset alone is in the interface document.

@@ -124,12 +124,45 @@ module engine #(
   logic                 results_finished;
 
   // ------------------------------------------------------------------------
+  // Regional resets
+  // ------------------------------------------------------------------------
+
+  // Each region releases its own reset two edges after the engine's, so that
+  // the recovery paths stay inside the region instead of crossing the die.
+  logic              read_rst_n;
+  logic              control_rst_n;
+  logic [GROUPS-1:0] group_rst_n;
+
+  reset_sync u_read_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (read_rst_n)
+  );
+
+  reset_sync u_control_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (control_rst_n)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_reset
+    reset_sync u_reset (
+      .clk       (clk),
+      .rst_in_n  (rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (group_rst_n[g])
+    );
+  end
+
+  // ------------------------------------------------------------------------
   // Capture and snapshot read
   // ------------------------------------------------------------------------
 
   capture u_capture (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (read_rst_n),
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
     .freeze        (freeze),
@@ -147,7 +180,7 @@ module engine #(
     .MIN_GAP (MIN_GAP)
   ) u_snapshot_read (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (read_rst_n),
     .test_mode     (test_mode),
     .stall_early   (stall_early),
     .write         (snapshot_write),
@@ -173,7 +206,7 @@ module engine #(
       .GROUP (g)
     ) u_group (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (group_rst_n[g]),
       .test_mode    (test_mode),
       .stall_early  (stall_early),
       .mark_valid   (mark_valid),
@@ -208,7 +241,7 @@ module engine #(
     .GROUPS (GROUPS)
   ) u_surface_writer (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_rst_n),
     .arm               (writer_arm),
     .abort             (abort),
     .totals_done       (pass_done),
@@ -231,7 +264,7 @@ module engine #(
 
   peak_finder u_peak_finder (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (control_rst_n),
     .start            (scan_start),
     .abort            (abort),
     .scan_read        (scan_read),
@@ -257,7 +290,7 @@ module engine #(
     .GROUPS (GROUPS)
   ) u_phase_estimator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (control_rst_n),
     .begin_estimate (estimate_start),
     .abort          (abort),
     .ref_element    (cfg_ref_element),
@@ -282,7 +315,7 @@ module engine #(
 
   cordic u_cordic (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (control_rst_n),
     .start (cordic_start),
     .x_in  (cordic_x),
     .y_in  (cordic_y),
@@ -293,7 +326,7 @@ module engine #(
 
   bearing_fitter u_bearing_fitter (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (control_rst_n),
     .start       (fit_start),
     .phases      (phases),
     .ref_element (cfg_ref_element),
@@ -317,7 +350,7 @@ module engine #(
     .GROUPS (GROUPS)
   ) u_sequencer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (control_rst_n),
     .cfg_reset        (cfg_reset),
     .cmd_start        (cmd_start),
     .cmd_freeze       (cmd_freeze),
@@ -370,7 +403,7 @@ module engine #(
 
   result_stream u_result_stream (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (control_rst_n),
     .start            (results_start),
     .best_phase       (best_phase),
     .best_bin         (best_bin),
