@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------------
+# config.tcl  Floorplan, grid, scan and placement settings
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+
+set design                   sarabande_df
+set snapshot_macro           RM_IHPSG13_1P_512x64_c2_bm_bist
+set surface_macro            RM_IHPSG13_1P_512x32_c2_bm_bist
+set site                     CoreSite
+
+# The cells' views are the flow platform's, which sign-off reads too. The
+# SRAMs' are the kit's: the platform's copy of the 512 x 64 Liberty gives
+# A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip that the kit mends.
+set platform                 $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_memories             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lef_files                [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set liberty_files            [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro [list $snapshot_macro $surface_macro] {
+    lappend lef_files     $kit_memories/lef/$macro.lef
+    lappend liberty_files $kit_memories/lib/${macro}_slow_1p08V_125C.lib
+}
+
+set threads                  $::env(THREADS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilisation              0.63
+set die_aspect               2.5
+set core_inset               35.0
+set snapshot_channel         120.0
+set surface_gap              60.0
+set macro_halo               10.0
+
+# Tracks on the cells' own grid, from the core's corner
+set track_layers             {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch            0.48
+set track_y_pitch            0.42
+
+# The column gaps carry every vertical route past the SRAM rows
+set gap_density              40
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set pin_layer_horizontal     Metal3
+set pin_layer_vertical       Metal2
+set west_pins                {clk_core clk_cfg rst_core_n rst_cfg_n test_mode scan_*}
+set south_pins               {smp_*}
+set north_west_pins          {s_axi_*}
+set north_east_pins          {res_* irq}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width               0.44
+
+# Metal5 straps, each over the rail of its own net nearest to its place
+set strap_layer              Metal5
+set strap_width              2.0
+set strap_pitch              60.48
+set strap_offset             15.12
+
+set supply_layer             TopMetal1
+set supply_width             4.0
+set supply_pitch             75.6
+
+set macro_strap_width        2.0
+set macro_strap_pitch        20.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers            Metal2-Metal5
+set top_signal_layer         Metal5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains              32
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set synchroniser_first_stage {*first_stage*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density            0.70
+set place_seed               1
+set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

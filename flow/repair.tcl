@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# repair.tcl  Port buffers and electrical repair after stitching
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stages.tcl]
+
+open_stage scan_stitch
+
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# scan_en is free in the flow's timing, so it gets a port buffer and its own
+# tree of buffers to the scan flops here
+buffer_ports
+repair_design
+
+report_design_area
+
+save_stage repair

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# stages.tcl  Opening and saving the flow's stage databases
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $layout_dir $report_dir
+
+set_thread_count $threads
+
+proc read_timing_views {} {
+    global liberty_files
+    foreach liberty $liberty_files {
+        read_liberty $liberty
+    }
+}
+
+# Timing for the flow leaves scan_en and test_mode free, so that repair
+# sees the shift paths and buffers both nets. The modes' SDC files hold them.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    source $::platform/setRC.tcl
+}
+
+proc open_stage {stage} {
+    global layout_dir signal_layers
+    read_db $layout_dir/$stage.odb
+    read_timing_views
+    read_constraints
+    set_routing_layers -signal $signal_layers
+}
+
+proc save_stage {stage} {
+    global layout_dir
+    write_db  $layout_dir/$stage.odb
+    write_def $layout_dir/$stage.def
+}
