@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool commands and settings for the make flow
+# ----------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+
+GATESYN  := gatesyn
+EQCHECK  := eqcheck
+LAYPNR   := laypnr
+OPENROAD := openroad
+
+TOP         := sarabande_df
+GROUP_COUNT := 4
+MACROS      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+LIBERTY     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+export PDK_ROOT FLOW_HOME THREADS
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(1): output folder, $(2): 1 for the run that keeps one module a unit
+define run_synthesis
+	mkdir -p $(1)
+	SYNTH_DIR=$(abspath $(1)) SYNTH_UNITS=$(2) TOP=$(TOP) GROUP_COUNT=$(GROUP_COUNT) MACROS="$(MACROS)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=sdc/func.sdc \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+endef
+
+# eqcheck wants its inputs below its working folder, so it runs in the
+# build folder with the job's paths counted from there
+define run_equivalence
+	sed -e 's|@LIBERTY@|$(foreach lib,$(LIBERTY),'\''$(lib)'\'',)|' -e 's|,\]|]|' tools/eqcheck.yaml > $(1)/synth/equivalence.yaml
+	cd $(1) && $(EQCHECK) --config synth/equivalence.yaml > synth/eqcheck.out 2>&1; status=$$?; tail -1 synth/eqcheck.out; exit $$status
+endef
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(1): stage script in flow/, $(2): build folder, $(3): netlist
+define run_stage
+	mkdir -p $(2)/logs $(2)/reports
+	start=$$(date +%s); \
+	LAYOUT_DIR=$(abspath $(2))/layout REPORT_DIR=$(abspath $(2))/reports NETLIST=$(abspath $(3)) SDC_FILE=sdc/func.sdc \
+	$(LAYPNR) -exit flow/$(1).tcl > $(2)/logs/$(1).log 2>&1 || { tail -20 $(2)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(2)/reports/run_times.txt
+	grep -h "^\[ERROR\|^Error" $(2)/logs/$(1).log || true
+endef
+
+# $(1): mode, $(2): build folder
+define run_timing
+	LAYOUT_DIR=$(abspath $(2))/layout MODE_SDC=sdc/$(1).sdc TIMING_REPORT=$(abspath $(2))/reports/timing_$(1).rpt \
+	$(LAYPNR) -exit flow/timing.tcl > $(2)/logs/timing_$(1).log 2>&1 || { tail -20 $(2)/logs/timing_$(1).log; exit 1; }
+	head -4 $(2)/reports/timing_$(1).rpt
+endef
+
+# $(1): DEF, $(2): image, $(3): true to show the supply nets
+define run_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_GRID=$(3) \
+	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+endef
+
+# $(1): placed DEF, $(2): log
+define run_floorplan_check
+	PLACED_DEF=$(1) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(2); exit $${PIPESTATUS[0]}
+endef
