@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis and placement of sarabande_df
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+BUILD ?= build
+
+include tools/tools.mk
+
+LAYOUT := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth/$(TOP).v
+
+.PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
+        timing picture check-floorplan early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage reruns for an edit and not for a new file date, as after a checkout
+SHARED := flow/config.tcl flow/stages.tcl sdc/func.sdc
+INPUTS_synth        := design.json $(RTL_FILES) sdc/func.sdc tools/synth.tcl tools/tools.mk
+INPUTS_floorplan    := $(SHARED) flow/floorplan.tcl
+INPUTS_scan_swap    := $(SHARED) flow/scan_swap.tcl
+INPUTS_pins         := $(SHARED) flow/pins.tcl
+INPUTS_grid         := $(SHARED) flow/grid.tcl
+INPUTS_global_place := $(SHARED) flow/global_place.tcl
+INPUTS_scan_stitch  := $(SHARED) flow/scan_stitch.tcl
+INPUTS_repair       := $(SHARED) flow/repair.tcl
+INPUTS_detail_place := $(SHARED) flow/detail_place.tcl
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(NETLIST) $(BUILD)/units/units.rpt
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	$(call run_synthesis,$(BUILD)/synth,0)
+
+$(BUILD)/units/units.rpt: $(STAMPS)/synth.sha256 tools/unit_counts.py
+	$(call run_synthesis,$(BUILD)/units,1)
+	python3 tools/unit_counts.py $(BUILD)/units/cells_by_module.rpt > $@
+	cat $@
+
+equivalence: $(NETLIST)
+	$(call run_equivalence,$(BUILD))
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+$(LAYOUT)/floorplan.odb:    $(STAMPS)/floorplan.sha256 $(NETLIST)
+$(LAYOUT)/scan_swap.odb:    $(STAMPS)/scan_swap.sha256 $(LAYOUT)/floorplan.odb
+$(LAYOUT)/pins.odb:         $(STAMPS)/pins.sha256 $(LAYOUT)/scan_swap.odb
+$(LAYOUT)/grid.odb:         $(STAMPS)/grid.sha256 $(LAYOUT)/pins.odb
+$(LAYOUT)/global_place.odb: $(STAMPS)/global_place.sha256 $(LAYOUT)/grid.odb
+$(LAYOUT)/scan_stitch.odb:  $(STAMPS)/scan_stitch.sha256 $(LAYOUT)/global_place.odb
+$(LAYOUT)/repair.odb:       $(STAMPS)/repair.sha256 $(LAYOUT)/scan_stitch.odb
+$(LAYOUT)/detail_place.odb: $(STAMPS)/detail_place.sha256 $(LAYOUT)/repair.odb
+
+$(LAYOUT)/%.odb:
+	@echo "=== $*"
+	@$(call run_stage,$*,$(BUILD),$(NETLIST))
+
+floorplan:    $(LAYOUT)/floorplan.odb
+scan-swap:    $(LAYOUT)/scan_swap.odb
+pins:         $(LAYOUT)/pins.odb
+grid:         $(LAYOUT)/grid.odb
+global-place: $(LAYOUT)/global_place.odb
+scan-stitch:  $(LAYOUT)/scan_stitch.odb
+repair:       $(LAYOUT)/repair.odb
+place:        $(LAYOUT)/detail_place.odb
+
+# ============================================================================
+# Results
+# ============================================================================
+
+timing: $(BUILD)/reports/timing_func.rpt $(BUILD)/reports/timing_shift.rpt
+
+$(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb sdc/%.sdc flow/timing.tcl
+	@echo "=== $* timing"
+	@$(call run_timing,$*,$(BUILD))
+
+picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png
+
+$(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb flow/picture.tcl
+	$(call run_picture,$(LAYOUT)/detail_place.def,$@,false)
+
+$(BUILD)/reports/floorplan.png: $(LAYOUT)/grid.odb flow/picture.tcl
+	$(call run_picture,$(LAYOUT)/grid.def,$@,true)
+
+check-floorplan: $(LAYOUT)/detail_place.odb
+	$(call run_floorplan_check,$(LAYOUT)/detail_place.def,$(BUILD)/reports/check_floorplan.log)
+
+# Constraints and taps of the placed layout, judged by sign-off
+early: $(LAYOUT)/detail_place.odb
+	signoff run signoff/sarabande_df.toml --early $(LAYOUT)/detail_place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
+	       $(BUILD)/signoff/early
