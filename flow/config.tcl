@@ -99,5 +99,6 @@ set synchroniser_first_stage {*first_stage*}
 # ============================================================================
 
 set place_density            0.70
+set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_engine.u_read_reset.}
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] stages.tcl]
 
 open_stage repair
 
+adopt_into_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -39,3 +39,35 @@ proc save_stage {stage} {
     write_db  $layout_dir/$stage.odb
     write_def $layout_dir/$stage.def
 }
+
+# Buffers that repair and the tree builder add join no fence. Those that
+# stand inside an exclusive fence join it, so that legalisation keeps them
+# beside the cells they serve.
+proc adopt_into_fences {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} {
+            continue
+        }
+        set group [lindex [$region getGroups] 0]
+        set boxes [$region getBoundaries]
+        set adopted 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary $boxes {
+                if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+        }
+        puts "[$region getName]: $adopted added cells adopted"
+    }
+}
+
