@@ -286,7 +286,7 @@ holds the resets, the register file on ``clk_cfg`` and the engine on
    rotator              clk_core   Complex multiply, round half up to 14 bits
    code_generator       clk_core   LFSR pair and lane tap line
    despread_lane        clk_core   Chip registers, four accumulators, segment holds
-   segment_unit         clk_core   Squarer, figure and total shared by four lanes
+   segment_unit         clk_core   Squarer, figure and totals shared by the 16 lanes
    surface_writer       clk_core   Bin merge, surface write, stall
    peak_finder          clk_core   Best and runner-up
    phase_estimator      clk_core   Reference decisions, element sums
@@ -325,15 +325,16 @@ the register. The read path takes 9 cycles from address to accumulate.
    5, 6   Rotator multiply, then sum and round
    7      S and D registers, broadcast to 16 lanes
    8      Lane accumulate register
-   9-24   Segment end only: hold, square, add into the total
+   9-76   Segment end only: hold, square, add into the total
    =====  ==========================================================
 
-A squarer, a figure adder and a saturating total adder are shared by each
-four lanes and serve their 16 held values in turn, so the segment-end work of
-the table's last row takes cycles 9 to 24. One squarer in every lane gave
-1,656 cells a lane and about 131,000 cells for four groups alone; one for the
-whole group would add about 62 cycles to every pass and bring the search to
-about 39,700 of its 40,000 cycles.
+One squarer, one figure adder and one saturating total adder serve the 16
+lanes of a group, taking their 64 held values in turn, so the segment-end
+work of the table's last row takes cycles 9 to 76. A squarer in every lane
+gave 1,656 cells a lane and about 131,000 cells for four groups alone; one
+for each four lanes still left the design at 132,549 cells, 27% over the
+estimate. One for the group adds 48 cycles to every search pass and brings a
+search to 39,297 of its 40,000 cycles.
 
 The NCO and table run in parallel, started by issue markers that leave the
 sequencer with the address, and meet the samples at cycle 5. The code

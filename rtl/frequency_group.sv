@@ -46,17 +46,17 @@ module frequency_group #(
     end
   end
 
-  logic       group_clk;
-  logic       accumulate_clk;
-  logic       hold_clk;
-  logic       square_clk;
-  logic       figure_clk;
-  logic [3:0] total_clk;
-  logic       accumulate_enable;
-  logic       hold_enable;
-  logic       square_enable;
-  logic       figure_enable;
-  logic [3:0] total_enable;
+  logic        group_clk;
+  logic        accumulate_clk;
+  logic        hold_clk;
+  logic        square_clk;
+  logic        figure_clk;
+  logic [15:0] total_clk;
+  logic        accumulate_enable;
+  logic        hold_enable;
+  logic        square_enable;
+  logic        figure_enable;
+  logic [15:0] total_enable;
 
   clock_gate u_group_gate (
     .clk       (clk),
@@ -93,8 +93,7 @@ module frequency_group #(
     .gated_clk (figure_clk)
   );
 
-  // Lane k of every quad takes its total from gate k.
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_total_gate
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_total_gate
     clock_gate u_total_gate (
       .clk       (clk),
       .enable    (total_enable[lane]),
@@ -283,31 +282,30 @@ module frequency_group #(
   );
 
   // --------------------------------------------------------------------------
-  // Segment end sequence (cycles 8 to 28)
+  // Segment end sequence (cycles 8 to 76)
   // --------------------------------------------------------------------------
 
-  // The holds load at the end of cycle 8. In cycles 9 to 24 every quad
-  // selects its 16 held values in turn, PI, PQ, MI and MQ of lane 0 first,
-  // and value n reaches the operand register in cycle n + 10, the square
-  // register in cycle n + 11 and the figure register in cycle n + 12. The
-  // total of lane k adds in cycles 4k + 13 and 4k + 15, so the last total is
-  // complete in cycle 28.
+  // The holds load at the end of cycle 8. In cycles 9 to 72 the unit selects
+  // the 64 held values in turn, PI, PQ, MI and MQ of lane 0 first, and value
+  // n reaches the operand register in cycle n + 10, the square register in
+  // cycle n + 11 and the figure register in cycle n + 12. The total of lane
+  // k adds in cycles 4k + 13 and 4k + 15, so the last total is complete in
+  // cycle 76.
   logic [9:8] segment_step;
   logic       select_active;
-  logic [3:0] select_index;
+  logic [5:0] select_index;
   logic       operand_valid;
-  logic [3:0] operand_index;
+  logic [5:0] operand_index;
   logic       square_valid;
-  logic [3:0] square_index;
+  logic [5:0] square_index;
   logic       figure_load;
   logic       figure_negate;
   logic       total_step;
-  logic [1:0] total_select;
+  logic [3:0] total_select;
   logic       total_restart;
   logic       final_total;
   logic       totals_complete;
 
-  // The controls that reach every quad come straight from registers.
   always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_step    <= '0;
@@ -331,8 +329,8 @@ module frequency_group #(
         select_active <= 1'b1;
         select_index  <= '0;
       end else if (select_active) begin
-        select_active <= select_index != 4'd15;
-        select_index  <= select_index + 4'd1;
+        select_active <= select_index != 6'd63;
+        select_index  <= select_index + 6'd1;
       end
 
       operand_valid   <= select_active;
@@ -343,9 +341,9 @@ module frequency_group #(
       figure_negate   <= operand_index[1:0] == 2'd2;
 
       total_step      <= square_valid && square_index[0];
-      total_select    <= square_index[3:2];
+      total_select    <= square_index[5:2];
       total_restart   <= square_valid && square_index[1:0] == 2'd1 && first_segment;
-      final_total     <= square_valid && square_index == 4'd15;
+      final_total     <= square_valid && square_index == 6'd63;
       totals_complete <= final_total && last_segment;
     end
   end
@@ -355,17 +353,22 @@ module frequency_group #(
   assign square_enable     = !stall && (select_active || operand_valid);
   assign figure_enable     = !stall && square_valid;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_total_enable
-    assign total_enable[lane] = !stall && total_step && total_select == 2'(lane);
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_total_enable
+    assign total_enable[lane] = !stall && total_step && total_select == 4'(lane);
   end
+
+  // The total adder borrows the output's lane select while it adds. Adds
+  // fall only between a task's first segment end and its totals_done, when
+  // the output need not be valid.
+  logic [3:0] read_lane;
+
+  assign read_lane = total_step ? total_select : total_lane;
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
   logic [15:0][63:0] lane_segment_values;
-  logic [15:0][31:0] lane_total;
-  logic [15:0]       lane_saturated;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
     despread_lane u_lane (
@@ -382,25 +385,21 @@ module frequency_group #(
   end
 
   // --------------------------------------------------------------------------
-  // Quads
+  // Squarer, figure and totals
   // --------------------------------------------------------------------------
 
-  // Lanes 4q to 4q + 3 share the squarer, figure and total adders of quad q.
-  for (genvar quad = 0; quad < 4; quad++) begin : gen_quad
-    segment_unit u_segment_unit (
-      .square_clk     (square_clk),
-      .figure_clk     (figure_clk),
-      .total_clk      (total_clk),
-      .held_values    (lane_segment_values[4*quad+3:4*quad]),
-      .operand_select (select_index),
-      .figure_load    (figure_load),
-      .figure_negate  (figure_negate),
-      .total_lane     (total_select),
-      .total_restart  (total_restart),
-      .totals         (lane_total[4*quad+3:4*quad]),
-      .saturated      (lane_saturated[4*quad+3:4*quad])
-    );
-  end
+  segment_unit u_segment_unit (
+    .square_clk     (square_clk),
+    .figure_clk     (figure_clk),
+    .total_clk      (total_clk),
+    .held_values    (lane_segment_values),
+    .operand_select (select_index),
+    .figure_load    (figure_load),
+    .figure_negate  (figure_negate),
+    .read_lane      (read_lane),
+    .total_restart  (total_restart),
+    .read_total     (total_value)
+  );
 
   // --------------------------------------------------------------------------
   // Outputs
@@ -411,7 +410,6 @@ module frequency_group #(
   assign seg_valid   = segment_step[9] && !stall;
   assign totals_done = totals_complete && !stall;
   assign seg_values  = lane_segment_values[seg_lane];
-  assign total_value = lane_total[total_lane] | {32{lane_saturated[total_lane]}};
 
   // --------------------------------------------------------------------------
   // Stall assertions
@@ -425,9 +423,11 @@ module frequency_group #(
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.plus_q));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_i));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_q));
-  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_total[0]));
-  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_saturated[0]));
-  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_quad[0].u_segment_unit.figure));
-  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_total[15]));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(select_index));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.operand));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.square));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.figure));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.totals));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.saturated));
 
 endmodule

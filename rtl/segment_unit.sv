@@ -1,27 +1,26 @@
 // ----------------------------------------------------------------------------
-// segment_unit.sv  Shared squarer, figure and totals of four lanes
+// segment_unit.sv  Squarer, figure and totals of one group
 // ----------------------------------------------------------------------------
 
 module segment_unit (
-  input  logic             square_clk,
-  input  logic             figure_clk,
-  input  logic [3:0]       total_clk,
-  input  logic [3:0][63:0] held_values,
-  input  logic [3:0]       operand_select,
-  input  logic             figure_load,
-  input  logic             figure_negate,
-  input  logic [1:0]       total_lane,
-  input  logic             total_restart,
-  output logic [3:0][31:0] totals,
-  output logic [3:0]       saturated
+  input  logic              square_clk,
+  input  logic              figure_clk,
+  input  logic [15:0]       total_clk,
+  input  logic [15:0][63:0] held_values,
+  input  logic [5:0]        operand_select,
+  input  logic              figure_load,
+  input  logic              figure_negate,
+  input  logic [3:0]        read_lane,
+  input  logic              total_restart,
+  output logic [31:0]       read_total
 );
 
   // --------------------------------------------------------------------------
   // Squarer
   // --------------------------------------------------------------------------
 
-  // Value n of the quad is value n mod 4 (PI, PQ, MI, MQ) of lane n / 4.
-  logic        [15:0][15:0] held_words;
+  // Value n is value n mod 4 (PI, PQ, MI, MQ) of lane n / 4.
+  logic        [63:0][15:0] held_words;
   logic signed [15:0]       operand;
   logic        [30:0]       square;
 
@@ -61,25 +60,33 @@ module segment_unit (
   // Totals
   // --------------------------------------------------------------------------
 
+  logic [15:0][31:0] totals;
+  logic [15:0]       saturated;
+
+  // The adder and the group output share one lane select, so the adder
+  // starts from the saturated view of the total.
+  assign read_total = totals[read_lane] | {32{saturated[read_lane]}};
+
   // A lane's total adds mP after the second figure step and max(mM - mP, 0)
   // after the fourth, which together add max(mP, mM).
   logic [31:0] total_base;
   logic [31:0] total_addend;
   logic [32:0] total_sum;
 
-  assign total_base   = total_restart ? 32'd0 : totals[total_lane];
+  assign total_base   = total_restart ? 32'd0 : read_total;
   assign total_addend = figure[32] ? 32'd0 : figure[31:0];
   assign total_sum    = {1'b0, total_base} + {1'b0, total_addend};
 
-  // An overflow sets a sticky flag instead of forcing the register to all
-  // ones, and the group applies the flag after its lane select.
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_total
+  // A carry sets the lane's flag instead of forcing the register to all
+  // ones. The flag needs no hold term, because an add onto the saturated view
+  // either carries again or writes all ones.
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_total
     logic [31:0] total;
     logic        overflow;
 
     always_ff @(posedge total_clk[lane]) begin
       total    <= total_sum[31:0];
-      overflow <= (overflow && !total_restart) || total_sum[32];
+      overflow <= total_sum[32];
     end
 
     assign totals[lane]    = total;
