@@ -8,6 +8,14 @@ open_stage repair
 
 adopt_into_fences
 detailed_placement
+
+# Legalisation moves the buffers of long nets, so repair once more on the
+# legal placement and legalise what that adds
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05 -few_cells
+adopt_into_fences
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

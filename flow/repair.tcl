@@ -14,6 +14,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Long broadcast nets leave repair_design with buffers over a millimetre
+# apart, at a nanosecond a stage; setup repair spaces them for delay.
+repair_timing -setup -setup_margin 0.05 -few_cells
+repair_design
+
 report_design_area
 
 save_stage repair

@@ -83,9 +83,9 @@ set_false_path -to   [concat $core_outputs $cfg_outputs]
 # ============================================================================
 
 # The resets are asynchronous, and in test mode they reach every register
-# through the synchronisers' bypass. Bound that tree to one functional
-# clk_core period, as in the functional mode.
+# through the synchronisers' bypass. The tester holds them still around each
+# shift edge, so the tree is bounded to half the 40 ns shift period.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay 7.843 -ignore_clock_latency -from $reset_ports
+set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
 # Asynchronous input: no hold relation to either clock.
 set_false_path -hold -from $reset_ports
