@@ -1,0 +1,71 @@
+==========================================
+sarabande-df integration notes
+==========================================
+
+1. Views
+========
+
+The macro is handed to chip integration as the views below. ``make handoff``
+builds them from the final layout. Until the layout is routed and signed off,
+only the netlist and the constraints can be built, and the README states the
+sign-off status.
+
+.. table:: Hand-off views
+
+   ==================  ================================================  ======================
+   View                File                                              Made by
+   ==================  ================================================  ======================
+   Layout              build/handoff/sarabande_df.gds                    GDS merge of the layout
+   Abstract            build/handoff/sarabande_df.lef                    abstract writer
+   Timing, slow        build/handoff/sarabande_df_slow.lib               one corner a session
+   Timing, fast        build/handoff/sarabande_df_fast.lib               one corner a session
+   Netlist             build/handoff/sarabande_df.v                      final netlist
+   Parasitics          build/handoff/sarabande_df_slow.spef              extraction
+   Constraints         sdc/func.sdc, sdc/shift.sdc                       committed
+   ==================  ================================================  ======================
+
+2. Placement in the chip
+========================
+
+The macro is a 2.5:1 rectangle with its long edges north and south. The
+digital downconverter must sit beside the south edge, where the 193 sample
+inputs lie, and the processor subsystem beside the north edge, where the
+AXI4-Lite port (west half) and the result stream and interrupt (east half)
+lie. Clocks, resets and scan enter at the middle of the west edge.
+
+3. Supplies
+===========
+
+The supply pins are the TopMetal1 vertical straps of VDD and VSS. The chip
+joins them from its TopMetal2 straps, which cross them at right angles, by
+vias at every crossing. TopMetal2 over the macro belongs to the chip, and the
+macro draws nothing on it. The static IR drop of the macro is held to 3% of
+the supply per rail when it is fed at every crossing with the chip's
+TopMetal2 strap pitch. The chip's own drop adds to this, so the chip's budget
+must leave room for it.
+
+4. Clocks and resets
+====================
+
+clk_core and clk_cfg must come from one source with aligned rising edges,
+clk_cfg at half the frequency. The macro times them as synchronous clocks with
+one clk_core period on every path between them. The ports of the macro are
+timed against the mean clock arrival at its registers; the insertion delay of
+each tree is stated in the timing views.
+
+rst_core_n and rst_cfg_n are asynchronous and active low, and each must stay
+low for at least two clk_cfg cycles with both clocks running. For scan,
+test_mode high opens every clock gate and takes the resets straight from the
+ports, and scan_en selects shift. The 32 chains run from scan_in[n] to
+scan_out[n] at 25 MHz.
+
+5. Software
+===========
+
+PROJ and BASE carry the array geometry. With B the 7 x 2 matrix of baselines
+from the reference element to the other seven elements, in wavelengths (east
+and north), the bearing fit's formulas give BASE[i][k] = round(1024 x B[i][k])
+and PROJ = round(16384 x pinv(B)). The direction cosines d_0 and d_1 then read
+16384 for 1.0, and the azimuth counts from east towards north in 65,536 units
+to a turn. The ambiguity vectors list the integer turns that each difference
+may have wrapped by, for the directions that the array can see.
