@@ -104,27 +104,27 @@ are ignored on writes. Configuration registers read back what was written.
 
 .. table:: Registers
 
-   ==============  ================  ======  ========  ==========================================
-   Address         Name              Access  Reset     Contents
-   ==============  ================  ======  ========  ==========================================
-   0x000           CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
-   0x004           STATUS            R/W1C   0x20      See below
-   0x008           IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY
-   0x00C           REF_ELEMENT       RW cfg  0         [2:0] reference element
-   0x010           VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
-   0x014           CYCLES            R       0         Cycles of the last completed search
-   0x020 + 4b      BIN_FREQ[b]       RW cfg  0         [23:0] frequency word of bin b, b = 0 to 3
-   0x030           CODE_I_POLY       RW cfg  0         [23:0] I code feedback mask
-   0x034           CODE_I_INIT       RW cfg  0         [23:0] I code initial state
-   0x038           CODE_Q_POLY       RW cfg  0         [23:0] Q code feedback mask
-   0x03C           CODE_Q_INIT       RW cfg  0         [23:0] Q code initial state
-   0x040 + 4(7k+i) PROJ[k][i]        RW cfg  0         [15:0] projection, k = 0 to 1, i = 0 to 6
-   0x080 + 4(2i+k) BASE[i][k]        RW cfg  0         [15:0] baseline matrix, i = 0 to 6, k = 0 to 1
-   0x0C0 + 8n      RESULT[n] low     R       0         Result word n, bits [31:0], n = 0 to 5
-   0x0C4 + 8n      RESULT[n] high    R       0         Result word n, bits [63:32]
-   0x400 + 4v      AMBIG[v]          RW cfg  0         n(v, i) at [4i+3:4i], i = 0 to 6, v = 0 to 63
-   0x800 + 4h      SURFACE[h]        R       -         Surface entry h of the readable bank
-   ==============  ================  ======  ========  ==========================================
+   ================  ================  ======  ========  ==========================================
+   Address           Name              Access  Reset     Contents
+   ================  ================  ======  ========  ==========================================
+   0x000             CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
+   0x004             STATUS            R/W1C   0x20      See below
+   0x008             IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY
+   0x00C             REF_ELEMENT       RW cfg  0         [2:0] reference element
+   0x010             VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
+   0x014             CYCLES            R       0         Cycles of the last completed search
+   0x020 + 4b        BIN_FREQ[b]       RW cfg  0         [23:0] frequency word of bin b, b = 0 to 3
+   0x030             CODE_I_POLY       RW cfg  0         [23:0] I code feedback mask
+   0x034             CODE_I_INIT       RW cfg  0         [23:0] I code initial state
+   0x038             CODE_Q_POLY       RW cfg  0         [23:0] Q code feedback mask
+   0x03C             CODE_Q_INIT       RW cfg  0         [23:0] Q code initial state
+   0x040 + 4(7k+i)   PROJ[k][i]        RW cfg  0         [15:0] projection, k = 0 to 1, i = 0 to 6
+   0x080 + 4(2i+k)   BASE[i][k]        RW cfg  0         [15:0] baseline matrix, i = 0 to 6, k = 0 to 1
+   0x0C0 + 8n        RESULT[n] low     R       0         Result word n, bits [31:0], n = 0 to 5
+   0x0C4 + 8n        RESULT[n] high    R       0         Result word n, bits [63:32]
+   0x400 + 4v        AMBIG[v]          RW cfg  0         n(v, i) at [4i+3:4i], i = 0 to 6, v = 0 to 63
+   0x800 + 4h        SURFACE[h]        R       -         Surface entry h of the readable bank
+   ================  ================  ======  ========  ==========================================
 
 .. table:: STATUS
 

@@ -479,19 +479,26 @@ TopMetal2. Static IR drop is held to 3% per rail.
 ===============
 
 The limit is 40,000 clk_core cycles from the command that starts a search to
-the last result word. The estimate at 4 groups is below.
+the last result word. The budget at 4 groups, with one squarer a group, is
+below. A search pass is its 1,024 issued reads and a gap of about 93 cycles:
+the pipeline to the lanes, the 64 squares of the last segment and the 16
+totals read under the stall.
 
 .. table:: Cycle budget, 4 groups
 
    ============================================  ========
    Phase                                         Cycles
    ============================================  ========
-   Search, 32 passes of 1,024 samples            32,768
-   Pass gaps (fill, totals read), 32 x about 30  960
-   Peak finder, one read of 512 entries          530
-   Phase passes, 2 x (1,024 + 30)                2,108
-   CORDIC, 9 vectors x 17                        153
-   Bearing fitter, 64 vectors at 16 or fewer     1,024
-   Result words                                  20
-   Total                                         37,563
+   START to the first read                       5
+   Search, 32 passes of about 1,117              35,744
+   Peak finder, one read of 512 entries          537
+   Phase passes, 2 x (1,024 + about 28)          2,105
+   Last four CORDIC runs                         57
+   Bearing fitter, 64 vectors at 12 each + 14    782
+   Azimuth CORDIC run                            20
+   Result words                                  9
+   Total                                         39,259
    ============================================  ========
+
+The bench's workload run measures 39,297 cycles from the AXI write of START
+to the last word taken, which adds the command's crossing into clk_core.

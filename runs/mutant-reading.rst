@@ -1,0 +1,41 @@
+==========================================
+Mutants on the RTL as Yosys reads it
+==========================================
+
+The sign-off command's mutant check first runs every bench run with no
+mutant on, on the RTL as Yosys reads it. That run failed at commit def8f79,
+although the same runs passed on the RTL in Verilator and Poppy::
+
+    ERROR mutants      0 of 1 items passed, 58 s
+      with no mutant on, run test=workload ... does not pass on the RTL as Yosys
+      reads it: BENCH FAIL ... case nominal word 0: 0x0000008800000089,
+      expected 0x0001008800010089
+
+The bin fields of result word 0 were 0 where 1 was expected. A per-module
+comparison of the two readings under random inputs found mismatches only in
+the register file (BIN_FREQ, PROJ and BASE) and the phase estimator (element
+phases). Each wrote a part-select at a variable position
+(``cfg_bin_freq[24 * index +: 24]``). Yosys lowers that to a mask and a data
+select at a negative offset and writes the select as a partly out-of-range
+part-select, which Verilator 5.046 wraps instead of reading as X. Bins 1 to 3
+therefore ran at frequency 0 and bin 0 won every surface entry.
+
+The register file now keeps BIN_FREQ, PROJ and BASE as word arrays that are
+packed onto the ports at fixed positions, and the phase estimator writes each
+element's slot by an equality test (commit 7680490).
+
+.. table:: Before and after
+
+   ======================================  ================  ================
+   Run                                     def8f79           7680490
+   ======================================  ================  ================
+   Bench on the Yosys reading              0 of 9            9 of 9
+   Bench on the RTL (Verilator, Poppy)     9 of 9            9 of 9
+   Mutants, all modules                    not run           30 of 30 caught
+   Mutants, control logic                  not run           19 of 20 caught
+   Coverage, lines and branches            99.2%, 98.3%      not rerun
+   ======================================  ================  ================
+
+The one control survivor (``rtl/phase_estimator.sv``, the condition that
+loads the CORDIC's input for the azimuth) is listed as a weakness of the
+bench until a run shows it.
