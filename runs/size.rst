@@ -32,6 +32,22 @@ squarer serves 64 held values at each segment end, so a task's totals are
 final 75 cycles after its last sample's issue instead of 16, which costs 48
 cycles on each of the 33 waits of a search.
 
+The same synthesis at other sizes, with one squarer a group, gives the
+counts below (commit f69012d, ``make GROUP_COUNT=N``).
+
+.. table:: Cell counts by GROUPS
+
+   ======  =========  ==============================================
+   GROUPS  Cells      Cycle bound
+   ======  =========  ==============================================
+   3       98,829     missed: the search alone takes 43 passes, over 44,000 cycles
+   4       118,436    met: 39,297 cycles
+   5       140,501    met, with 26 passes
+   ======  =========  ==============================================
+
+Three groups come nearest the estimate but cannot meet the cycle bound, so
+GROUPS is 4, 13.9% over the estimate.
+
 .. table:: Search cycles, workload run of the bench
 
    ==================================  ================
