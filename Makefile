@@ -6,13 +6,14 @@ SHELL := /bin/bash
 BUILD ?= build
 
 include tools/tools.mk
+include tools/checks.mk
 
 LAYOUT := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        timing picture check-floorplan early clean FORCE
+        timing picture check-floorplan early scan-check reset-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -107,6 +108,29 @@ check-floorplan: $(LAYOUT)/detail_place.odb
 early: $(LAYOUT)/detail_place.odb
 	signoff run signoff/sarabande_df.toml --early $(LAYOUT)/detail_place.def --out $(BUILD)/signoff/early
 
+# ============================================================================
+# Scan and reset checks
+# ============================================================================
+
+# The shift runs on the newest layout stage unless SCAN_NETLIST names another
+# netlist, and the reset check on the RTL unless RESET_RTL names other files
+SCAN_STAGE   ?= detail_place
+SCAN_NETLIST ?= $(BUILD)/scan/$(SCAN_STAGE).v
+RESET_RTL    ?= $(RTL_FILES)
+
+$(BUILD)/scan/$(SCAN_STAGE).v: $(LAYOUT)/$(SCAN_STAGE).odb flow/write_netlist.tcl
+	$(call write_netlist,$(BUILD),$(SCAN_STAGE),$@)
+
+$(BUILD)/scan/chain_lengths.hex: $(LAYOUT)/scan_stitch.odb
+	@mkdir -p $(@D)
+	awk '$$1 ~ /^[0-9]+$$/ { printf "@%x %x\n", $$1, $$3 }' $(BUILD)/reports/scan_chains.rpt > $@
+
+scan-check: $(SCAN_NETLIST) $(BUILD)/scan/chain_lengths.hex
+	$(call run_scan_shift,$(SCAN_NETLIST),$(BUILD)/scan/chain_lengths.hex,$(BUILD)/scan/scan_shift.log)
+
+reset-check:
+	$(call run_reset_x,$(RESET_RTL),$(BUILD)/reset/reset_x.log)
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
-	       $(BUILD)/signoff/early
+	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset
