@@ -355,7 +355,7 @@ module phase_estimator #(
   assign phases_done     = &converted;
 
   // A pass must leave the CORDIC before the next pass overwrites its sums.
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (step == STEP_APPLY && segment == '0) |-> convert_pending == '0 && !converting);
 
 endmodule

@@ -211,7 +211,7 @@ module sequencer #(
 
   // The scan reads one entry per cycle, which leaves the eight steps of an
   // advance done before the next block starts.
-  assert property (@(posedge clk) (state == STATE_SCAN && scan_block_end) |-> steps_left == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (state == STATE_SCAN && scan_block_end) |-> steps_left == '0);
 
   // ------------------------------------------------------------------------
   // Pass control

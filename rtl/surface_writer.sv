@@ -267,7 +267,7 @@ module surface_writer #(
 
   // Reads of a compared block fall on alternate cycles and their writes
   // three cycles later, so the port never sees both at once.
-  assert property (@(posedge clk) port_read |-> !port_write);
+  assert property (@(posedge clk) disable iff (!rst_n) port_read |-> !port_write);
 
   assign scan_valid = scan_pipe[2];
   assign scan_data  = existing;
