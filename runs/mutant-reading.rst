@@ -36,6 +36,29 @@ element's slot by an equality test (commit 7680490).
    Coverage, lines and branches            99.2%, 98.3%      not rerun
    ======================================  ================  ================
 
-The one control survivor (``rtl/phase_estimator.sv``, the condition that
-loads the CORDIC's input for the azimuth) is listed as a weakness of the
-bench until a run shows it.
+At commit c28d33e (one squarer a group, regional resets) the mutant check
+caught 28 of 30 over all modules and 18 of 20 in control logic, with three
+and one proved equivalent. The four survivors were traced and none changes
+an output that a bench can reach, so the bench was left as it is:
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - group 0's regional reset synchroniser, first stage never reset
+     - The stage only releases group 0 one cycle earlier after a reset, and the
+       group is idle for at least the 1,024 capture cycles before any START
+   * - group 0's totals_done stuck at 1 in the sequencer's wait
+     - The groups run in lockstep, so the wait ends in the same cycle on the
+       other active groups' totals_done
+   * - phase estimator, condition that loads the CORDIC's x input for the azimuth
+     - The inverted condition loads d_0 in every idle cycle up to the fitter's
+       done, after which d_0 no longer changes, so the azimuth run starts with
+       the same value; a shadow-register probe over all nine runs (173 loads,
+       17 of them azimuth loads) saw no difference
+   * - group 3's total enable without the stall term
+     - The writer stalls only after totals_done, when no total step is left,
+       so a total step never meets the stall; the group's own random-stall
+       bench catches it
