@@ -60,5 +60,5 @@ an output that a bench can reach, so the bench was left as it is:
        17 of them azimuth loads) saw no difference
    * - group 3's total enable without the stall term
      - The writer stalls only after totals_done, when no total step is left,
-       so a total step never meets the stall; the group's own random-stall
-       bench catches it
+       so a total step never meets the stall at the top level; only a bench of
+       the group alone, with stalls during the segment-end work, could show it
