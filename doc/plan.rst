@@ -418,27 +418,24 @@ scan_out tied low, and the flow stitches the chains.
 5. Floorplan
 ============
 
-The floorplan follows the data flow from south to north. The figures below
-come from the plan estimate and are replaced by the first synthesis's counts.
+The floorplan follows the data flow from south to north: samples enter on
+the south edge, the snapshot SRAMs and the read pipeline fill the south band,
+the frequency groups stand above their columns, and the control units, the
+surface SRAMs and the host ports lie along the north edge.
 
 .. table:: Bands, south to north
 
    ==========  ===========  ===========================================================
    Band        Height (um)  Contents
    ==========  ===========  ===========================================================
-   Snapshot    about 500    Elements 0 to 3 on the south core edge (MX, pins up),
-                            120 um channel, elements 4 to 7 (R0, pins down)
-   Lanes       about 680    Group g above column g, NCO, table and rotator on its south side
-   Control     about 240    Surface SRAMs at the north edge centre (R0, pins down), writer,
+   Snapshot    502.7        Elements 0 to 3 on the south core edge (MX, pins up),
+                            120 um channel, elements 4 to 7 (R0, pins down). Capture,
+                            read-data and column registers in the channel and the gaps
+   Lanes       619.9        Group g above column g, fenced to its column's width
+   Control     313.8        Surface SRAMs at the north edge centre (R0, pins down), writer,
                             peak finder, phase estimator, CORDIC, fitter, sequencer,
                             register file, result stream
    ==========  ===========  ===========================================================
-
-The die is a 2.5:1 rectangle. At 1.9 mm2 of cells and 1.36 mm2 of macros and
-63% starting utilisation, the core is about 3,650 x 1,418 um and the die about
-3,720 x 1,488 um, with a 35 um inset for the ring. Four macros of 784.48 um
-leave five gaps of (3,650 - 4 x 784.48) / 5 = 102 um, which carry all vertical
-routing across the SRAM rows, since the macros block Metal1 to Metal4.
 
 .. table:: Pin edges
 
@@ -449,6 +446,56 @@ routing across the SRAM rows, since the macros block Metal1 to Metal4.
    South  smp_valid, smp_data
    North  s_axi_* (west half), res_*, irq (east half)
    =====  =============================================================
+
+5.1 Derived sizes
+-----------------
+
+The figures below are those of the synthesis at GROUPS = 4 with one squarer
+a group (commit b5d4eb0) and of its placement (run P4 of the run table).
+
+Outline. Synthesis gives 1,975,811 um2 of cells (scan flops not yet
+swapped) and the ten SRAMs 1,360,259 um2. At 63% starting utilisation the
+core needs 5.295 mm2. A die of aspect 2.5 with a 35 um inset on every side
+then has height h with (2.5 h - 70)(h - 70) = 5.295 mm2, which gives
+h = 1,506.4 um after rounding the core to whole rows of 3.78 um: a die of
+3,766.00 x 1,506.40 um and a core of 3,696.00 x 1,436.40 um (62.8%).
+
+Snapshot band. Two rows of 191.34 um macros and a 120 um channel give
+502.7 um. Four macros of 784.48 um leave five equal gaps of
+(3,696.00 - 4 x 784.48) / 5 = 111.6 um at the core's ends and between the
+columns. The gaps carry every vertical route past the SRAM rows, since the
+macros block Metal1 to Metal4, and a 40% placement density keeps them open.
+The channel holds the read pipeline's 2,038 cells (read-data registers beside
+each macro's pins, column registers and capture), and the macros' pins face
+it from both rows.
+
+Lanes and control bands. Above the snapshot band the rows hold the groups
+and the control cells at one density: 0.672 of the free area after the
+surface SRAMs and their halos. The largest group (383,002 um2) at that
+density over a quarter of the core's width needs 617.0 um, 619.9 um in whole
+rows, which leaves 313.8 um for the control band, whose surface SRAMs take 191.34 um of it at
+the centre.
+
+Pins. The 193 sample inputs stand on the south edge in the five gaps
+(558 um of edge, over 1,100 Metal2 tracks), so that they reach the capture
+registers in the channel without crossing a macro. The 107 AXI pins take the
+west half of the north edge and the 67 result and interrupt pins the east
+half, outside the surface SRAMs. The 70 clock, reset, test and scan pins
+stand at the middle of the west edge, clk_core at its centre.
+
+Stall. The stall is computed one cycle ahead in the surface writer at the
+north centre and registered in five copies: one in each group's fence and
+one in the channel. The farthest copy lies about 1.9 mm across and 1.0 mm
+down, a whole clk_core period of 7.61 ns after uncertainty for a buffered
+wire of under 2 ns. Each copy then drives only the clock gates of its own
+region, within one fence.
+
+Broadcast. A group's S and D registers (30 bits) drive the 16 lanes inside
+a fence of about 924 x 617 um, at most about 1.5 mm of wire before a 22-bit
+accumulate. The column registers drive the group input registers across the
+die, up to 2.9 mm between column 0 and group 3, which the read pipeline gives
+a whole cycle (stage 3 to 4). Run P4 meets both at the slow corner with
+ideal clocks.
 
 6. Clocks and power
 ===================

@@ -25,9 +25,9 @@ sign-off command's bench run on the same RTL.
 | clk_cfg, AXI budget 7.1 ns | 15.686 ns | met placed | run P4 |
 | Scan shift | 40 ns | met placed | run P4 |
 | Hold | 0 ns | -0.654 ns placed (ideal clocks, SRAM inputs) | run P4; repaired after the clock tree |
-| Cells | about 104,000 | see `runs/size.rst` | synthesis |
-| Outline | 2.5:1 | 3860.56 x 1544.20 um die, 35 um inset | floorplan report |
-| Starting utilisation | 63% | 62.7% (72% placed) | floorplan report, floorplan check |
+| Cells | about 104,000 | 118,436 by unit, 120,949 flat (GROUPS = 4, `runs/size.rst`) | synthesis at commit b5d4eb0 |
+| Outline | 2.5:1 | 3766.00 x 1506.40 um die, 35 um inset | floorplan report |
+| Starting utilisation | 63% | 62.8% (72% placed) | floorplan report, floorplan check |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutant check |
 | Coverage | 90% lines and branches | 99.2% and 98.3% (at commit def8f79) | sign-off coverage check |
 | Skew, insertion delay | 0.6 ns, 3.0 ns | not built yet | |
