@@ -71,3 +71,46 @@ endef
 define run_floorplan_check
 	PLACED_DEF=$(1) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(2); exit $${PIPESTATUS[0]}
 endef
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_CORNERS := slow fast
+CHECK_MODES   := func shift
+KIT_RULES     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+LAYOUT_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# $(1): stage database, $(2): build folder. Every corner and mode runs before
+# the check fails, so that the table is whole.
+define run_clock_check
+	mkdir -p $(2)/logs $(2)/reports
+	rm -f $(2)/reports/clock_check.rpt
+	status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    for mode in $(CHECK_MODES); do \
+	        log=$(2)/logs/clock_check_$${corner}_$$mode.log; \
+	        CHECK_DB=$(abspath $(1)) CHECK_CORNER=$$corner MODE_SDC=sdc/$$mode.sdc \
+	        CLOCK_REPORT=$(abspath $(2))/reports/clock_check.rpt \
+	        $(LAYPNR) -exit flow/check_clocks.tcl > $$log 2>&1 || { status=1; grep -h "^Error\|^\[ERROR\|no clock tree" $$log; }; \
+	    done; \
+	done; \
+	cat $(2)/reports/clock_check.rpt 2> /dev/null; \
+	if [ $$status -ne 0 ]; then echo "CLOCK CHECK FAILED"; exit 1; fi
+endef
+
+# $(1): stage database, $(2): build folder
+define run_critical_report
+	mkdir -p $(2)/logs $(2)/reports
+	CHECK_DB=$(abspath $(1)) MODE_SDC=sdc/func.sdc CRITICAL_REPORT=$(abspath $(2))/reports/critical_paths.rpt \
+	$(LAYPNR) -exit flow/report_critical.tcl > $(2)/logs/critical_report.log 2>&1 || { tail -20 $(2)/logs/critical_report.log; exit 1; }
+	cat $(2)/reports/critical_paths.rpt
+endef
+
+# $(1): GDS or DEF, $(2): build folder
+define run_tm2_check
+	mkdir -p $(2)/reports
+	python3 flow/check_tm2.py $(1) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --map $(PLATFORM)/sg13g2.map \
+	    --rules $(KIT_RULES) 2> $(2)/reports/tm2_check.log | tee $(2)/reports/tm2_check.rpt; exit $${PIPESTATUS[0]}
+endef
