@@ -13,7 +13,8 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        timing picture check-floorplan early scan-check reset-check clean FORCE
+        timing picture check-floorplan clock-check critical-report tm2-check early scan-check reset-check \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -130,6 +131,29 @@ scan-check: $(SCAN_NETLIST) $(BUILD)/scan/chain_lengths.hex
 
 reset-check:
 	$(call run_reset_x,$(RESET_RTL),$(BUILD)/reset/reset_x.log)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The checks read one stage, the placed one unless named, for example
+# make clock-check CHECK_STAGE=clock_tree. The TopMetal2 check reads the
+# final GDS once it exists and the stage's DEF before.
+CHECK_STAGE ?= detail_place
+CHECK_DB    ?= $(LAYOUT)/$(CHECK_STAGE).odb
+TM2_LAYOUT  ?= $(or $(wildcard $(LAYOUT)/final.gds),$(LAYOUT)/$(CHECK_STAGE).def)
+
+# A stage writes its DEF together with its database
+$(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
+
+clock-check: $(CHECK_DB)
+	$(call run_clock_check,$(CHECK_DB),$(BUILD))
+
+critical-report: $(CHECK_DB)
+	$(call run_critical_report,$(CHECK_DB),$(BUILD))
+
+tm2-check: $(TM2_LAYOUT)
+	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
