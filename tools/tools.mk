@@ -19,7 +19,9 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 LIBERTY     := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-export PDK_ROOT FLOW_HOME THREADS
+FLOW_HOOKS := $(abspath tools/hooks.tcl)
+
+export PDK_ROOT FLOW_HOME THREADS FLOW_HOOKS
 
 # ============================================================================
 # Synthesis
