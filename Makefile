@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Synthesis and placement of sarabande_df
+# Makefile  Synthesis, placement and global routing of sarabande_df
 # ----------------------------------------------------------------------------
 
 SHELL := /bin/bash
@@ -13,8 +13,8 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        timing picture check-floorplan clock-check critical-report tm2-check early scan-check reset-check \
-        clean FORCE
+        clock-tree post-cts global-route timing picture check-floorplan clock-check critical-report \
+        tm2-check early scan-check reset-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -25,7 +25,7 @@ all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns for an edit and not for a new file date, as after a checkout
-SHARED := flow/config.tcl flow/stages.tcl sdc/func.sdc
+SHARED := flow/config.tcl flow/stages.tcl sdc/func.sdc tools/hooks.tcl
 INPUTS_synth        := design.json $(RTL_FILES) sdc/func.sdc tools/synth.tcl tools/tools.mk
 INPUTS_floorplan    := $(SHARED) flow/floorplan.tcl
 INPUTS_scan_swap    := $(SHARED) flow/scan_swap.tcl
@@ -35,6 +35,9 @@ INPUTS_global_place := $(SHARED) flow/global_place.tcl
 INPUTS_scan_stitch  := $(SHARED) flow/scan_stitch.tcl
 INPUTS_repair       := $(SHARED) flow/repair.tcl
 INPUTS_detail_place := $(SHARED) flow/detail_place.tcl
+INPUTS_clock_tree   := $(SHARED) flow/clock_tree.tcl
+INPUTS_post_cts     := $(SHARED) flow/post_cts.tcl
+INPUTS_global_route := $(SHARED) flow/global_route.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -70,6 +73,9 @@ $(LAYOUT)/global_place.odb: $(STAMPS)/global_place.sha256 $(LAYOUT)/grid.odb
 $(LAYOUT)/scan_stitch.odb:  $(STAMPS)/scan_stitch.sha256 $(LAYOUT)/global_place.odb
 $(LAYOUT)/repair.odb:       $(STAMPS)/repair.sha256 $(LAYOUT)/scan_stitch.odb
 $(LAYOUT)/detail_place.odb: $(STAMPS)/detail_place.sha256 $(LAYOUT)/repair.odb
+$(LAYOUT)/clock_tree.odb:   $(STAMPS)/clock_tree.sha256 $(LAYOUT)/detail_place.odb
+$(LAYOUT)/post_cts.odb:     $(STAMPS)/post_cts.sha256 $(LAYOUT)/clock_tree.odb
+$(LAYOUT)/global_route.odb: $(STAMPS)/global_route.sha256 $(LAYOUT)/post_cts.odb
 
 $(LAYOUT)/%.odb:
 	@echo "=== $*"
@@ -83,6 +89,9 @@ global-place: $(LAYOUT)/global_place.odb
 scan-stitch:  $(LAYOUT)/scan_stitch.odb
 repair:       $(LAYOUT)/repair.odb
 place:        $(LAYOUT)/detail_place.odb
+clock-tree:   $(LAYOUT)/clock_tree.odb
+post-cts:     $(LAYOUT)/post_cts.odb
+global-route: $(LAYOUT)/global_route.odb
 
 # ============================================================================
 # Results

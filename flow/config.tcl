@@ -102,3 +102,40 @@ set place_density            0.70
 set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_engine.u_read_reset.}
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Liberty's fanout limit of 8 binds the leaves of the tree too. The skew
+# bound is half the 0.6 ns budget, leaving the rest to the routes.
+set clock_cluster_size       8
+set clock_cluster_diameter   60
+set clock_max_skew           0.3
+set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Hold into the SRAMs' data inputs is repaired with 0.1 ns in hand
+set post_cts_setup_margin    0.05
+set post_cts_hold_margin     0.1
+
+# Fast corner views, for hold
+set fast_liberty_files       [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro [list $snapshot_macro $surface_macro] {
+    lappend fast_liberty_files $kit_memories/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# Share of each layer's tracks that global routing leaves free
+set route_adjustments {
+    Metal2  0.65
+    Metal3  0.5
+    Metal4  0.15
+    Metal5  0.15
+}

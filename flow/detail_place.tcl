@@ -13,7 +13,7 @@ detailed_placement
 # legal placement and legalise what that adds
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.05 -few_cells
+repair_failing_setup 0.05
 adopt_into_fences
 detailed_placement
 optimize_mirroring

@@ -151,7 +151,7 @@ set lanes_top    [expr {$band_top + int(ceil($lanes_height * $dbu / $row_height)
 for {set group 0} {$group < 4} {incr group} {
     set left  [expr {$group == 0 ? [$core xMin] : ([lindex $columns [expr {$group - 1}] 1] + [lindex $columns $group 0]) / 2}]
     set right [expr {$group == 3 ? [$core xMax] : ([lindex $columns $group 1] + [lindex $columns [expr {$group + 1}] 0]) / 2}]
-    fence $block group_$group INCLUSIVE [list $left $band_top $right $lanes_top] $fences(group_$group)
+    fence $block group_$group EXCLUSIVE [list $left $band_top $right $lanes_top] $fences(group_$group)
 }
 
 puts [format "read pipeline cells %d, group 0 cells %d, upper density %.3f, lanes band %.1f um (y %.1f to %.1f), largest group %.0f um2" \
@@ -161,7 +161,7 @@ puts [format "read pipeline cells %d, group 0 cells %d, upper density %.3f, lane
 # Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+place_globally $place_density $place_seed
 
 report_design_area
 

@@ -16,7 +16,7 @@ repair_design
 
 # Long broadcast nets leave repair_design with buffers over a millimetre
 # apart, at a nanosecond a stage; setup repair spaces them for delay.
-repair_timing -setup -setup_margin 0.05 -few_cells
+repair_failing_setup 0.05
 repair_design
 
 report_design_area

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] config.tcl]
+source $::env(FLOW_HOOKS)
 
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $::env(REPORT_DIR)
