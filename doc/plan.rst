@@ -511,16 +511,56 @@ ideal clocks.
    ========  ==========  ====================
 
 The timing corner is slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C)
-for hold, with 235 ps setup and 50 ps hold uncertainty and 5% OCV. The clock
-tree keeps skew below 0.6 ns and insertion delay below 3.0 ns. clk_core enters
-at the middle of the west edge, and a trunk on Metal5 with strong buffers at
-long spacing reaches the die centre and an H-tree to the four quarters.
-clk_cfg has its own smaller tree, balanced to clk_core's insertion.
+for hold, with 235 ps setup and 50 ps hold uncertainty and 5% OCV. Signals
+route on Metal2 to Metal5; Metal1 serves the cells' pins and rails.
 
-Signals route on Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal
-straps and TopMetal1 vertical straps, which are the block's supply pins.
-Metal5 straps cross each SRAM's Metal4 supply pins. Nothing is drawn on
-TopMetal2. Static IR drop is held to 3% per rail.
+6.1 Clock trees
+---------------
+
+The clock tree must keep skew below 0.6 ns and insertion delay below 3.0 ns.
+clk_core has about 17,700 register and SRAM clock pins behind 96 clock gates,
+and clk_cfg about 2,560. At IHP's fan-out limit of 8 a tree of 17,700 sinks
+needs five levels of clusters, and the port at the middle of the west edge
+lies up to 4.5 mm (Manhattan) from the farthest sink. The plan's estimate of
+about 2.4 ns of insertion is a trunk of about 1.9 mm to the die centre and
+an H-tree of about 1.1 mm to the quarters at roughly 0.3 ns a millimetre, and
+five cluster levels of about 0.2 ns.
+
+The tree builder, with its leaves bounded to clusters of 8 within 60 um and
+its skew bound to half the budget, gives the figures below on the repaired
+layout (commit 2a84ead, propagated clocks, estimated wires). It was judged
+before any trunk was built by hand, and it meets both limits, so the trunk
+stays the builder's own. clk_cfg gets delay cells at its root until its mean
+insertion matches clk_core's, so that paths between the two clocks keep
+their full clk_core period. The SRAM clock pins sit among the earliest
+sinks, which the read path can use.
+
+.. table:: Clock trees after repair, func mode
+
+   ========  ======  ==================  ===========
+   Clock     Corner  Insertion (ns)      Skew (ns)
+   ========  ======  ==================  ===========
+   clk_core  slow    2.266 to 2.552      0.286
+   clk_cfg   slow    2.457 to 2.503      0.046
+   clk_core  fast    1.136 to 1.304      0.168
+   clk_cfg   fast    1.089 to 1.138      0.049
+   ========  ======  ==================  ===========
+
+6.2 Power grid
+--------------
+
+The grid is Metal1 rails (0.44 um), Metal5 horizontal straps of 2 um at a
+60.48 um pitch, each over a rail of its own net, and TopMetal1 vertical
+straps of 4 um at a 75.6 um pitch, which are the block's supply pins. Metal5
+straps of 2 um at a 20 um pitch cross each SRAM's Metal4 supply pins.
+Nothing is drawn on TopMetal2.
+
+Static IR drop is held to 3% of the 1.2 V supply per rail (36 mV). The block
+is fed at every crossing of its TopMetal1 straps with the chip's TopMetal2
+straps, so the drop is that of the Metal5 straps and Metal1 rails between two
+TopMetal1 straps (37.8 um each way) and of the vias. The sign-off command's
+power and IR checks measure it on the routed layout with the workload's
+activity; no figure exists yet.
 
 7. Cycle budget
 ===============
