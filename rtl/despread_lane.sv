@@ -11,6 +11,9 @@ module despread_lane (
   input  logic               chip_i,
   input  logic               chip_q,
   input  logic               segment_start,
+  input  logic               hold_load,
+  input  logic [15:0]        chain_in,
+  output logic [15:0]        chain_out,
   output logic [63:0]        segment_values
 );
 
@@ -73,21 +76,32 @@ module despread_lane (
   end
 
   // --------------------------------------------------------------------------
-  // Segment hold
+  // Segment hold and chain
   // --------------------------------------------------------------------------
 
+  // After the load the four words shift one place a cycle towards PI, and
+  // MQ takes PI of the next lane up, so the words leave in the order PI, PQ,
+  // MI, MQ through chain_out.
   logic signed [15:0] plus_i_held;
   logic signed [15:0] plus_q_held;
   logic signed [15:0] minus_i_held;
   logic signed [15:0] minus_q_held;
 
   always_ff @(posedge hold_clk) begin
-    plus_i_held  <= plus_i[21:6];
-    plus_q_held  <= plus_q[21:6];
-    minus_i_held <= minus_i[21:6];
-    minus_q_held <= minus_q[21:6];
+    if (hold_load) begin
+      plus_i_held  <= plus_i[21:6];
+      plus_q_held  <= plus_q[21:6];
+      minus_i_held <= minus_i[21:6];
+      minus_q_held <= minus_q[21:6];
+    end else begin
+      plus_i_held  <= plus_q_held;
+      plus_q_held  <= minus_i_held;
+      minus_i_held <= minus_q_held;
+      minus_q_held <= chain_in;
+    end
   end
 
+  assign chain_out      = plus_i_held;
   assign segment_values = {minus_q_held, minus_i_held, plus_q_held, plus_i_held};
 
 endmodule

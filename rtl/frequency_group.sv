@@ -285,12 +285,13 @@ module frequency_group #(
   // Segment end sequence (cycles 8 to 76)
   // --------------------------------------------------------------------------
 
-  // The holds load at the end of cycle 8. In cycles 9 to 72 the unit selects
-  // the 64 held values in turn, PI, PQ, MI and MQ of lane 0 first, and value
-  // n reaches the operand register in cycle n + 10, the square register in
-  // cycle n + 11 and the figure register in cycle n + 12. The total of lane
-  // k adds in cycles 4k + 13 and 4k + 15, so the last total is complete in
-  // cycle 76.
+  // The holds load at the end of cycle 8 and shift towards lane 0 at the end
+  // of cycles 9 to 72, so lane 0 shows the 64 held values in turn, PI, PQ, MI
+  // and MQ of lane 0 first, and seg_values still sees the loaded holds in
+  // cycle 9. Value n reaches the operand register in cycle n + 10, the square
+  // register in cycle n + 11 and the figure register in cycle n + 12. The
+  // total of lane k adds in cycles 4k + 13 and 4k + 15, so the last total is
+  // complete in cycle 76.
   logic [9:8] segment_step;
   logic       select_active;
   logic [5:0] select_index;
@@ -349,7 +350,7 @@ module frequency_group #(
   end
 
   assign accumulate_enable = !stall && stage7_valid;
-  assign hold_enable       = !stall && segment_step[8];
+  assign hold_enable       = !stall && (segment_step[8] || select_active);
   assign square_enable     = !stall && (select_active || operand_valid);
   assign figure_enable     = !stall && square_valid;
 
@@ -368,7 +369,11 @@ module frequency_group #(
   // Lanes
   // --------------------------------------------------------------------------
 
+  // Lane j passes its words to lane j - 1, and zero enters at lane 15.
   logic [15:0][63:0] lane_segment_values;
+  logic [16:0][15:0] chain_words;
+
+  assign chain_words[16] = '0;
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
     despread_lane u_lane (
@@ -380,6 +385,9 @@ module frequency_group #(
       .chip_i         (lane_i[lane]),
       .chip_q         (lane_q[lane]),
       .segment_start  (segment_start),
+      .hold_load      (segment_step[8]),
+      .chain_in       (chain_words[lane + 1]),
+      .chain_out      (chain_words[lane]),
       .segment_values (lane_segment_values[lane])
     );
   end
@@ -392,8 +400,7 @@ module frequency_group #(
     .square_clk     (square_clk),
     .figure_clk     (figure_clk),
     .total_clk      (total_clk),
-    .held_values    (lane_segment_values),
-    .operand_select (select_index),
+    .chain_word     (chain_words[0]),
     .figure_load    (figure_load),
     .figure_negate  (figure_negate),
     .read_lane      (read_lane),
@@ -424,6 +431,7 @@ module frequency_group #(
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_i));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_q));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(select_index));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_segment_values));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.operand));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.square));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.figure));

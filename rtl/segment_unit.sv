@@ -3,31 +3,26 @@
 // ----------------------------------------------------------------------------
 
 module segment_unit (
-  input  logic              square_clk,
-  input  logic              figure_clk,
-  input  logic [15:0]       total_clk,
-  input  logic [15:0][63:0] held_values,
-  input  logic [5:0]        operand_select,
-  input  logic              figure_load,
-  input  logic              figure_negate,
-  input  logic [3:0]        read_lane,
-  input  logic              total_restart,
-  output logic [31:0]       read_total
+  input  logic        square_clk,
+  input  logic        figure_clk,
+  input  logic [15:0] total_clk,
+  input  logic [15:0] chain_word,
+  input  logic        figure_load,
+  input  logic        figure_negate,
+  input  logic [3:0]  read_lane,
+  input  logic        total_restart,
+  output logic [31:0] read_total
 );
 
   // --------------------------------------------------------------------------
   // Squarer
   // --------------------------------------------------------------------------
 
-  // Value n is value n mod 4 (PI, PQ, MI, MQ) of lane n / 4.
-  logic        [63:0][15:0] held_words;
-  logic signed [15:0]       operand;
-  logic        [30:0]       square;
-
-  assign held_words = held_values;
+  logic signed [15:0] operand;
+  logic        [30:0] square;
 
   always_ff @(posedge square_clk) begin
-    operand <= held_words[operand_select];
+    operand <= chain_word;
     square  <= 31'(operand * operand);
   end
 
