@@ -13,8 +13,7 @@ module despread_lane (
   input  logic               segment_start,
   input  logic               hold_load,
   input  logic [15:0]        chain_in,
-  output logic [15:0]        chain_out,
-  output logic [63:0]        segment_values
+  output logic [15:0]        chain_out
 );
 
   // --------------------------------------------------------------------------
@@ -101,7 +100,6 @@ module despread_lane (
     end
   end
 
-  assign chain_out      = plus_i_held;
-  assign segment_values = {minus_q_held, minus_i_held, plus_q_held, plus_i_held};
+  assign chain_out = plus_i_held;
 
 endmodule

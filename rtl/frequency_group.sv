@@ -51,11 +51,13 @@ module frequency_group #(
   logic        hold_clk;
   logic        square_clk;
   logic        figure_clk;
+  logic        capture_clk;
   logic [15:0] total_clk;
   logic        accumulate_enable;
   logic        hold_enable;
   logic        square_enable;
   logic        figure_enable;
+  logic        capture_enable;
   logic [15:0] total_enable;
 
   clock_gate u_group_gate (
@@ -91,6 +93,13 @@ module frequency_group #(
     .enable    (figure_enable),
     .test_mode (test_mode),
     .gated_clk (figure_clk)
+  );
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_enable),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
   );
 
   for (genvar lane = 0; lane < 16; lane++) begin : gen_total_gate
@@ -287,12 +296,11 @@ module frequency_group #(
 
   // The holds load at the end of cycle 8 and shift towards lane 0 at the end
   // of cycles 9 to 72, so lane 0 shows the 64 held values in turn, PI, PQ, MI
-  // and MQ of lane 0 first, and seg_values still sees the loaded holds in
-  // cycle 9. Value n reaches the operand register in cycle n + 10, the square
-  // register in cycle n + 11 and the figure register in cycle n + 12. The
-  // total of lane k adds in cycles 4k + 13 and 4k + 15, so the last total is
-  // complete in cycle 76.
-  logic [9:8] segment_step;
+  // and MQ of lane 0 first. Value n reaches the operand register in cycle
+  // n + 10, the square register in cycle n + 11 and the figure register in
+  // cycle n + 12. The total of lane k adds in cycles 4k + 13 and 4k + 15, so
+  // the last total is complete in cycle 76.
+  logic       load_holds;
   logic       select_active;
   logic [5:0] select_index;
   logic       operand_valid;
@@ -309,7 +317,7 @@ module frequency_group #(
 
   always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment_step    <= '0;
+      load_holds      <= 1'b0;
       select_active   <= 1'b0;
       select_index    <= '0;
       operand_valid   <= 1'b0;
@@ -324,9 +332,9 @@ module frequency_group #(
       final_total     <= 1'b0;
       totals_complete <= 1'b0;
     end else begin
-      segment_step <= {segment_step[8], segment_end};
+      load_holds <= segment_end;
 
-      if (segment_step[8]) begin
+      if (load_holds) begin
         select_active <= 1'b1;
         select_index  <= '0;
       end else if (select_active) begin
@@ -350,7 +358,7 @@ module frequency_group #(
   end
 
   assign accumulate_enable = !stall && stage7_valid;
-  assign hold_enable       = !stall && (segment_step[8] || select_active);
+  assign hold_enable       = !stall && (load_holds || select_active);
   assign square_enable     = !stall && (select_active || operand_valid);
   assign figure_enable     = !stall && square_valid;
 
@@ -370,7 +378,6 @@ module frequency_group #(
   // --------------------------------------------------------------------------
 
   // Lane j passes its words to lane j - 1, and zero enters at lane 15.
-  logic [15:0][63:0] lane_segment_values;
   logic [16:0][15:0] chain_words;
 
   assign chain_words[16] = '0;
@@ -385,10 +392,9 @@ module frequency_group #(
       .chip_i         (lane_i[lane]),
       .chip_q         (lane_q[lane]),
       .segment_start  (segment_start),
-      .hold_load      (segment_step[8]),
+      .hold_load      (load_holds),
       .chain_in       (chain_words[lane + 1]),
-      .chain_out      (chain_words[lane]),
-      .segment_values (lane_segment_values[lane])
+      .chain_out      (chain_words[lane])
     );
   end
 
@@ -409,14 +415,41 @@ module frequency_group #(
   );
 
   // --------------------------------------------------------------------------
+  // Segment values of the selected lane (cycles 9 + 4j to 13 + 4j)
+  // --------------------------------------------------------------------------
+
+  // The lane select is static through a phase pass. The four words of lane
+  // j pass lane 0 in cycles 9 + 4j to 12 + 4j and shift in from the top, so
+  // PI ends in the low word. The words hold until the next segment's capture.
+  logic [3:0] capture_lane;
+  logic       capture_active;
+  logic       capture_done;
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_lane <= '0;
+      capture_done <= 1'b0;
+    end else begin
+      capture_lane <= seg_lane;
+      capture_done <= capture_active && select_index[1:0] == 2'd3;
+    end
+  end
+
+  assign capture_active = select_active && select_index[5:2] == capture_lane;
+  assign capture_enable = !stall && capture_active;
+
+  always_ff @(posedge capture_clk) begin
+    seg_values <= {chain_words[0], seg_values[63:16]};
+  end
+
+  // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
 
   // A pulse register that is frozen by the stall shows only in the cycle in
   // which the group clock runs again, so it is seen exactly once.
-  assign seg_valid   = segment_step[9] && !stall;
+  assign seg_valid   = capture_done && !stall;
   assign totals_done = totals_complete && !stall;
-  assign seg_values  = lane_segment_values[seg_lane];
 
   // --------------------------------------------------------------------------
   // Stall assertions
@@ -431,11 +464,20 @@ module frequency_group #(
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_i));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[0].u_lane.minus_q));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(select_index));
-  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(lane_segment_values));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(capture_lane));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(capture_done));
+  assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(seg_values));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.operand));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.square));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.figure));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.totals));
   assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(u_segment_unit.saturated));
+
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_hold_check
+    assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[lane].u_lane.plus_i_held));
+    assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[lane].u_lane.plus_q_held));
+    assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[lane].u_lane.minus_i_held));
+    assert property (@(posedge clk) disable iff (test_mode) stall |=> $stable(gen_lane[lane].u_lane.minus_q_held));
+  end
 
 endmodule
