@@ -156,6 +156,11 @@ foreach inst [concat $snapshots $surfaces] {
     $inst setPlacementStatus FIRM
 }
 
+# The slot between the two banks is closed to cells. Cells placed there had
+# every route to them squeezed between two macros that block Metal1 to
+# Metal4, which made the worst crowding of global routing (156%).
+create_blockage -region [list [expr {[lindex $bank_x 0] + $surface_width}] $surface_row [lindex $bank_x 1] $core_top]
+
 # ============================================================================
 # Keep-outs
 # ============================================================================
