@@ -110,6 +110,25 @@ foreach net_name {VSS VDD} offset [list $strap_offset [expr {$strap_offset + $st
 }
 puts "Metal5 strap pieces drawn: $straps"
 
+# Where a row stops short of a macro's halo under a TopMetal1 strap, the
+# stack from the rail is clipped to a single TopVia1 cut, which breaks the
+# rule on cuts under wide metal. The rail reaches the grid through its other
+# crossings, so those single cuts are taken out.
+set single_cuts 0
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set params [[$box getBlockVia] getViaParams]
+            if {[[$params getCutLayer] getName] ne "TopVia1"} continue
+            if {[$params getNumCutRows] * [$params getNumCutCols] > 1} continue
+            odb::dbSBox_destroy $box
+            incr single_cuts
+        }
+    }
+}
+puts "single TopVia1 cuts taken out: $single_cuts"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
