@@ -13,7 +13,7 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        clock-tree post-cts global-route timing picture check-floorplan clock-check critical-report \
+        clock-tree post-cts global-route route gds timing picture check-floorplan clock-check critical-report \
         tm2-check early scan-check reset-check clean FORCE
 .DELETE_ON_ERROR:
 
@@ -38,6 +38,7 @@ INPUTS_detail_place := $(SHARED) flow/detail_place.tcl
 INPUTS_clock_tree   := $(SHARED) flow/clock_tree.tcl
 INPUTS_post_cts     := $(SHARED) flow/post_cts.tcl
 INPUTS_global_route := $(SHARED) flow/global_route.tcl
+INPUTS_detail_route := $(SHARED) flow/detail_route.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -76,6 +77,7 @@ $(LAYOUT)/detail_place.odb: $(STAMPS)/detail_place.sha256 $(LAYOUT)/repair.odb
 $(LAYOUT)/clock_tree.odb:   $(STAMPS)/clock_tree.sha256 $(LAYOUT)/detail_place.odb
 $(LAYOUT)/post_cts.odb:     $(STAMPS)/post_cts.sha256 $(LAYOUT)/clock_tree.odb
 $(LAYOUT)/global_route.odb: $(STAMPS)/global_route.sha256 $(LAYOUT)/post_cts.odb
+$(LAYOUT)/detail_route.odb: $(STAMPS)/detail_route.sha256 $(LAYOUT)/global_route.odb
 
 $(LAYOUT)/%.odb:
 	@echo "=== $*"
@@ -92,6 +94,23 @@ place:        $(LAYOUT)/detail_place.odb
 clock-tree:   $(LAYOUT)/clock_tree.odb
 post-cts:     $(LAYOUT)/post_cts.odb
 global-route: $(LAYOUT)/global_route.odb
+route:        $(LAYOUT)/detail_route.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The routed DEF with the kit's cell and SRAM layouts
+LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+              $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+$(LAYOUT)/final.def: $(LAYOUT)/detail_route.odb ;
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(LAYOUT_GDS),--cells $(gds)) --map $(PLATFORM)/sg13g2.map
+
+gds: $(LAYOUT)/final.gds
 
 # ============================================================================
 # Results
