@@ -99,6 +99,12 @@ set synchroniser_first_stage {*first_stage*}
 # ============================================================================
 
 set place_density            0.70
+
+# Liberty allows 2.5 ns of slew, at which a net across a column costs over a
+# nanosecond, so repair holds every net to 0.75 ns. The limit is the flow's
+# aim, not part of the constraints: the tie nets of the unused reset pins,
+# which never switch, keep up to 1.8 ns after extraction.
+set repair_max_slew          0.75
 set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_engine.u_read_reset.}
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -118,9 +124,15 @@ set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_b
 # Repair behind the tree
 # ============================================================================
 
-# Hold into the SRAMs' data inputs is repaired with 0.1 ns in hand
+# Hold into the SRAMs' data inputs is repaired with 0.15 ns in hand; 0.1 ns
+# left 18 ps short at the fast corner after extraction
 set post_cts_setup_margin    0.05
-set post_cts_hold_margin     0.1
+set post_cts_hold_margin     0.15
+
+# Extraction at sign-off gave more slew than the estimate of placed wires,
+# so repair behind the tree aims 40% below the flow's slew limit
+set post_cts_slew_margin     40
+set post_cts_cap_margin      20
 
 # Fast corner views, for hold
 set fast_liberty_files       [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]

@@ -42,7 +42,7 @@ leave_crosstalk_alone
 
 # The tree builder moved the clock gates to their registers, which left
 # long enable and test nets behind them
-repair_design
+repair_design -slew_margin $post_cts_slew_margin -cap_margin $post_cts_cap_margin
 repair_timing -setup -setup_margin $post_cts_setup_margin
 repair_timing -hold -hold_margin $post_cts_hold_margin
 
@@ -52,7 +52,7 @@ detailed_placement
 # Legalisation moves hold and repair buffers, so repair once more on the
 # legal placement and legalise what that adds
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $post_cts_slew_margin -cap_margin $post_cts_cap_margin
 repair_failing_setup $post_cts_setup_margin
 repair_timing -hold -hold_margin $post_cts_hold_margin
 adopt_into_fences

@@ -21,7 +21,9 @@ proc read_timing_views {} {
 # Timing for the flow leaves scan_en and test_mode free, so that repair
 # sees the shift paths and buffers both nets. The modes' SDC files hold them.
 proc read_constraints {} {
+    global repair_max_slew
     read_sdc $::env(SDC_FILE)
+    set_max_transition $repair_max_slew [current_design]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     source $::platform/setRC.tcl

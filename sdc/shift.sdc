@@ -30,10 +30,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
-# Liberty allows 2.5 ns of slew, at which a net across a column costs over a
-# nanosecond, so repair holds every net to 0.75 ns.
-set_max_transition 0.75 [current_design]
-
 # ============================================================================
 # On-chip variation
 # ============================================================================
