@@ -13,7 +13,7 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        clock-tree post-cts global-route route gds timing picture check-floorplan clock-check critical-report \
+        clock-tree post-cts global-route route gds route-check timing picture check-floorplan clock-check critical-report \
         tm2-check early scan-check reset-check clean FORCE
 .DELETE_ON_ERROR:
 
@@ -111,6 +111,15 @@ $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/write_gds.py
 	    $(foreach gds,$(LAYOUT_GDS),--cells $(gds)) --map $(PLATFORM)/sg13g2.map
 
 gds: $(LAYOUT)/final.gds
+
+# The router's and the antenna check's reports list violations only, so
+# either one with a line in it fails
+route-check: $(LAYOUT)/detail_route.odb
+	@for report in $(BUILD)/reports/detail_route_drc.rpt $(BUILD)/reports/antenna.rpt; do \
+	    test -f $$report || { echo "ROUTE CHECK FAILED: no $$report"; exit 1; }; \
+	    echo "$$report: $$(grep -c 'violation type' $$report) router violations, $$(wc -l < $$report) lines"; \
+	    test ! -s $$report || { echo "ROUTE CHECK FAILED: $$report"; exit 1; }; \
+	done; echo "ROUTE CHECK PASSED"
 
 # ============================================================================
 # Results
