@@ -11,19 +11,28 @@ layout is routed. Area is the placed design area with the ten SRAMs
 
 .. table:: Runs
 
-   ====  =======  ===================  ============  ==========  ==========  =========  ========  =====  ====================
-   Run   Commit   Stage reached        Mode          WNS (ns)    TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)
-   ====  =======  ===================  ============  ==========  ==========  =========  ========  =====  ====================
-   P1    8731bc6  detailed placement   func          -4.241      -245.608    -0.709     0.099     -      3,880,317 (70%)
-   P2    4fff669  detailed placement   func          -0.204      -0.361      -0.680     0.100     -      3,942,871 (71%)
-   P3    b5d4eb0  detailed placement   func          -0.445      -1.088      -0.654     0.096     -      3,786,594 (71%)
-   P4    f958809  detailed placement   func          +0.337      0.000       -0.654     0.096     -      3,828,235 (72%)
-   P4    f958809  detailed placement   shift         met         0.000       -0.654     0.096     -      3,828,235 (72%)
-   ====  =======  ===================  ============  ==========  ==========  =========  ========  =====  ====================
+   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
+   Run   Commit   Stage reached        Mode          WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
+   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
+   P1    8731bc6  detailed placement   func          -4.241      -245.608    -0.709      0.099     -      3,880,317 (70%)
+   P2    4fff669  detailed placement   func          -0.204      -0.361      -0.680      0.100     -      3,942,871 (71%)
+   P3    b5d4eb0  detailed placement   func          -0.445      -1.088      -0.654      0.096     -      3,786,594 (71%)
+   P4    f958809  detailed placement   func          +0.337      0.000       -0.654      0.096     -      3,828,235 (72%)
+   P4    f958809  detailed placement   shift         met         0.000       -0.654      0.096     -      3,828,235 (72%)
+   T1    2a84ead  global routing       func          0.000       0.000       +0.165      193,243   -      3,951,649 (74%)
+   T2    df5575f  global routing       func          -           -           -           85,171    -      -
+   T3    d5796ad  global routing       func          -           -           -           53,235    -      -
+   T4    f5bd678  global routing       func          0.000       0.000       -0.001      4,442     -      -
+   R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  0         0      see signoff-1.rst
+   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
-The hold figures are the snapshot SRAMs' data-input hold (0.94 ns at the slow
-corner) against ideal clocks; hold repair follows the clock tree. No run has
-been routed, so there is no DRC count yet.
+Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
+at the slow corner) against ideal clocks; hold repair follows the clock tree.
+From T1 on the clocks are propagated and the figures are the flow's own at
+the slow corner on estimated (T1) or global-routing (T4) wires; overflow is
+global routing's, and DRC is the detailed router's count. Rows marked (S)
+come from the sign-off command's whole run on extracted parasitics, where
+setup met at every corner and hold missed at the fast corner.
 
 .. table:: Records
 
@@ -34,4 +43,6 @@ been routed, so there is no DRC count yet.
    mutant-reading.rst                   Configuration words written at fixed positions
    placement-fences.rst                 Fences for the read pipeline and the groups; slew limit
    placement-repair.rst                 Setup repair on the legal placement; shift reset bound
+   clock-tree-route.rst                 Tree built with fences lifted; hold chain; SRAM slot closed
+   signoff-1.rst                        First whole sign-off run on the routed layout
    ===================================  ======================================================

@@ -10,58 +10,63 @@ result words. The host programs it over AXI4-Lite.
 
 ![Placed layout, run P4](runs/placed.png)
 
-The layout is placed, not routed, so the design is **not signed off**.
+The layout is routed with no router violation, and the first whole run of
+the sign-off command on it fails on three items, so the design is **not
+signed off** (`runs/signoff-1.rst`).
 
 ## Targets and results
 
-The figures come from commit f958809 (run P4 of `runs/runs.rst`) and the
-sign-off command's bench run on the same RTL.
+The figures come from the sign-off command's whole run on commit 4b172ef
+(`runs/signoff-1.rst`) unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Start to last result word | 40,000 cycles | 39,297 cycles | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 9 of 9 runs pass | `signoff run --only bench` |
-| clk_core | 7.843 ns, slow corner | +0.337 ns placed (ideal clocks) | run P4 |
-| clk_cfg, AXI budget 7.1 ns | 15.686 ns | met placed | run P4 |
-| Scan shift | 40 ns | met placed | run P4 |
-| Hold | 0 ns | -0.654 ns placed (ideal clocks, SRAM inputs) | run P4; repaired after the clock tree |
-| Cells | about 104,000 | 118,436 by unit, 120,949 flat (GROUPS = 4, `runs/size.rst`) | synthesis at commit b5d4eb0 |
+| Start to last result word | 40,000 cycles | 39,361 cycles | bench workload run (`FIGURE bearing_cycles`), commit d5796ad |
+| Results bit-exact against the model | all runs | 9 of 9 runs pass on RTL and both netlists | sign-off bench and gatesim |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | met in both modes at every corner | sign-off slack |
+| Hold | 0 ns, all corners | -0.018 ns at the fast corner, 3 SRAM data inputs | sign-off slack |
+| Slew | 0.75 ns (constraints) | 5,945 pins over at the slow corner, worst 1.765 ns | sign-off electrical |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.286 ns, 2.552 ns (clk_core, slow corner) | clock check, commit 2a84ead |
+| Cells | about 104,000 | 118,436 by unit, 120,949 flat (GROUPS = 4) | `runs/size.rst` |
 | Outline | 2.5:1 | 3766.00 x 1506.40 um die, 35 um inset | floorplan report |
-| Starting utilisation | 63% | 62.8% (72% placed) | floorplan report, floorplan check |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off mutant check |
-| Coverage | 90% lines and branches | 99.2% and 98.3% (at commit def8f79) | sign-off coverage check |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | not built yet | |
-| IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Starting utilisation | 63% | 62.8% | floorplan report |
+| Routing | no violation | 0 router violations, 0 antenna violations | sign-off routing and antenna |
+| IR drop | 3% per rail | passes (fed over the TopMetal1 pins) | sign-off ir |
+| LVS | clean | passes | sign-off lvs |
+| DRC | clean, no waiver | not finished at the time of writing | sign-off drc |
+| Mutants caught | 26 of 30, 14 of 20 | passes | sign-off mutants |
+| Coverage | 90% lines and branches | passes | sign-off coverage |
 
 ## Status
 
 Closed: specification, reference model and cases, full RTL at GROUPS = 4,
 testbench, constraints for both modes, synthesis, floorplan, power grid, scan
-insertion in 32 chains, placement with setup met at the slow corner, and
-equivalence of the synthesised netlist with the RTL. Open: clock trees, hold
-repair, routing, GDS, the whole sign-off run, the scan shift simulation, the
-four-state reset simulation and the electromigration check. `signoff/pending`
-lists every open sign-off item.
+in 32 chains with its shift simulation, the four-state reset simulation,
+placement, clock trees within their limits, routing without violations, GDS,
+and equivalence of the netlists with the RTL. Open: the slew and hold misses
+and the unread-input listing of the first whole sign-off run, the DRC
+verdict, the electromigration check and the hand-off views (LEF, Liberty).
+`signoff/pending` lists every open sign-off item.
 
 ## Building
 
 The project needs the tools installed on this machine: the sign-off command
-`signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, Python 3
-with NumPy, and the synthesis, place-and-route, simulation and equivalence
-tools that `tools/README.rst` names with their versions and steps. Everything
-that names those tools stands in `tools/`.
+`signoff`, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, KLayout's Python
+module, Verilator, Python 3 with NumPy, and the synthesis, place-and-route,
+simulation and equivalence tools that `tools/README.rst` names with their
+versions and steps. Everything that names those tools stands in `tools/`.
 
 The test command, which CI runs, is:
 
     bash .ci/run
 
 It checks the model, runs the testbench and mutants through the sign-off
-command, synthesises and places the design at full size, checks the floorplan
-and scan targets, proves the netlist equal to the RTL and runs the early
-sign-off on the placed layout. `make place` alone builds the layout into
-`build/`; `make timing`, `make picture` and `make check-floorplan` report on
-it.
+command, synthesises, places, builds the clock trees, routes and writes the
+GDS at full size, checks the routing, floorplan, scan, clock and TopMetal2
+targets, runs the scan shift and reset simulations, proves the netlist equal
+to the RTL and runs the early sign-off on the placed layout. `make gds`
+builds the layout into `build/`; `signoff run signoff/sarabande_df.toml`
+runs the whole sign-off on it.
 
 ## Documents
 
