@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check clean FORCE
+        tm2-check early scan-check reset-check signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -191,6 +191,21 @@ critical-report: $(CHECK_DB)
 
 tm2-check: $(TM2_LAYOUT)
 	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run on the final layout, then the project's own checks
+# of the targets that it does not measure
+signoff: $(LAYOUT)/final.gds
+	@failed=""; \
+	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
+	for check in route-check "clock-check CHECK_STAGE=detail_route" tm2-check \
+	             "critical-report CHECK_STAGE=detail_route" "scan-check SCAN_STAGE=detail_route" reset-check; do \
+	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
