@@ -23,7 +23,8 @@ layout is routed. Area is the placed design area with the ten SRAMs
    T2    df5575f  global routing       func          -           -           -           85,171    -      -
    T3    d5796ad  global routing       func          -           -           -           53,235    -      -
    T4    f5bd678  global routing       func          0.000       0.000       -0.001      4,442     -      -
-   R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  0         0      see signoff-1.rst
+   R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  4,442     0      see signoff-1.rst
+   R2    f278253  detailed routing     func          +0.471 (S)  0.000       +0.057 (S)  5,365     0      see signoff-1.rst
    ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns

@@ -63,5 +63,31 @@ The three failures and what followed (commits f278253 and 783f2c3):
   18,700 cells and took global routing from 4,442 (T4) to 225,380 tracks of
   overflow, and was dropped.
 
-Not run in this record: the whole run on the layout of those commits, and
-the DRC deck to its end.
+Second run
+==========
+
+The layout rebuilt with those fixes (commit f278253's flow, global routing
+overflow 5,365, no router or antenna violation) went through every check
+but the DRC deck, again outside the checkout, with 6 cores:
+
+.. code-block:: text
+
+   PASS  design, size, bench, placement, structure (7 of 7), grid, antenna,
+         crossings, coverage, equiv, parasitics, macros, corners,
+         exceptions, clocks, constrained, sdc
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   ERROR lvs          3 of 4 items passed
+           error run: signoff itself failed (AttributeError("'NoneType' object
+           has no attribute 'begin_shapes_rec'"))
+
+Setup met by +0.471 ns and hold by +0.057 ns over both modes and all
+corners. The LVS check stopped inside the sign-off command while it built
+its view of a cell master from the GDS; the first run's LVS had passed on
+the previous layout of the same flow and GDS writer. The cause is not
+established, and the item stays open. The power, gatesim, mutants,
+routing, ir and rtl checks of this run had not finished when this record
+was written.
+
+Not run in this record: the DRC deck to its end on either layout, and a
+whole run on one layout with every check finished.
