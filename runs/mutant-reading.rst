@@ -4,7 +4,7 @@ Mutants on the RTL as Yosys reads it
 
 The sign-off command's mutant check first runs every bench run with no
 mutant on, on the RTL as Yosys reads it. That run failed at commit def8f79,
-although the same runs passed on the RTL in Verilator and Poppy::
+although the same runs passed on the RTL in Verilator and in the four-state simulator::
 
     ERROR mutants      0 of 1 items passed, 58 s
       with no mutant on, run test=workload ... does not pass on the RTL as Yosys
@@ -30,7 +30,7 @@ element's slot by an equality test (commit 7680490).
    Run                                     def8f79           7680490
    ======================================  ================  ================
    Bench on the Yosys reading              0 of 9            9 of 9
-   Bench on the RTL (Verilator, Poppy)     9 of 9            9 of 9
+   Bench on the RTL (both simulators)      9 of 9            9 of 9
    Mutants, all modules                    not run           30 of 30 caught
    Mutants, control logic                  not run           19 of 20 caught
    Coverage, lines and branches            99.2%, 98.3%      not rerun
