@@ -79,6 +79,7 @@ but the DRC deck, again outside the checkout, with 6 cores:
    PASS  slack        39 of 39 items passed
    PASS  routing      6 of 6 items passed
    PASS  power        4 of 4 items passed
+   PASS  gatesim, ir, rtl, mutants, goals
    ERROR lvs          3 of 4 items passed
            error run: signoff itself failed (AttributeError("'NoneType' object
            has no attribute 'begin_shapes_rec'"))
@@ -87,8 +88,9 @@ Setup met by +0.471 ns and hold by +0.057 ns over both modes and all
 corners. The LVS check stopped inside the sign-off command while it built
 its view of a cell master from the GDS; the first run's LVS had passed on
 the previous layout of the same flow and GDS writer. The cause is not
-established, and the item stays open. The gatesim, mutants, ir and
-rtl checks of this run had not finished when this record was written.
+established, and the item stays open. The run's verdict was SIGNOFF FAIL
+with 26 checks passed, LVS failed and the DRC deck not run.
 
-Not run in this record: the DRC deck to its end on either layout, and a
-whole run on one layout with every check finished.
+Not run in this record: the DRC deck to its end on either layout. On the
+first layout its part of extra rules that runs on one core had not finished
+after 85 minutes, so the first run has no verdict either.

@@ -10,10 +10,10 @@ result words. The host programs it over AXI4-Lite.
 
 ![Placed layout, run P4](runs/placed.png)
 
-The layout is routed with no router violation. The sign-off command's runs
-on it pass every check that finished except LVS on the latest layout, where
-the command stopped with an internal error, and the DRC deck has not yet
-run to its end, so the design is **not signed off** (`runs/signoff-1.rst`).
+The layout is routed with no router violation. The sign-off command's second
+run on it passed 26 checks; LVS stopped with an error inside the command and
+the DRC deck has not yet run to its end, so the design is **not signed off**
+(`runs/signoff-1.rst`).
 
 ## Targets and results
 
