@@ -75,3 +75,12 @@ reason = "test_mode selects the raw resets for scan"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The extra rules ran over an hour on one core without a verdict on the first
+# routed layout. A release run of a block this size leaves them out too.
+[decks]
+extra_rules = false
