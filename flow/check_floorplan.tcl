@@ -351,5 +351,49 @@ while {[llength $nets]} {
 verdict "scan enable tree" [expr {$enables == $scan_flops && $widest <= 8 && ![llength $strays]}] \
     "$enables of $scan_flops scan enables, at most $widest loads a net, [llength $strays] other loads"
 
+# ============================================================================
+# Density by band
+# ============================================================================
+
+proc overlap {a b} {
+    set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+    set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+    expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}
+}
+
+set bands {}
+set lanes_top [$core yMin]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend bands [$region getName] $rect
+        set lanes_top [expr {max($lanes_top, [$box yMax])}]
+    }
+}
+lappend bands control [list [$core xMin] $lanes_top [$core xMax] [$core yMax]]
+
+puts [format "     %-14s %12s %12s %8s" band "cells (um2)" "free (um2)" density]
+foreach {name rect} $bands {
+    set free [overlap $rect $rect]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set free [expr {$free - [overlap $rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]}]
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x >= [lindex $rect 0] && $x < [lindex $rect 2] && $y >= [lindex $rect 1] && $y < [lindex $rect 3]} {
+            set area [expr {$area + [overlap $rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]}]
+        }
+    }
+    set scale [expr {double($dbu) * $dbu}]
+    puts [format "     %-14s %12.0f %12.0f %8.3f" $name [expr {$area / $scale}] [expr {$free / $scale}] \
+        [expr {$free > 0 ? $area / $free : 0.0}]]
+}
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]
