@@ -116,3 +116,37 @@ define run_tm2_check
 	python3 flow/check_tm2.py $(1) $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) --map $(PLATFORM)/sg13g2.map \
 	    --rules $(KIT_RULES) 2> $(2)/reports/tm2_check.log | tee $(2)/reports/tm2_check.rpt; exit $${PIPESTATUS[0]}
 endef
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEWS   := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+SPEF_slow       := slow_1p08V_125C.spef
+SPEF_fast       := fast_1p32V_m40C.spef
+
+# $(1): layout folder, $(2): build folder, $(3): the sign-off run's
+# parasitics folder, whose SPEF of each corner is handed off and timed
+define run_handoff
+	mkdir -p $(2)/handoff $(2)/logs
+	rm -f $(foreach view,$(HANDOFF_VIEWS),$(2)/handoff/$(view))
+	cp $(1)/final.gds $(2)/handoff/$(TOP).gds
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/$(SPEF_$(corner)) $(2)/handoff/$(TOP)_$(corner).spef;)
+	sed '/^[[:space:]]*set_driving_cell/d' sdc/func.sdc > $(2)/handoff/views.sdc
+	if grep -n set_driving_cell $(2)/handoff/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
+	THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2))/handoff \
+	$(LAYPNR) -exit flow/write_views.tcl > $(2)/logs/write_views.log 2>&1 || { tail -20 $(2)/logs/write_views.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	    log=$(2)/logs/timing_view_$$corner.log; \
+	    THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2))/handoff \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(2))/handoff/views.sdc VIEW_SPEF=$(abspath $(2))/handoff/$(TOP)_$$corner.spef \
+	    $(LAYPNR) -exit flow/write_timing_view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	grep -h "^WARNING\|^\[ERROR\|^Error" $(2)/logs/write_views.log $(2)/logs/timing_view_*.log || true
+	missing=""; \
+	for view in $(HANDOFF_VIEWS); do test -s $(2)/handoff/$$view || missing="$$missing $$view"; done; \
+	ls -l $(2)/handoff; \
+	if [ -n "$$missing" ]; then echo "HANDOFF INCOMPLETE:$$missing"; exit 1; fi
+endef
