@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check signoff clean FORCE
+        tm2-check early scan-check reset-check handoff em-check signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,6 +193,35 @@ tm2-check: $(TM2_LAYOUT)
 	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+# The views read the sign-off run's extracted parasitics, so they follow it
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
+# The route stage writes final.odb beside its own database
+$(LAYOUT)/final.odb: $(LAYOUT)/detail_route.odb ;
+
+handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
+	$(call run_handoff,$(LAYOUT),$(BUILD),$(SIGNOFF_OUT)/parasitics)
+
+# ============================================================================
+# Electromigration
+# ============================================================================
+
+# The power grid against the technology LEF's DC limits, with the currents
+# of the sign-off run's IR analysis on the layout that the run read
+EM_CURRENTS = $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
+
+em-check:
+	@test -n "$(EM_CURRENTS)" || { echo "EM CHECK FAILED: no current files in $(SIGNOFF_OUT)/ir"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 flow/check_em.py --def $(SIGNOFF_OUT)/layout/final.def --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	    $(foreach file,$(EM_CURRENTS),--current $(file)) --report $(BUILD)/reports/em_check.rpt
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -201,12 +230,13 @@ tm2-check: $(TM2_LAYOUT)
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
 	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
-	for check in route-check "clock-check CHECK_STAGE=detail_route" tm2-check \
-	             "critical-report CHECK_STAGE=detail_route" "scan-check SCAN_STAGE=detail_route" reset-check; do \
+	for check in route-check "clock-check CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             tm2-check "critical-report CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             "scan-check SCAN_STAGE=detail_route" reset-check em-check handoff; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
-	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset
+	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff

@@ -31,7 +31,7 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
+set parasitics [load_parasitics [list $corner]]
 
 # ============================================================================
 # Latency at every register and SRAM clock pin
@@ -103,7 +103,7 @@ foreach clock [all_clocks] {
 set report $::env(CLOCK_REPORT)
 if {![file exists $report]} {
     set channel [open $report w]
-    puts $channel [format "Clock tree of %s" $::env(CHECK_DB)]
+    puts $channel [format "Clock tree of %s, %s" $::env(CHECK_DB) $parasitics]
     puts $channel [format "Limits: skew %.3f ns, insertion delay %.3f ns, %d clock pins on a leaf net" \
         $skew_limit $latency_limit $tree_leaf_limit]
     puts $channel ""

@@ -22,6 +22,34 @@ proc corner_liberty_files {corner} {
 }
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Extracted parasitics are read from CHECK_PARASITICS, a folder with one SPEF
+# a corner named as the cells' Liberty corner (the sign-off run writes one).
+# Without it the wires are estimated from placement.
+proc load_parasitics {corners} {
+    global cell_corners
+    if {![info exists ::env(CHECK_PARASITICS)] || $::env(CHECK_PARASITICS) eq ""} {
+        estimate_parasitics -placement
+        return "parasitics estimated from placement"
+    }
+    foreach corner $corners {
+        set spef $::env(CHECK_PARASITICS)/[dict get $cell_corners $corner].spef
+        if {![file exists $spef]} {
+            puts "Error: no parasitics $spef"
+            exit 1
+        }
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+    return "parasitics extracted ([file tail $::env(CHECK_PARASITICS)])"
+}
+
+# ============================================================================
 # Clock tree test
 # ============================================================================
 

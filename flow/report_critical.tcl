@@ -29,7 +29,7 @@ if {$leaf_loads <= $tree_leaf_limit} {
 } else {
     set clocking ideal
 }
-estimate_parasitics -placement
+set parasitics [load_parasitics $corners]
 
 # ============================================================================
 # Registers by name
@@ -166,7 +166,7 @@ foreach path_set $path_sets {
 set report $::env(CRITICAL_REPORT)
 set channel [open $report w]
 puts $channel "Stall and broadcast paths of $::env(CHECK_DB)"
-puts $channel "Mode [file rootname [file tail $::env(MODE_SDC)]], $clocking clocks, parasitics estimated from placement"
+puts $channel "Mode [file rootname [file tail $::env(MODE_SDC)]], $clocking clocks, $parasitics"
 puts $channel ""
 puts $channel "Worst slack (ns) by corner. Starts counts the start registers, ends the D and GATE pins reached."
 puts $channel ""
