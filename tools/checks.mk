@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Simulator commands of the scan and reset checks
+# checks.mk  Simulation and routed equivalence commands
 # ----------------------------------------------------------------------------
 
 POPPY       := poppy
@@ -46,4 +46,24 @@ define run_reset_x
 	$(POPPY) sim $(SIM_MODELS) $(1) tests/reset/reset_x_tb.sv --top reset_x_tb --timescale 1ns/1ps \
 	    --seed 1 --threads $(SIM_THREADS) > $(2) 2>&1; status=$$?; \
 	grep -E "FAIL|PASS|FATAL|rror" $(2); exit $$status
+endef
+
+# ============================================================================
+# Equivalence of the routed netlist
+# ============================================================================
+
+EQUIVALENCE_THREADS := 4
+
+# $(1): build folder, $(2): routed netlist. The RTL ties scan_out low and the
+# chains drive it, so the port leaves the reference and a copy of the netlist.
+# scan_en and test_mode are held low by the job.
+define run_equivalence_routed
+	mkdir -p $(1)/routed
+	$(GATESYN) ref --top $(TOP) -G GROUPS=$(GROUP_COUNT) $(foreach lib,$(LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    --threads $(EQUIVALENCE_THREADS) --findings $(1)/routed/reference.findings -o $(1)/routed/reference.v \
+	    $(RTL_FILES) > $(1)/routed/reference.log 2>&1 || { tail -20 $(1)/routed/reference.log; exit 1; }
+	python3 tools/strip_scan_outputs.py --top $(TOP) --port scan_out $(2) $(1)/routed/$(TOP).v
+	sed -e 's|@LIBERTY@|$(foreach lib,$(LIBERTY),'\''$(lib)'\'',)|' -e 's|,\]|]|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+	    tools/eqcheck_routed.yaml > $(1)/routed/equivalence.yaml
+	cd -P $(1) && $(EQCHECK) --config routed/equivalence.yaml > routed/eqcheck.out 2>&1; status=$$?; tail -1 routed/eqcheck.out; exit $$status
 endef
