@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check handoff em-check signoff clean FORCE
+        tm2-check early scan-check reset-check equivalence-routed handoff em-check signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,7 +131,10 @@ $(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb sdc/%.sdc flow/timing.
 	@echo "=== $* timing"
 	@$(call run_timing,$*,$(BUILD))
 
-picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png
+picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png $(BUILD)/reports/routed.png
+
+$(BUILD)/reports/routed.png: $(LAYOUT)/detail_route.odb flow/picture.tcl
+	$(call run_picture,$(LAYOUT)/final.def,$@,false)
 
 $(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb flow/picture.tcl
 	$(call run_picture,$(LAYOUT)/detail_place.def,$@,false)
@@ -193,6 +196,16 @@ tm2-check: $(TM2_LAYOUT)
 	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
 
 # ============================================================================
+# Equivalence of the routed netlist
+# ============================================================================
+
+$(BUILD)/routed/detail_route.v: $(LAYOUT)/detail_route.odb flow/write_netlist.tcl
+	$(call write_netlist,$(BUILD),detail_route,$@)
+
+equivalence-routed: $(BUILD)/routed/detail_route.v
+	$(call run_equivalence_routed,$(BUILD),$<)
+
+# ============================================================================
 # Hand-off
 # ============================================================================
 
@@ -232,11 +245,11 @@ signoff: $(LAYOUT)/final.gds
 	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
 	for check in route-check "clock-check CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=detail_route" reset-check em-check handoff; do \
+	             "scan-check SCAN_STAGE=detail_route" reset-check equivalence-routed em-check handoff; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
-	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff
+	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff $(BUILD)/routed
