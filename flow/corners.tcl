@@ -46,7 +46,7 @@ proc load_parasitics {corners} {
             read_spef $spef
         }
     }
-    return "parasitics extracted ([file tail $::env(CHECK_PARASITICS)])"
+    return "parasitics extracted ($::env(CHECK_PARASITICS))"
 }
 
 # ============================================================================
