@@ -25,6 +25,7 @@ layout is routed. Area is the placed design area with the ten SRAMs
    T4    f5bd678  global routing       func          0.000       0.000       -0.001      4,442     -      -
    R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  4,442     0      see signoff-1.rst
    R2    f278253  detailed routing     func          +0.471 (S)  0.000       +0.057 (S)  5,365     0      see signoff-1.rst
+   R3    e6487cb  sign-off             func, shift   +0.471 (S)  0.000       +0.057 (S)  5,498     0      3,939,124 (74%)
    ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -32,8 +33,13 @@ at the slow corner) against ideal clocks; hold repair follows the clock tree.
 From T1 on the clocks are propagated and the figures are the flow's own at
 the slow corner on estimated (T1) or global-routing (T4) wires; overflow is
 global routing's, and DRC is the detailed router's count. Rows marked (S)
-come from the sign-off command's whole run on extracted parasitics, where
-setup met at every corner and hold missed at the fast corner.
+come from the sign-off command's whole run on extracted parasitics: in R1
+setup met at every corner and hold missed at the fast corner, and from R2
+on both met in both modes. In R3 the DRC column also counts the sign-off
+deck's markers, and the area is the sign-off figure of the routed cells and
+SRAMs without fill. runs/signoff.csv holds the figures of R3 as the
+sign-off command's --record option wrote them, and later whole runs are
+compared with it.
 
 .. table:: Records
 
@@ -46,4 +52,5 @@ setup met at every corner and hold missed at the fast corner.
    placement-repair.rst                 Setup repair on the legal placement; shift reset bound
    clock-tree-route.rst                 Tree built with fences lifted; hold chain; SRAM slot closed
    signoff-1.rst                        First whole sign-off run on the routed layout
+   signoff-3.rst                        Whole sign-off runs on the layout of run R3
    ===================================  ======================================================
