@@ -57,7 +57,7 @@ and the test or run that covers it.
      - minor
      - Band heights did not follow cell area
      - Band heights from the synthesised areas at a similar density
-     - The placement stage sizes the lanes band for the control cells' density (placement fences run record)
+     - The placement stage sizes the lanes band for the control cells' density (placement fences run record); the floorplan check prints placed density by band and fence, and the specification, section 5.1, gives it for run R3
    * - R9
      - minor
      - irq had two owners on two clocks
@@ -67,7 +67,7 @@ and the test or run that covers it.
      - minor
      - Clock insertion near the 3.0 ns limit
      - Planned trunk with strong buffers at long spacing and a non-default rule
-     - Skew and insertion script on every routed layout (not built yet)
+     - make clock-check at every corner and mode, in CI after the tree and in make signoff on the routed layout with the sign-off extraction (run R3: clk_core 0.404 ns skew and 2.439 ns insertion at the slow corner); seen to fail on a tightened limit
    * - R11
      - minor
      - The cell ceiling of the limits is twice the estimate
@@ -87,7 +87,7 @@ and the test or run that covers it.
      - minor
      - Electromigration was unchecked
      - A script holds every grid layer and via to the LEF's DC current limits
-     - Not built yet (needs the sign-off run's current files)
+     - make em-check in make signoff, from the sign-off run's current files (run R3: worst 0.207 of the limit, on Metal1); seen to fail on a via current raised over its limit
    * - S1
      - serious
      - Samples in flight at a pass end were processed with the previous task's code and NCO, then lost, and the phase passes got unequal NCO starts

@@ -6,23 +6,36 @@ sarabande-df integration notes
 ========
 
 The macro is handed to chip integration as the views below. ``make handoff``
-builds them from the final layout. Until the layout is routed and signed off,
-only the netlist and the constraints can be built, and the README states the
-sign-off status.
+builds them from the final layout after the whole sign-off run, whose
+extracted parasitics they carry. The README states the sign-off status.
 
 .. table:: Hand-off views
 
-   ==================  ================================================  ======================
+   ==================  ================================================  ==================================
    View                File                                              Made by
-   ==================  ================================================  ======================
+   ==================  ================================================  ==================================
    Layout              build/handoff/sarabande_df.gds                    GDS merge of the layout
    Abstract            build/handoff/sarabande_df.lef                    abstract writer
-   Timing, slow        build/handoff/sarabande_df_slow.lib               one corner a session
-   Timing, fast        build/handoff/sarabande_df_fast.lib               one corner a session
-   Netlist             build/handoff/sarabande_df.v                      final netlist
-   Parasitics          build/handoff/sarabande_df_slow.spef              extraction
+   Timing, slow        build/handoff/sarabande_df_slow.lib               timing model, slow corner alone
+   Timing, fast        build/handoff/sarabande_df_fast.lib               timing model, fast corner alone
+   Netlist             build/handoff/sarabande_df.v                      final netlist without fill cells
+   Parasitics, slow    build/handoff/sarabande_df_slow.spef              sign-off extraction, maximum RC
+   Parasitics, fast    build/handoff/sarabande_df_fast.spef              sign-off extraction, minimum RC
+   Path report         build/reports/critical_paths.rpt                  stall and broadcast paths, routed
    Constraints         sdc/func.sdc, sdc/shift.sdc                       committed
-   ==================  ================================================  ======================
+   ==================  ================================================  ==================================
+
+The abstract blocks Metal1 to TopMetal1 over the whole macro and leaves
+TopMetal2 to the chip. Its supply pins are the TopMetal1 straps. The die's
+lower left corner lies at (0.04, 2.80) um in the layout, so the abstract
+carries ORIGIN -0.04 -2.80 and places the GDS with that offset.
+
+Each timing view is written in a session that holds only its own corner's
+cell and SRAM views, so that the fast view carries the fast clock-to-output.
+The views are written from func.sdc without its driving cells, so that no
+arc includes the clock port's driver. The timing model drops the
+constraints' exceptions that end on a pin (the scan outputs' false paths),
+so the views still time scan_out against clk_core.
 
 2. Placement in the chip
 ========================

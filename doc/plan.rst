@@ -431,8 +431,8 @@ surface SRAMs and the host ports lie along the north edge.
    Snapshot    502.7        Elements 0 to 3 on the south core edge (MX, pins up),
                             120 um channel, elements 4 to 7 (R0, pins down). Capture,
                             read-data and column registers in the channel and the gaps
-   Lanes       619.9        Group g above column g, fenced to its column's width
-   Control     313.8        Surface SRAMs at the north edge centre (R0, pins down), writer,
+   Lanes       638.8        Group g above column g, in a fence about a quarter of the width
+   Control     298.7        Surface SRAMs at the north edge centre (R0, pins down), writer,
                             peak finder, phase estimator, CORDIC, fitter, sequencer,
                             register file, result stream
    ==========  ===========  ===========================================================
@@ -450,31 +450,53 @@ surface SRAMs and the host ports lie along the north edge.
 5.1 Derived sizes
 -----------------
 
-The figures below are those of the synthesis at GROUPS = 4 with one squarer
-a group (commit b5d4eb0) and of its placement (run P4 of the run table).
+The figures below are those of the frozen RTL (section 8): the synthesis of
+commit d5796ad at GROUPS = 4 with one squarer a group, and the floorplan and
+placement that the flow builds from it (run R3 of the run table).
 
-Outline. Synthesis gives 1,975,811 um2 of cells (scan flops not yet
+Outline. Synthesis gives 1,989,738 um2 of cells (scan flops not yet
 swapped) and the ten SRAMs 1,360,259 um2. At 63% starting utilisation the
-core needs 5.295 mm2. A die of aspect 2.5 with a 35 um inset on every side
-then has height h with (2.5 h - 70)(h - 70) = 5.295 mm2, which gives
-h = 1,506.4 um after rounding the core to whole rows of 3.78 um: a die of
-3,766.00 x 1,506.40 um and a core of 3,696.00 x 1,436.40 um (62.8%).
+core needs 5.317 mm2. A die of aspect 2.5 with a 35 um inset on every side
+then has height h with (2.5 h - 70)(h - 70) = 5.317 mm2, which gives
+h = 1,510.18 um after rounding the core to whole rows of 3.78 um: a die of
+3,775.60 x 1,510.18 um and a core of 3,705.60 x 1,440.18 um (62.77%).
 
 Snapshot band. Two rows of 191.34 um macros and a 120 um channel give
 502.7 um. Four macros of 784.48 um leave five equal gaps of
-(3,696.00 - 4 x 784.48) / 5 = 111.6 um at the core's ends and between the
+(3,705.60 - 4 x 784.48) / 5 = 113.5 um at the core's ends and between the
 columns. The gaps carry every vertical route past the SRAM rows, since the
 macros block Metal1 to Metal4, and a 40% placement density keeps them open.
-The channel holds the read pipeline's 2,038 cells (read-data registers beside
+The channel holds the read pipeline's 2,034 cells (read-data registers beside
 each macro's pins, column registers and capture), and the macros' pins face
 it from both rows.
 
 Lanes and control bands. Above the snapshot band the rows hold the groups
-and the control cells at one density: 0.672 of the free area after the
-surface SRAMs and their halos. The largest group (383,002 um2) at that
-density over a quarter of the core's width needs 617.0 um, 619.9 um in whole
-rows, which leaves 313.8 um for the control band, whose surface SRAMs take 191.34 um of it at
-the centre.
+and the control cells at one density: 0.673 of the free area after the
+surface SRAMs and their halos. The largest group (396,552 um2) at that
+density over a quarter of the core's width needs 636.5 um, and the band runs
+from y = 540.5 to 1,179.3 um in whole rows (638.8 um). That leaves 298.7 um
+for the control band, whose surface SRAMs take 191.34 um of it at the
+centre. The group fences split the band at the middle of each column gap,
+so groups 0 and 3 also take the gaps at the core's ends and are placed less
+densely.
+
+.. table:: Placed density by band, run R3
+
+   =============  ===========  ===========  ========
+   Band           Cells (um2)  Free (um2)   Density
+   =============  ===========  ===========  ========
+   Snapshot       97,740       661,912      0.148
+   Group 0        404,419      609,945      0.663
+   Group 1        404,147      573,558      0.705
+   Group 2        404,170      573,711      0.704
+   Group 3        401,926      609,996      0.659
+   Control        733,087      947,349      0.774
+   =============  ===========  ===========  ========
+
+The free area is the band less its macros. Partial blockages in the column
+gaps and the closed slot between the surface SRAMs are counted as free, so
+the snapshot and control figures understate the density where cells may go.
+The floorplan check prints this table for every placed layout.
 
 Pins. The 193 sample inputs stand on the south edge in the five gaps
 (558 um of edge, over 1,100 Metal2 tracks), so that they reach the capture
@@ -514,6 +536,10 @@ The timing corner is slow (1.08 V, 125 C) for setup and fast (1.32 V, -40 C)
 for hold, with 235 ps setup and 50 ps hold uncertainty and 5% OCV. Signals
 route on Metal2 to Metal5; Metal1 serves the cells' pins and rails.
 
+The block is one flat level with no hardened partition, so the sign-off
+run's timing of the routed block is its flat timing, and no lower level has
+timing views of its own.
+
 6.1 Clock trees
 ---------------
 
@@ -527,23 +553,27 @@ an H-tree of about 1.1 mm to the quarters at roughly 0.3 ns a millimetre, and
 five cluster levels of about 0.2 ns.
 
 The tree builder, with its leaves bounded to clusters of 8 within 60 um and
-its skew bound to half the budget, gives the figures below on the repaired
-layout (commit 2a84ead, propagated clocks, estimated wires). It was judged
-before any trunk was built by hand, and it meets both limits, so the trunk
+its skew bound to half the budget, gave 0.286 ns of skew and 2.552 ns of
+insertion for clk_core at the slow corner on the repaired layout (commit
+2a84ead, propagated clocks, estimated wires). It was judged before any
+trunk was built by hand, and it meets both limits, so the trunk
 stays the builder's own. clk_cfg gets delay cells at its root until its mean
 insertion matches clk_core's, so that paths between the two clocks keep
 their full clk_core period. The SRAM clock pins sit among the earliest
 sinks, which the read path can use.
 
-.. table:: Clock trees after repair, func mode
+The table below gives the trees of the routed layout of run R3 with the
+sign-off run's extracted parasitics. The shift mode gives the same figures.
+
+.. table:: Clock trees of the routed layout, func mode
 
    ========  ======  ==================  ===========
    Clock     Corner  Insertion (ns)      Skew (ns)
    ========  ======  ==================  ===========
-   clk_core  slow    2.266 to 2.552      0.286
-   clk_cfg   slow    2.457 to 2.503      0.046
-   clk_core  fast    1.136 to 1.304      0.168
-   clk_cfg   fast    1.089 to 1.138      0.049
+   clk_core  slow    2.035 to 2.439      0.404
+   clk_cfg   slow    2.266 to 2.331      0.065
+   clk_core  fast    0.899 to 1.070      0.172
+   clk_cfg   fast    0.933 to 0.968      0.034
    ========  ======  ==================  ===========
 
 6.2 Power grid
@@ -560,7 +590,10 @@ is fed at every crossing of its TopMetal1 straps with the chip's TopMetal2
 straps, so the drop is that of the Metal5 straps and Metal1 rails between two
 TopMetal1 straps (37.8 um each way) and of the vias. The sign-off command's
 power and IR checks measure it on the routed layout with the workload's
-activity; no figure exists yet.
+activity: 207.9 mW and 0.7 mV (0.06%) of drop in run R3. The
+electromigration check holds every grid layer and via to the technology
+LEF's DC limits with the currents of that analysis, and the worst segment
+uses 0.207 of its limit.
 
 7. Cycle budget
 ===============
@@ -587,5 +620,17 @@ totals read under the stall.
    Total                                         39,259
    ============================================  ========
 
-The bench's workload run measures 39,297 cycles from the AXI write of START
-to the last word taken, which adds the command's crossing into clk_core.
+The bench's workload run measures at most 39,361 cycles over its five
+searches from the AXI write of START to the last word taken (FIGURE
+bearing_cycles at commit d5796ad), which adds the command's crossing into
+clk_core.
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit d5796ad, the last change to the RTL and its
+parameters. The outline that 63% starting utilisation and the 2.5:1 aspect
+give for its synthesis is a die of 3,775.60 x 1,510.18 um with a core inset
+of 35 um on every side (section 5.1). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and the run table
+records it.

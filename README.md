@@ -8,17 +8,17 @@ beacon code on a reference element, estimates every element's carrier phase
 at the best hypothesis and fits a bearing, which it sends as six 64-bit
 result words. The host programs it over AXI4-Lite.
 
-![Placed layout, run P4](runs/placed.png)
+![Routed layout, run R3](runs/routed.png)
 
-The layout is routed with no router violation. The sign-off command's second
-run on it passed 26 checks; LVS stopped with an error inside the command and
-the DRC deck has not yet run to its end, so the design is **not signed off**
-(`runs/signoff-1.rst`).
+The routed layout of run R3 (commit e6487cb) is signed off: the sign-off
+command's fourth whole run on it ended with **SIGNOFF PASS**, 30 checks
+passed and 4 not applicable (`runs/signoff-3.rst`). The project's own
+checks passed on the same layout.
 
 ## Targets and results
 
-The figures come from the sign-off command's second run, on the layout of
-commit f278253's flow (`runs/signoff-1.rst`), unless the source says
+The figures come from the sign-off command's whole runs on the layout of
+run R3 (commit e6487cb, `runs/signoff-3.rst`), unless the source says
 otherwise.
 
 | Target | Limit | Measured | Source |
@@ -28,28 +28,49 @@ otherwise.
 | Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | met, +0.471 ns, both modes | sign-off slack |
 | Hold | 0 ns, all corners | met, +0.057 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | met (the flow repairs to 0.75 ns) | sign-off electrical |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.286 ns, 2.552 ns (clk_core, slow corner) | clock check, commit 2a84ead |
-| Cells | about 104,000 | 118,436 by unit, 120,949 flat (GROUPS = 4) | `runs/size.rst` |
-| Outline | 2.5:1 | 3766.00 x 1506.40 um die, 35 um inset | floorplan report |
-| Starting utilisation | 63% | 62.8% | floorplan report |
-| Routing | no violation | 0 router violations, 0 antenna violations | route check; sign-off routing and antenna (first run) |
-| IR drop | 3% per rail | passes (fed over the TopMetal1 pins) | sign-off ir (first run) |
-| LVS | clean | passed on the first run's layout; the command stopped with an internal error on the second | sign-off lvs |
-| DRC | clean, no waiver | not run to its end (extra rules on one core) | sign-off drc |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants (first run) |
-| Coverage | 90% lines and branches | passes | sign-off coverage |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.404 ns, 2.439 ns (clk_core, slow corner) | make clock-check on the sign-off extraction |
+| Cells | about 104,000 | 118,436 by unit, 122,676 flat (GROUPS = 4) | `runs/size.rst`; sign-off size |
+| Outline | 2.5:1 | 3775.60 x 1510.18 um die, 35 um inset | floorplan report |
+| Starting utilisation | 63% | 62.77% | floorplan report |
+| Routing | no violation | 0 router violations, 0 antenna violations | route check; sign-off routing and antenna |
+| IR drop | 3% per rail | 0.06% (0.7 mV), fed at every TopMetal1 strap | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.207 of the limit (Metal1) | make em-check |
+| LVS | clean | clean, 277,104 instances compared | sign-off lvs |
+| DRC | clean, no waiver | 0 markers, main rules; extra rules left out as at release | sign-off drc |
+| Routed netlist against RTL | equal | proved equal (scan_en, test_mode at 0) | make equivalence-routed |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | sign-off coverage |
 
 ## Status
+
+The RTL is frozen at commit d5796ad (the specification, section 8). For
+its synthesis, 63% starting utilisation and the 2.5:1 aspect give a die of
+3,775.60 x 1,510.18 um with a 35 um core inset. A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 Closed: specification, reference model and cases, full RTL at GROUPS = 4,
 testbench, constraints for both modes, synthesis, floorplan, power grid, scan
 in 32 chains with its shift simulation, the four-state reset simulation,
 placement, clock trees within their limits, routing without violations, GDS,
-and equivalence of the netlists with the RTL. Open: the DRC verdict, the LVS
-error of the second run, a whole run with every check finished on one
-layout, the electromigration check, the hand-off views (LEF, Liberty) and
-the RTL freeze.
-`signoff/pending` lists every open sign-off item.
+equivalence of the synthesised and routed netlists with the RTL, the
+electromigration check and the hand-off views (`make handoff`,
+`doc/integration.rst`). `signoff/pending` lists every open sign-off item and is empty.
+
+Left out or unmet, with the reason:
+
+- The DRC deck's extra rules are not run (`[decks] extra_rules = false`).
+  The sign-off command's release run leaves them out for a block of over
+  10,000 cells, and on the first routed layout they ran over an hour on one
+  core without a verdict.
+- The electromigration check uses the technology LEF's limits as they
+  stand, at 105 C, without derating to the slow corner's 125 C, for which
+  the kit gives no figure. TopMetal1 carries no current in the sign-off IR
+  analysis, which feeds every TopMetal1 strap, so that layer is not checked
+  in effect.
+- The routed equivalence holds scan_en and test_mode at 0, so the scan and
+  test-mode paths are covered by the scan shift simulation alone.
+- The timing views drop the false paths to scan_out, so they time scan_out
+  against clk_core.
 
 ## Building
 
@@ -66,10 +87,14 @@ The test command, which CI runs, is:
 It checks the model, runs the testbench and mutants through the sign-off
 command, synthesises, places, builds the clock trees, routes and writes the
 GDS at full size, checks the routing, floorplan, scan, clock and TopMetal2
-targets, runs the scan shift and reset simulations, proves the netlist equal
-to the RTL and runs the early sign-off on the placed layout. `make gds`
-builds the layout into `build/`; `signoff run signoff/sarabande_df.toml`
-runs the whole sign-off on it.
+targets, runs the scan shift and reset simulations, proves the synthesised
+and routed netlists equal to the RTL, and runs the early sign-off on the
+placed layout and the sign-off timing checks on the routed one. `make gds`
+builds the layout into `build/`. `make signoff` runs the whole sign-off on
+it (`signoff run signoff/sarabande_df.toml`) and then the project's own
+checks: route, clock tree, TopMetal2, stall and broadcast paths, scan shift,
+four-state reset, routed equivalence and electromigration, and writes the
+hand-off views.
 
 ## Documents
 
