@@ -67,8 +67,10 @@ Left out or unmet, with the reason:
   the kit gives no figure. TopMetal1 carries no current in the sign-off IR
   analysis, which feeds every TopMetal1 strap, so that layer is not checked
   in effect.
-- The routed equivalence holds scan_en and test_mode at 0, so the scan and
-  test-mode paths are covered by the scan shift simulation alone.
+- The routed equivalence holds scan_en and test_mode at 0, so it does not
+  compare the scan and test-mode paths. The scan shift simulation exercises
+  the shift path of every chain, and nothing compares the test-mode capture
+  logic with the RTL.
 - The timing views drop the false paths to scan_out, so they time scan_out
   against clk_core.
 
