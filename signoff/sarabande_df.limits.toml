@@ -69,3 +69,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_bearing_cycles"
 max = 40000
+
+# Outline fixed at RTL freeze: 63% starting utilization at 2.5:1 gives a die
+# of 3,775.60 x 1,510.18 um for the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 5702000
