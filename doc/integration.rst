@@ -67,7 +67,7 @@ timed against the mean clock arrival at its registers; the insertion delay of
 each tree is stated in the timing views.
 
 rst_core_n and rst_cfg_n are asynchronous and active low, and each must stay
-low for at least two clk_cfg cycles with both clocks running. For scan,
+low for at least four clk_cfg cycles with both clocks running. For scan,
 test_mode high opens every clock gate and takes the resets straight from the
 ports, and scan_en selects shift. The 32 chains run from scan_in[n] to
 scan_out[n] at 25 MHz.

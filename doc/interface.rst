@@ -69,6 +69,14 @@ res_valid stays high and res_data stays unchanged until the word is taken.
 res_ready may toggle in any cycle, and the engine waits for it. A search stays
 BUSY until its last word is taken.
 
+Bit 63 of res_data is one in word 0 and zero in words 1 to 5. A receiver takes
+every word with bit 63 set as word 0 of a new message, and drops a partial
+message that it holds at that point. A message is whole when word 0 is
+followed by five words with bit 63 clear. This is needed after a reset of the
+engine alone during a message, which ends the message early (section 6). The
+search number in word 0 counts completed searches since the last engine
+reset, modulo 128, so that a receiver can also tell when a message was lost.
+
 4. Register file
 ================
 
@@ -195,33 +203,60 @@ SLVERR.
 6. Resets
 =========
 
-Each reset must stay low for at least two clk_cfg cycles (31.4 ns) with both
-clocks running. Assertion clears every control register of its domain
-asynchronously, and the other domain's synchroniser asserts asynchronously
-too, so a reset of that length is seen by both domains. Release takes two
-edges of the domain's own clock, and inside the engine two more, because each
-region of the engine (every frequency group, the read pipeline and the
-control units) releases through its own synchroniser. The two clk_cfg cycles cover a command pulse
-(one clk_cfg cycle) and an engine answer (two clk_core cycles) that are in
-flight when the reset starts, so no command or answer survives it.
+Each reset port is sampled by a two-stage synchroniser in the other clock
+domain, which stops reading across the boundary first. The reset then
+asserts in its own domain on the next edge of its own clock (*sarabande-df
+design specification*, section 4.5). A reset must stay low for at least four
+clk_cfg cycles (62.7 ns) with both clocks running, so that both
+synchronisers see it, including one whose first stage goes metastable at
+either edge. The latencies below count edges of clk_cfg from the port's edge.
+
+.. table:: Reset latency
+
+   =============  ===========================================  ==========
+   Reset          Event                                        Edges
+   =============  ===========================================  ==========
+   rst_core_n     Register file treats the engine as in reset  3 at most
+                  after the port falls
+   rst_core_n     Engine registers cleared after the port      4 at most
+                  falls (one clk_core cycle after the above)
+   rst_core_n     Register file serves the engine again        8 at most
+                  after the port rises
+   rst_cfg_n      Engine ignores commands and configuration    2 at most
+                  after the port falls
+   rst_cfg_n      Register file and AXI outputs in reset       3 at most
+                  after the port falls
+   rst_cfg_n      AXI port accepts transfers again after the   5 at most
+                  port rises
+   =============  ===========================================  ==========
+
+An access whose answer is decided before the register file treats the
+engine as in reset is served in full with the engine's values of that cycle.
+Every later one that needs the engine answers SLVERR. No access answers
+OKAY with a value that mixes the two. A command pulse reaches the engine
+whole or not at all. An AXI transfer that is in progress when the register
+file's own reset asserts is lost.
 
 .. table:: One domain's reset alone
 
    =============  ================================================================
    Reset          Outcome
    =============  ================================================================
-   rst_core_n     Search stops; res_valid falls and no further word is sent.
-                  Capture is not frozen and its fill count is zero. STATUS bits
-                  0 to 5 and the sticky bits, RESULT and CYCLES are cleared; bank 1
-                  is readable. Configuration and IRQ_ENABLE are kept. Until the
-                  register file sees the engine out of reset, CONTROL writes and
-                  RESULT, CYCLES and SURFACE reads answer SLVERR
+   rst_core_n     Search stops; res_valid falls and no further word is sent, so
+                  a message in progress ends early (section 3). Capture is not
+                  frozen and its fill count is zero. STATUS bits 0 to 5 and the
+                  sticky bits, RESULT and CYCLES are cleared; bank 1 is readable.
+                  Configuration and IRQ_ENABLE are kept. While the register file
+                  treats the engine as in reset, CONTROL writes and RESULT,
+                  CYCLES and SURFACE reads answer SLVERR and STATUS reads
+                  CORE_RESET set
    rst_cfg_n      The register file returns to its reset values and irq falls.
                   AXI ready and response outputs are low during the reset, and a
                   transfer in progress is lost. A search whose first result word
                   has not been offered is aborted: BUSY falls, ABORTED is set, no
                   word is sent and the banks do not swap. Capture keeps its state.
-                  A search whose words have started completes
+                  A search whose words have started completes, and all six words
+                  are sent once and in order
    =============  ================================================================
 
 No port accepts a transfer while the logic behind it is in reset. The first

@@ -238,7 +238,10 @@ integration notes describe), and the azimuth is ``CORDIC(d_0, d_1)``.
 -----------------
 
 A completed search sends six 64-bit words in order on the result stream. They
-are also readable as RESULT registers.
+are also readable as RESULT registers. Bit 63 is one in word 0 and zero in
+every other word, so that a receiver can find the start of a message (the
+interface document, section 3). Words 2 and 3 therefore carry three element
+phases each, and word 0 carries the direction cosines.
 
 .. table:: Result words
 
@@ -246,16 +249,18 @@ are also readable as RESULT registers.
    Word  Bits       Contents
    ====  =========  ==========================================================
    0     [8:0]      Best code phase h*
-   0     [18:16]    Best bin b*
-   0     [40:32]    Runner-up code phase
-   0     [50:48]    Runner-up bin
-   0     [63:56]    Search number, counted from 0 after core reset
+   0     [11:9]     Best bin b*
+   0     [20:12]    Runner-up code phase
+   0     [23:21]    Runner-up bin
+   0     [39:24]    d_0
+   0     [55:40]    d_1
+   0     [62:56]    Search number, counted from 0 after core reset, modulo 128
+   0     [63]       Start of message, always 1
    1     [28:0]     Best magnitude (entry[31:3])
    1     [60:32]    Runner-up magnitude
-   2     [63:0]     phi_e of elements 0 to 3, element e at [16e+15:16e]
-   3     [63:0]     phi_e of elements 4 to 7, element e at [16e-49:16e-64]
-   4     [15:0]     d_0
-   4     [31:16]    d_1
+   2     [47:0]     phi_e of elements 0 to 2, element e at [16e+15:16e]
+   3     [47:0]     phi_e of elements 3 to 5, element e at [16e-33:16e-48]
+   4     [31:0]     phi_e of elements 6 and 7, element e at [16e-81:16e-96]
    4     [47:32]    Azimuth
    4     [53:48]    Best ambiguity vector v
    5     [55:0]     Least residual R_v
@@ -398,14 +403,30 @@ two ``clk_core`` cycles are sampled by exactly one ``clk_cfg`` edge.
 4.5 Resets
 ----------
 
-``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
-released through a two-stage ``reset_sync`` in their own clock. Inside the
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous to both
+clocks. Each port is sampled only by a two-stage synchroniser in the other
+domain's clock, so that the domain that reads across the boundary stops
+reading before anything that it reads changes.
+
+1. ``rst_core_n`` is synchronised into ``clk_cfg``. From the ``clk_cfg`` edge
+   at which the synchronised level falls, the register file treats the
+   engine as in reset and reads nothing from it. That register asserts the
+   engine's reset on the next ``clk_core`` edge.
+2. ``rst_cfg_n`` is synchronised into ``clk_core``. From the ``clk_core``
+   edge at which the synchronised level falls, the engine takes no command
+   and reads no configuration. That register asserts the register file's
+   reset on the next ``clk_cfg`` edge.
+
+A reset therefore asserts inside its own domain from a register of the other
+clock, on a path that static timing checks, and never from the port. It
+releases through a two-stage ``reset_sync`` in its own clock. Inside the
 engine every frequency group, the read pipeline and the control units each
 release through a further ``reset_sync`` of their own, so that the reset's
-recovery paths stay inside a region of the die. Each domain
-also sees the other's reset through a ``reset_sync`` in its own clock and
-ignores what comes from the other domain while that reset is asserted. The
-outcome of each reset alone is in the interface document.
+recovery paths stay inside a region of the die. The register file keeps
+treating the engine as in reset until every region of the engine has
+released. In test mode the resets come straight from the ports. The outcome
+of each reset alone, its latency and its minimum length are in the interface
+document.
 
 4.6 Scan and clock gating
 -------------------------
