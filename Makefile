@@ -226,13 +226,18 @@ handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 # of the sign-off run's IR analysis on the layout that the run read
 EM_CURRENTS = $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
+# Largest pitch (um) of the chip's TopMetal2 straps of each net, which feed
+# the TopMetal1 straps where they cross them
+EM_FEED_PITCH ?= 150
+
 em-check:
 	@test -n "$(EM_CURRENTS)" || { echo "EM CHECK FAILED: no current files in $(SIGNOFF_OUT)/ir"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	python3 flow/check_em.py --def $(SIGNOFF_OUT)/layout/final.def --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
-	    $(foreach file,$(EM_CURRENTS),--current $(file)) --report $(BUILD)/reports/em_check.rpt
+	    $(foreach file,$(EM_CURRENTS),--current $(file)) --strap-layer TopMetal1 --feed-pitch $(EM_FEED_PITCH) \
+	    --report $(BUILD)/reports/em_check.rpt
 
 # ============================================================================
 # Sign-off

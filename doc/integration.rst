@@ -49,13 +49,20 @@ lie. Clocks, resets and scan enter at the middle of the west edge.
 3. Supplies
 ===========
 
-The supply pins are the TopMetal1 vertical straps of VDD and VSS. The chip
-joins them from its TopMetal2 straps, which cross them at right angles, by
-vias at every crossing. TopMetal2 over the macro belongs to the chip, and the
-macro draws nothing on it. The static IR drop of the macro is held to 3% of
-the supply per rail when it is fed at every crossing with the chip's
-TopMetal2 strap pitch. The chip's own drop adds to this, so the chip's budget
-must leave room for it.
+The supply pins are the TopMetal1 vertical straps of VDD and VSS, 4 um wide
+at a 75.6 um pitch for each net. The chip joins them from its TopMetal2
+straps, which cross them at right angles. TopMetal2 over the macro belongs to
+the chip, and the macro draws nothing on it.
+
+The macro assumes that the chip's east-west TopMetal2 straps cross it at a
+pitch of at most 150 um for each net, so that one VDD and one VSS strap
+lie in every 150 um of its height. Every crossing with a TopMetal1 strap of
+the same net must carry a TopVia2 array across the full overlap of the two
+straps. At this pitch the TopMetal1 straps carry less than 1% of their
+electromigration limit wherever the chip's straps fall. The static IR drop of
+the macro is held to 3% of the supply per rail when it is fed at every
+crossing. The chip's own drop adds to this, so the chip's budget must leave
+room for it.
 
 4. Clocks and resets
 ====================

@@ -611,10 +611,45 @@ is fed at every crossing of its TopMetal1 straps with the chip's TopMetal2
 straps, so the drop is that of the Metal5 straps and Metal1 rails between two
 TopMetal1 straps (37.8 um each way) and of the vias. The sign-off command's
 power and IR checks measure it on the routed layout with the workload's
-activity: 207.9 mW and 0.7 mV (0.06%) of drop in run R3. The
-electromigration check holds every grid layer and via to the technology
-LEF's DC limits with the currents of that analysis, and the worst segment
-uses 0.207 of its limit.
+activity: 207.9 mW and 0.7 mV (0.06%) of drop in run R3.
+
+The electromigration check holds every grid layer and via to the technology
+LEF's DC limits with the currents of that analysis. The analysis feeds each
+TopMetal1 strap along its whole length, which leaves no current in the
+strap itself, so TopMetal1 is rated on a model of its own. Each strap is
+taken as a uniform resistive line that draws the currents of its TopVia1
+vias and is fed only where the chip's TopMetal2 straps cross it. The block
+assumes one TopMetal2 strap of each net in every 150 um (sarabande-df
+integration notes, section 3). Since their positions are not known, eight
+offsets across one pitch are tried and the worst is kept. The table below
+gives the electromigration check on the layout of run R3.
+
+.. table:: Electromigration check on the layout of run R3
+
+   ============  ============  ==================  ===========
+   Layer         LEF limit     Worst current (mA)  Worst ratio
+   ============  ============  ==================  ===========
+   Metal1        1 mA/um       0.071               0.207
+   Via1 to Via3  0.4 mA/cut    0.069               0.017
+   Metal4        2 mA/um       0.075               0.013
+   Via4          0.4 mA/cut    0.069               0.017
+   Metal5        2 mA/um       0.091               0.023
+   TopVia1       1.4 mA/cut    0.131               0.023
+   TopMetal1     15 mA/um      0.520               0.009
+   ============  ============  ==================  ===========
+
+The worst TopMetal1 segment lies at the south end of a VSS strap, where the
+nearest TopMetal2 strap falls just beyond the end, so that the strap's
+first 150 um draw from the next one. It carries 0.52 mA of the 60 mA that a
+4 um strap may carry.
+
+The LEF's DC limits hold at 105 C, and the slow corner is at 125 C. The worst
+segment uses 0.207 of its limit, so the limits could be derated to 0.207 of
+their LEF values before any segment fails. Black's equation, with an
+activation energy of 0.9 eV and a current exponent of 2 that are assumed and
+not given by the PDK, gives the lifetime at 125 C that the limits give at
+105 C for exp(-(0.9 eV / 2k) (1/378.15 K - 1/398.15 K)) = 0.50 of the
+current density. That derating leaves the worst segment at 0.41 of its limit.
 
 7. Cycle budget
 ===============

@@ -936,13 +936,14 @@ class Layer:
         self.worst_where = ""
         self.sources = [0] * len(SOURCES)
         self.joined = 0
+        self.unrated = 0
 
 
 def where(net, x, y, dbu):
     return f"{net} ({x / dbu:.3f}, {y / dbu:.3f})"
 
 
-def check_net(net_name, path, design, library, layers, violations, unmatched_list, problems):
+def check_net(net_name, path, design, library, feed, layers, straps, violations, unmatched_list, problems):
     net = design.nets.get(net_name)
     if net is None:
         problems.append(f"{path}: no special net {net_name} in the DEF")
@@ -963,10 +964,19 @@ def check_net(net_name, path, design, library, layers, violations, unmatched_lis
     pin_problems = [text for pin_net, text in design.problems if pin_net == net_name]
     problems.extend(f"{net_name}: {text}" for text in net.problems + pin_problems + shape_problems + via_problems)
 
-    def tally(name, ratio, amps, allowed, matched, source, x, y):
+    def tally(name, ratio, amps, allowed, matched, source, x, y, rated=True, suffix=""):
         layer = layers.setdefault(name, Layer(name))
-        layer.segments += len(ratio)
         layer.unmatched += int((~matched).sum())
+        if source is not None:
+            for code in range(len(SOURCES)):
+                layer.sources[code] += int((source[matched] == code).sum())
+        missing = np.flatnonzero(~matched)
+        for pick in missing[np.argsort(-amps[missing], kind="stable")][:LISTED]:
+            unmatched_list.append((float(amps[pick]), name, where(net_name, x[pick], y[pick], dbu)))
+        if not rated:
+            layer.unrated += len(ratio)
+            return
+        layer.segments += len(ratio)
         over = matched & (ratio > 1.0)
         layer.over += int(over.sum())
         if matched.any():
@@ -974,15 +984,10 @@ def check_net(net_name, path, design, library, layers, violations, unmatched_lis
             pick = np.flatnonzero(matched)[np.argmax(ratio[matched])]
             if ratio[pick] > layer.worst_ratio:
                 layer.worst_ratio = float(ratio[pick])
-                layer.worst_where = where(net_name, x[pick], y[pick], dbu)
-        for code in range(len(SOURCES)):
-            layer.sources[code] += int((source[matched] == code).sum())
+                layer.worst_where = where(net_name, x[pick], y[pick], dbu) + suffix
         for pick in np.flatnonzero(over):
             violations.append((float(ratio[pick]), name, float(amps[pick]), float(allowed[pick]),
-                               where(net_name, x[pick], y[pick], dbu)))
-        missing = np.flatnonzero(~matched)
-        for pick in missing[np.argsort(-amps[missing], kind="stable")][:LISTED]:
-            unmatched_list.append((float(amps[pick]), name, where(net_name, x[pick], y[pick], dbu)))
+                               where(net_name, x[pick], y[pick], dbu) + suffix))
 
     # Wires
     same = (lower == upper) & ~unknown
@@ -1013,7 +1018,8 @@ def check_net(net_name, path, design, library, layers, violations, unmatched_lis
         middle = (ends[rows, 0:2] + ends[rows, 2:4]) // 2
         matched_source = np.full(len(rows), -1, dtype=np.int64)
         matched_source[matched] = source[best[matched]]
-        tally(name, ratio, current[rows], allowed, matched, matched_source, middle[:, 0], middle[:, 1])
+        tally(name, ratio, current[rows], allowed, matched, matched_source, middle[:, 0], middle[:, 1],
+              rated=name != feed.layer)
         layers[name].joined += int(joined.sum())
 
     # Vias, checked on every cut layer that they cross
@@ -1054,7 +1060,122 @@ def check_net(net_name, path, design, library, layers, violations, unmatched_lis
             place = ends[rows, 0:2]
         tally(cut, ratio, current[rows], allowed, matched, np.zeros(len(rows), dtype=np.int64),
               place[:, 0], place[:, 1])
+
+    # Supply straps fed at the chip's crossings
+    if feed.layer not in library.layer_type or library.layer_type[feed.layer] != "ROUTING":
+        problems.append(f"strap layer {feed.layer} is not a routing layer of the tech LEF")
+        return len(current)
+    level = library.level(feed.layer)
+    cuts = [name for name in library.layers[:level] if library.layer_type[name] == "CUT"]
+    touching = ~unknown & (lower != upper) & ((lower == level) | (upper == level))
+    other = np.where(lower == level, upper, lower)
+    rows = np.flatnonzero(touching & (other < level))
+    node = np.where((lower[rows] == level)[:, None], ends[rows, 0:2], ends[rows, 2:4])
+    best = match_vias(ends[rows], vias.get(cuts[-1]) if cuts else None, int(round(REACH_MICRONS * dbu)))
+    places = node.copy()
+    if cuts and cuts[-1] in vias:
+        places[best >= 0] = vias[cuts[-1]]["origin"][best[best >= 0]]
+    boxes = np.concatenate([part[0] for part in shapes[feed.layer]]) if feed.layer in shapes \
+        else np.zeros((0, 4), dtype=np.int64)
+    found, strap_problems = find_straps(boxes)
+    problems.extend(f"{net_name}: {text}" for text in strap_problems)
+    if not found:
+        problems.append(f"{net_name}: no {feed.layer} strap in the DEF")
+        return len(current)
+    if len(rows) == 0:
+        problems.append(f"{path}: no via currents into {feed.layer}")
+    summary = strap_model(net_name, found, places, current[rows], feed, library, dbu, tally, problems)
+    straps.append(summary)
     return len(current)
+
+
+def find_straps(boxes):
+    # Upright shapes that overlap are one strap, held to its narrowest shape
+    problems = []
+    upright = (boxes[:, 3] - boxes[:, 1]) > (boxes[:, 2] - boxes[:, 0])
+    if (~upright).any():
+        problems.append(f"{int((~upright).sum())} strap layer shapes that do not run upright")
+    straps = []
+    for x0, y0, x1, y1 in sorted(map(tuple, boxes[upright].tolist())):
+        for strap in straps:
+            if x0 <= strap[2] and strap[0] <= x1 and y0 <= strap[3] and strap[1] <= y1:
+                strap[0:4] = min(strap[0], x0), min(strap[1], y0), max(strap[2], x1), max(strap[3], y1)
+                strap[4] = min(strap[4], x1 - x0)
+                break
+        else:
+            straps.append([x0, y0, x1, y1, x1 - x0])
+    return [tuple(strap) for strap in straps], problems
+
+
+def strap_currents(loads_y, loads_ma, feeds):
+    # A load splits between its two neighbouring feeds in inverse proportion
+    # to distance. Past the outermost feed it is drawn from that feed alone,
+    # and a load right on a feed puts no current into the line.
+    points = np.union1d(loads_y, feeds)
+    middle = (points[:-1] + points[1:]) / 2
+    index = np.searchsorted(feeds, loads_y)
+    below = np.where(index > 0, feeds[np.maximum(index - 1, 0)], -np.inf)
+    above = np.where(index < len(feeds), feeds[np.minimum(index, len(feeds) - 1)], np.inf)
+    on_feed = above == loads_y
+    span = above - below
+    with np.errstate(invalid="ignore"):
+        upward = np.where(np.isinf(below), 1.0, np.where(np.isinf(above), 0.0, (loads_y - below) / span))
+    amps = np.where(on_feed, 0.0, loads_ma)
+    from_below = (middle[:, None] > below[None, :]) & (middle[:, None] < loads_y[None, :])
+    from_above = (middle[:, None] > loads_y[None, :]) & (middle[:, None] < above[None, :])
+    flow = from_below @ (amps * (1.0 - upward)) - from_above @ (amps * upward)
+    return middle, np.abs(flow)
+
+
+def strap_model(net_name, straps, places, loads, feed, library, dbu, tally, problems):
+    reach = REACH_MICRONS * dbu
+    bounds = np.array([strap[0:4] for strap in straps], dtype=np.float64)
+    on = (bounds[None, :, 0] <= places[:, None, 0]) & (places[:, None, 0] <= bounds[None, :, 2]) \
+        & (bounds[None, :, 1] - reach <= places[:, None, 1]) & (places[:, None, 1] <= bounds[None, :, 3] + reach)
+    owner = np.where(on.any(axis=1), np.argmax(on, axis=1), -1)
+    if (owner < 0).any():
+        problems.append(f"{net_name}: {int((owner < 0).sum())} {feed.layer} via currents on no strap")
+    limit = library.limits.get(feed.layer)
+    if limit is None:
+        problems.append(f"{feed.layer}: no DCCURRENTDENSITY in the tech LEF")
+
+    # Via currents by strap, summed where rows share a via
+    drawn = []
+    for number in range(len(straps)):
+        mine = owner == number
+        loads_y, index = np.unique(places[mine, 1] / dbu, return_inverse=True)
+        drawn.append((loads_y, np.bincount(index, weights=loads[mine], minlength=len(loads_y))))
+
+    summary = {"net": net_name, "straps": len(straps), "vias": sum(len(loads_y) for loads_y, _ in drawn),
+               "load": float(loads[owner >= 0].sum()), "segments": 0, "ratio": -1.0, "current": 0.0,
+               "where": ""}
+    for step in range(feed.offsets):
+        start = step * feed.pitch / feed.offsets
+        suffix = f", crossings at {start:.2f} + k x {feed.pitch:g} um"
+        results = []
+        for (x0, y0, x1, y1, width), (loads_y, loads_ma) in zip(straps, drawn):
+            first = start + np.ceil((y0 / dbu - start) / feed.pitch) * feed.pitch
+            feeds = np.arange(first, y1 / dbu + 1e-9, feed.pitch)
+            if len(feeds) == 0:
+                problems.append(f"{net_name}: {feed.layer} strap at x = {(x0 + x1) / 2 / dbu:.3f} um is not crossed"
+                                f" by straps at {start:.2f} + k x {feed.pitch:g} um")
+                continue
+            middle, amps = strap_currents(loads_y, loads_ma, feeds)
+            microns = width / dbu
+            allowed = lookup(limit, np.array([microns]))[0] * microns if limit is not None else 0.0
+            results.append((np.full(len(middle), (x0 + x1) / 2), middle * dbu, amps, np.full(len(middle), allowed)))
+        if not results:
+            continue
+        x, y, amps, allowed = (np.concatenate(column) for column in zip(*results))
+        with np.errstate(divide="ignore", invalid="ignore"):
+            ratio = np.where(allowed > 0, amps / np.where(allowed > 0, allowed, 1), np.inf)
+        tally(feed.layer, ratio, amps, allowed, np.ones(len(ratio), dtype=bool), None, x, y, suffix=suffix)
+        summary["segments"] += len(ratio)
+        if len(ratio) and ratio.max() > summary["ratio"]:
+            pick = int(np.argmax(ratio))
+            summary.update(ratio=float(ratio[pick]), current=float(amps[pick]),
+                           where=where(net_name, x[pick], y[pick], dbu) + suffix)
+    return summary
 
 
 # ============================================================================
@@ -1069,7 +1190,14 @@ def main():
     parser.add_argument("--current", action="append", required=True,
                         help="current file of the IR analysis, named after its net (VDD.current.csv)")
     parser.add_argument("--report", required=True, help="report file")
+    parser.add_argument("--strap-layer", default="TopMetal1", help="layer of the supply straps that the chip feeds")
+    parser.add_argument("--feed-pitch", type=float, required=True,
+                        help="largest pitch in um of the chip's crossing straps of each net")
+    parser.add_argument("--feed-offsets", type=int, default=8, help="crossing offsets tried across one pitch")
     args = parser.parse_args()
+    if args.feed_pitch <= 0 or args.feed_offsets < 1:
+        parser.error("--feed-pitch must be positive and --feed-offsets at least 1")
+    feed = argparse.Namespace(layer=args.strap_layer, pitch=args.feed_pitch, offsets=args.feed_offsets)
 
     started = time.time()
     library = Library()
@@ -1080,12 +1208,13 @@ def main():
 
     problems = list(library.problems)
     layers = {}
+    straps = []
     violations = []
     unmatched = []
     inputs = []
     for path in args.current:
         net_name = os.path.basename(path).split(".")[0]
-        total = check_net(net_name, path, design, library, layers, violations, unmatched, problems)
+        total = check_net(net_name, path, design, library, feed, layers, straps, violations, unmatched, problems)
         inputs.append((net_name, path, total))
     problems = list(dict.fromkeys(problems))
 
@@ -1102,6 +1231,11 @@ def main():
     lines.append("A wire segment is held to the widest shape that holds both of its ends, or across two")
     lines.append("overlapping shapes to the narrowest of them and their joint. A via segment is held to")
     lines.append("the via array at its nodes. A segment that matches nothing fails the check.")
+    lines.append("")
+    lines.append(f"The IR analysis feeds every {feed.layer} strap along its whole length, so its own {feed.layer}")
+    lines.append("segments carry no current and are only matched to shapes. Each strap is rated instead as a")
+    lines.append("uniform line that draws the currents of its vias from below and is fed where the chip's")
+    lines.append(f"straps cross it, every {feed.pitch:g} um for each net, at {feed.offsets} offsets across one pitch.")
     lines.append("")
 
     # Layer table
@@ -1122,10 +1256,32 @@ def main():
         if layer.segments > layer.unmatched and layer.worst_current < IDLE_MILLIAMPS:
             idle.append(name)
     lines.append("")
+    if feed.layer in layers:
+        lines.append(f"{feed.layer} rows are the strap segments over all offsets. The IR analysis's "
+                     f"{layers[feed.layer].unrated} {feed.layer}")
+        lines.append("segments were matched to shapes and not rated.")
+        lines.append("")
     for name in idle:
         lines.append(f"No segment on {name} carries more than {IDLE_MILLIAMPS * 1e6:g} nA, so {name} is not checked"
                      " in effect.")
     if idle:
+        lines.append("")
+
+    # Straps
+    lines.append(f"{feed.layer} straps, fed every {feed.pitch:g} um for each net:")
+    lines.append("")
+    header = (f"{'Net':<6} {'Straps':>6} {'Vias':>6} {'Load mA':>9} {'Segments':>9} {'Worst mA':>10} "
+              f"{'Worst ratio':>11}  Worst at")
+    lines.append(header)
+    lines.append("-" * len(header))
+    for summary in straps:
+        ratio = f"{summary['ratio']:.4f}" if summary["ratio"] >= 0 else "-"
+        lines.append(f"{summary['net']:<6} {summary['straps']:>6} {summary['vias']:>6} {summary['load']:>9.3f} "
+                     f"{summary['segments']:>9} {summary['current']:>10.5f} {ratio:>11}  {summary['where']}")
+    lines.append("")
+    if feed.layer in layers and layers[feed.layer].worst_ratio >= 0:
+        layer = layers[feed.layer]
+        lines.append(f"Worst {feed.layer} ratio {layer.worst_ratio:.4f} at {layer.worst_where}")
         lines.append("")
 
     # Matched shapes
