@@ -71,7 +71,7 @@ endef
 
 # $(1): placed DEF, $(2): log
 define run_floorplan_check
-	PLACED_DEF=$(1) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(2); exit $${PIPESTATUS[0]}
+	PLACED_DEF=$(1) FLOORPLAN_REPORT=$(dir $(2))floorplan.rpt $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 | tee $(2); exit $${PIPESTATUS[0]}
 endef
 
 # ============================================================================
