@@ -13,8 +13,8 @@ STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
-        clock-tree post-cts global-route route gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check equivalence-routed handoff em-check signoff clean FORCE
+        clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
+        tm2-check early scan-check reset-check equivalence-routed handoff em-check drc-extra signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -39,6 +39,7 @@ INPUTS_clock_tree   := $(SHARED) flow/clock_tree.tcl
 INPUTS_post_cts     := $(SHARED) flow/post_cts.tcl
 INPUTS_global_route := $(SHARED) flow/global_route.tcl
 INPUTS_detail_route := $(SHARED) flow/detail_route.tcl
+INPUTS_eco          := $(SHARED) flow/eco.tcl flow/corners.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -78,6 +79,7 @@ $(LAYOUT)/clock_tree.odb:   $(STAMPS)/clock_tree.sha256 $(LAYOUT)/detail_place.o
 $(LAYOUT)/post_cts.odb:     $(STAMPS)/post_cts.sha256 $(LAYOUT)/clock_tree.odb
 $(LAYOUT)/global_route.odb: $(STAMPS)/global_route.sha256 $(LAYOUT)/post_cts.odb
 $(LAYOUT)/detail_route.odb: $(STAMPS)/detail_route.sha256 $(LAYOUT)/global_route.odb
+$(LAYOUT)/eco.odb:          $(STAMPS)/eco.sha256 $(LAYOUT)/detail_route.odb
 
 $(LAYOUT)/%.odb:
 	@echo "=== $*"
@@ -95,6 +97,7 @@ clock-tree:   $(LAYOUT)/clock_tree.odb
 post-cts:     $(LAYOUT)/post_cts.odb
 global-route: $(LAYOUT)/global_route.odb
 route:        $(LAYOUT)/detail_route.odb
+eco:          $(LAYOUT)/eco.odb
 
 # ============================================================================
 # GDS
@@ -104,7 +107,8 @@ route:        $(LAYOUT)/detail_route.odb
 LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
-$(LAYOUT)/final.def: $(LAYOUT)/detail_route.odb ;
+# The ECO stage writes the final database and DEF beside its own
+$(LAYOUT)/final.def: $(LAYOUT)/eco.odb ;
 
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/write_gds.py
 	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
@@ -114,8 +118,9 @@ gds: $(LAYOUT)/final.gds
 
 # The router's and the antenna check's reports list violations only, so
 # either one with a line in it fails
-route-check: $(LAYOUT)/detail_route.odb
-	@for report in $(BUILD)/reports/detail_route_drc.rpt $(BUILD)/reports/antenna.rpt; do \
+route-check: $(LAYOUT)/eco.odb
+	@for report in $(BUILD)/reports/detail_route_drc.rpt $(BUILD)/reports/antenna.rpt \
+	              $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/eco_antenna.rpt; do \
 	    test -f $$report || { echo "ROUTE CHECK FAILED: no $$report"; exit 1; }; \
 	    echo "$$report: $$(grep -c 'violation type' $$report) router violations, $$(wc -l < $$report) lines"; \
 	    test ! -s $$report || { echo "ROUTE CHECK FAILED: $$report"; exit 1; }; \
@@ -133,7 +138,7 @@ $(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb sdc/%.sdc flow/timing.
 
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png $(BUILD)/reports/routed.png
 
-$(BUILD)/reports/routed.png: $(LAYOUT)/detail_route.odb flow/picture.tcl
+$(BUILD)/reports/routed.png: $(LAYOUT)/eco.odb flow/picture.tcl
 	$(call run_picture,$(LAYOUT)/final.def,$@,false)
 
 $(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb flow/picture.tcl
@@ -199,10 +204,10 @@ tm2-check: $(TM2_LAYOUT)
 # Equivalence of the routed netlist
 # ============================================================================
 
-$(BUILD)/routed/detail_route.v: $(LAYOUT)/detail_route.odb flow/write_netlist.tcl
-	$(call write_netlist,$(BUILD),detail_route,$@)
+$(BUILD)/routed/eco.v: $(LAYOUT)/eco.odb flow/write_netlist.tcl
+	$(call write_netlist,$(BUILD),eco,$@)
 
-equivalence-routed: $(BUILD)/routed/detail_route.v
+equivalence-routed: $(BUILD)/routed/eco.v
 	$(call run_equivalence_routed,$(BUILD),$<)
 
 # ============================================================================
@@ -212,8 +217,7 @@ equivalence-routed: $(BUILD)/routed/detail_route.v
 # The views read the sign-off run's extracted parasitics, so they follow it
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
-# The route stage writes final.odb beside its own database
-$(LAYOUT)/final.odb: $(LAYOUT)/detail_route.odb ;
+$(LAYOUT)/final.odb: $(LAYOUT)/eco.odb ;
 
 handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
 	$(call run_handoff,$(LAYOUT),$(BUILD),$(SIGNOFF_OUT)/parasitics)
@@ -240,6 +244,23 @@ em-check:
 	    --report $(BUILD)/reports/em_check.rpt
 
 # ============================================================================
+# DRC with the kit's extra rules
+# ============================================================================
+
+# The whole sign-off leaves the extra rules out, as its release run does at
+# this size. This runs them alone on the final GDS, from a copy of the
+# configuration with the rules on and longer time-outs.
+DRC_EXTRA_OUT ?= $(BUILD)/signoff/drc_extra
+
+drc-extra: $(LAYOUT)/final.gds
+	@mkdir -p $(BUILD)/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 4$$/patience = 24/' \
+	    signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra/$(TOP).toml
+	grep -q '^patience = 24' $(BUILD)/drc_extra/$(TOP).toml
+	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -248,9 +269,9 @@ em-check:
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
 	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
-	for check in route-check "clock-check CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             tm2-check "critical-report CHECK_STAGE=detail_route CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=detail_route" reset-check equivalence-routed em-check handoff; do \
+	for check in route-check "clock-check CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             "scan-check SCAN_STAGE=eco" reset-check equivalence-routed em-check handoff; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi

@@ -33,6 +33,10 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict aspect [expr {abs($aspect / 2.5 - 1.0) <= 0.01}] [format "%.4f (2.5 within 1%%)" $aspect]
 
+set outline [list [um [$die dx]] [um [$die dy]]]
+verdict outline [expr {abs([lindex $outline 0] - $die_width) < 0.0005 && abs([lindex $outline 1] - $die_height) < 0.0005}] \
+    [format "%.3f x %.3f um (frozen %.2f x %.2f)" {*}$outline $die_width $die_height]
+
 set insets [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
                  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set even 1
@@ -54,8 +58,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilisation [expr {$utilisation == 0.63 && $used >= 62.5 && $used <= 78.0}] \
-    [format "%.1f%% placed, from %.0f%% at the floorplan (62.5 to 78)" $used [expr {100 * $utilisation}]]
+verdict utilisation [expr {$used >= 62.5 && $used <= 78.0}] [format "%.1f%% placed (62.5 to 78)" $used]
+
+# Starting utilisation of this netlist in the frozen outline, from the
+# floorplan's own record
+set starting "not recorded"
+if {[info exists ::env(FLOORPLAN_REPORT)] && [file exists $::env(FLOORPLAN_REPORT)]} {
+    set record [open $::env(FLOORPLAN_REPORT)]
+    foreach line [split [read $record] \n] {
+        regexp {^starting utilisation \(%\)\s+(\S+)} $line -> starting
+    }
+    close $record
+}
+verdict "starting utilisation" [string is double -strict $starting] "$starting% of the core at the floorplan"
 
 # ============================================================================
 # Macros

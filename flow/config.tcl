@@ -29,8 +29,10 @@ set threads                  $::env(THREADS)
 # Floorplan
 # ============================================================================
 
-set utilisation              0.63
-set die_aspect               2.5
+# Outline frozen with the RTL at 63% starting utilisation and 2.5:1
+# (plan, section 5.1). A later netlist is placed in the same outline.
+set die_width                3775.60
+set die_height               1510.18
 set core_inset               35.0
 set snapshot_channel         120.0
 set surface_gap              60.0
@@ -157,3 +159,14 @@ set route_adjustments {
 # ============================================================================
 
 set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# The ECO mends what sign-off would fail on the routed wires. Its hold
+# margin is a third of the tree stage's, because the wires are now known.
+set eco_setup_margin         0.02
+set eco_hold_margin          0.05
+set eco_slew_margin          0
+set eco_cap_margin           0

@@ -29,5 +29,3 @@ global_connect
 check_placement -verbose
 
 save_stage detail_route
-write_db  $layout_dir/final.odb
-write_def $layout_dir/final.def

@@ -19,7 +19,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-# Cell and macro area
+# Cell and macro area of this netlist, for the starting utilisation
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,23 +32,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core of (cells + macros) / utilisation inside a die of the given aspect,
-# (aspect * h - 2 * inset) * (h - 2 * inset) = core area, solved for h
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-set b [expr {2.0 * $core_inset * ($die_aspect + 1.0)}]
-set c [expr {4.0 * $core_inset * $core_inset - $core_target}]
-set die_height_target [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
-
-# Core height in whole rows, width in whole sites
+# The frozen outline must hold whole rows and whole sites inside the inset
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} { set site_object $found }
 }
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_height [expr {ceil(($die_height_target - 2.0 * $core_inset) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $core_inset}]
-set core_width  [expr {round(($die_aspect * $die_height - 2.0 * $core_inset) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $core_inset}]
+set core_width  [expr {$die_width - 2.0 * $core_inset}]
+set core_height [expr {$die_height - 2.0 * $core_inset}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "frozen outline: core size $size um is not a whole number of $step um steps"
+    }
+}
 
 # Rows start on the site grid counted from the origin, so the die's corner
 # moves off the origin to keep the inset exact
