@@ -2,6 +2,8 @@
   "top": "sarabande_df",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/level_sync.sv",
+    "rtl/domain_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_512x32.sv",

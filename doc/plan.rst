@@ -303,12 +303,17 @@ holds the resets, the register file on ``clk_cfg`` and the engine on
    sram_512x32          clk_core   Surface SRAM wrapper
    clock_gate           any        sg13g2_slgcp_1 wrapper
    reset_sync           any        Two-stage reset synchroniser
+   domain_reset         any        Domain reset, asserted and released on its clock
+   level_sync           any        Two-stage level synchroniser
    ===================  =========  ===================================================
 
 The SRAM wrappers tie the BIST inputs off, A_DLY to 1 and the bit mask to all
 ones. ``clock_gate`` opens when test_mode is high. ``reset_sync`` asserts
 asynchronously, releases after two edges of its clock and passes its input
-through unchanged when test_mode is high.
+through unchanged when test_mode is high. ``domain_reset`` clears both its
+stages on the first edge of its clock at which its request is low, releases
+two edges after the request rises, and passes the reset port through when
+test_mode is high. ``level_sync`` has no reset.
 
 4.1 Snapshot read pipeline
 --------------------------
@@ -395,6 +400,8 @@ every path between them has one ``clk_core`` period.
    status               clk_core  busy, frozen, full, aborted: levels
    done event           clk_core  held 2 cycles
    results              clk_core  six 64-bit words and the cycle count: levels
+   engine released      clk_core  level, high once every engine region has released
+   register file reset  clk_cfg   level, the register file's own reset
    ===================  ========  =====================================================
 
 The engine takes a command on the rising edge of its pulse. Answers held for
@@ -414,19 +421,20 @@ reading before anything that it reads changes.
    engine's reset on the next ``clk_core`` edge.
 2. ``rst_cfg_n`` is synchronised into ``clk_core``. From the ``clk_core``
    edge at which the synchronised level falls, the engine takes no command
-   and reads no configuration. That register asserts the register file's
-   reset on the next ``clk_cfg`` edge.
+   or surface request and reads no configuration. That register asserts the
+   register file's reset on the next ``clk_cfg`` edge.
 
 A reset therefore asserts inside its own domain from a register of the other
 clock, on a path that static timing checks, and never from the port. It
-releases through a two-stage ``reset_sync`` in its own clock. Inside the
-engine every frequency group, the read pipeline and the control units each
-release through a further ``reset_sync`` of their own, so that the reset's
-recovery paths stay inside a region of the die. The register file keeps
-treating the engine as in reset until every region of the engine has
-released. In test mode the resets come straight from the ports. The outcome
-of each reset alone, its latency and its minimum length are in the interface
-document.
+releases through the two stages of ``domain_reset`` in its own clock. Inside
+the engine every frequency group, the read pipeline and the control units
+each release through a further ``reset_sync`` of their own, so that the
+reset's recovery paths stay inside a region of the die. The register file
+keeps treating the engine as in reset until every region of the engine has
+released, and the engine keeps ignoring the register file until the register
+file's reset has released. In test mode the resets come straight from the
+ports. The outcome of each reset alone, its latency and its minimum length
+are in the interface document.
 
 4.6 Scan and clock gating
 -------------------------
@@ -690,3 +698,15 @@ give for its synthesis is a die of 3,775.60 x 1,510.18 um with a core inset
 of 35 um on every side (section 5.1). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and the run table
 records it.
+
+The RTL changed after that freeze for two review cases, and is frozen again
+at commit (this change). For the framing of the result stream after an
+engine reset, bit 63 now marks word 0 alone, because words 2 and 3 filled all
+64 bits and a receiver that held part of a message cut short by the reset
+could not find the next word 0 (section 3.10). For the assertion of a reset
+across the synchronous crossing, each reset now asserts from a register of
+the other clock once that side has stopped reading, because a reset that
+cleared its domain straight from the port let a read captured just after
+``rst_core_n`` fell answer OKAY with changing bits, and let ``rst_cfg_n`` cut
+a command pulse at a ``clk_core`` edge (section 4.5). The flat netlist grows
+by 0.3%, and the outline is kept.

@@ -352,11 +352,12 @@ def result_words(outcome, search_number=0):
     best_magnitude, best_phase, best_bin = outcome.best
     runner_magnitude, runner_phase, runner_bin = outcome.runner_up
     words = [
-        best_phase | best_bin << 16 | runner_phase << 32 | runner_bin << 48 | (search_number & 0xFF) << 56,
+        best_phase | best_bin << 9 | runner_phase << 12 | runner_bin << 21
+        | (outcome.d0 & 0xFFFF) << 24 | (outcome.d1 & 0xFFFF) << 40 | (search_number & 0x7F) << 56 | 1 << 63,
         best_magnitude | runner_magnitude << 32,
-        sum(outcome.phases[e] << (16 * e) for e in range(4)),
-        sum(outcome.phases[e] << (16 * (e - 4)) for e in range(4, 8)),
-        (outcome.d0 & 0xFFFF) | (outcome.d1 & 0xFFFF) << 16 | outcome.azimuth << 32 | outcome.best_vec << 48,
+        sum(outcome.phases[e] << (16 * e) for e in range(3)),
+        sum(outcome.phases[e] << (16 * (e - 3)) for e in range(3, 6)),
+        outcome.phases[6] | outcome.phases[7] << 16 | outcome.azimuth << 32 | outcome.best_vec << 48,
         outcome.residual,
     ]
     assert all(0 <= word < 2**64 for word in words)

@@ -9,6 +9,7 @@ module engine #(
   input  logic         rst_n,
   input  logic         cfg_reset,
   input  logic         test_mode,
+  output logic         released,
   input  logic         smp_valid,
   input  logic [191:0] smp_data,
   output logic [63:0]  res_data,
@@ -76,6 +77,7 @@ module engine #(
   logic [64*GROUPS-1:0] seg_values;
 
   // Surface
+  logic                 host_request;
   logic                 stall_early;
   logic [3:0]           total_lane;
   logic                 writer_arm;
@@ -154,6 +156,12 @@ module engine #(
       .test_mode (test_mode),
       .rst_out_n (group_rst_n[g])
     );
+  end
+
+  // The register file treats the engine as in reset until every region has
+  // released.
+  always_ff @(posedge clk) begin
+    released <= read_rst_n & control_rst_n & (&group_rst_n);
   end
 
   // ------------------------------------------------------------------------
@@ -237,6 +245,10 @@ module engine #(
   // Surface and peak
   // ------------------------------------------------------------------------
 
+  // Requests from the register file are ignored while it is in reset or
+  // about to be, as commands are.
+  assign host_request = surf_req & ~cfg_reset;
+
   surface_writer #(
     .GROUPS (GROUPS)
   ) u_surface_writer (
@@ -254,7 +266,7 @@ module engine #(
     .scan_address      (scan_address),
     .scan_valid        (scan_valid),
     .scan_data         (scan_data),
-    .surf_req          (surf_req),
+    .surf_req          (host_request),
     .surf_addr         (surf_addr),
     .surf_answer_valid (surf_answer_valid),
     .surf_data         (surf_data),

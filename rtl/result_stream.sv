@@ -27,7 +27,7 @@ module result_stream (
 
   logic [63:0] words [6];
   logic [63:0] next_word;
-  logic [7:0]  search_number;
+  logic [6:0]  search_number;
   logic        sending;
   logic [2:0]  word_index;
   logic        last_loaded;
@@ -37,12 +37,13 @@ module result_stream (
   // Word layout
   // ------------------------------------------------------------------------
 
-  assign words[0] = {search_number, 5'd0, runner_bin, 7'd0, runner_phase,
-                     13'd0, best_bin, 7'd0, best_phase};
+  // Bit 63 marks word 0 alone, so that a receiver can find the start of a
+  // message after an engine reset has cut one short.
+  assign words[0] = {1'b1, search_number, d1, d0, runner_bin, runner_phase, best_bin, best_phase};
   assign words[1] = {3'd0, runner_magnitude, 3'd0, best_magnitude};
-  assign words[2] = phases[63:0];
-  assign words[3] = phases[127:64];
-  assign words[4] = {10'd0, best_vec, azimuth, d1, d0};
+  assign words[2] = {16'd0, phases[47:0]};
+  assign words[3] = {16'd0, phases[95:48]};
+  assign words[4] = {10'd0, best_vec, azimuth, phases[127:96]};
   assign words[5] = {8'd0, residual};
 
   always_comb begin
@@ -104,7 +105,7 @@ module result_stream (
     end else begin
       finished <= res_valid && res_ready && last_loaded;
       if (finished) begin
-        search_number <= search_number + 8'd1;
+        search_number <= search_number + 7'd1;
         for (int n = 0; n < 6; n++) begin
           result_words[64*n +: 64] <= words[n];
         end

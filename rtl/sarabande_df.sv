@@ -47,43 +47,53 @@ module sarabande_df #(
   // Resets
   // ==========================================================================
 
+  logic core_request_n;
+  logic cfg_request_n;
   logic core_rst_n;
   logic cfg_rst_n;
-  logic cfg_in_core_n;
-  logic core_in_cfg_n;
+  logic engine_released;
   logic cfg_reset;
   logic core_reset;
 
-  reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
-  );
-
-  reset_sync u_cfg_reset (
+  // Each reset port is sampled only in the other clock, so that side stops
+  // reading across the boundary before anything that it reads is cleared.
+  // The reset then asserts in its own domain from that register, on a path
+  // that static timing checks, instead of straight from the port.
+  level_sync u_core_request (
     .clk       (clk_cfg),
-    .rst_in_n  (rst_cfg_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_rst_n)
+    .level_in  (rst_core_n),
+    .level_out (core_request_n)
   );
 
-  reset_sync u_cfg_reset_in_core (
+  level_sync u_cfg_request (
     .clk       (clk_core),
-    .rst_in_n  (rst_cfg_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_in_core_n)
+    .level_in  (rst_cfg_n),
+    .level_out (cfg_request_n)
   );
 
-  reset_sync u_core_reset_in_cfg (
-    .clk       (clk_cfg),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_in_cfg_n)
+  domain_reset u_core_reset (
+    .clk        (clk_core),
+    .request_n  (core_request_n),
+    .rst_port_n (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n)
   );
 
-  assign cfg_reset  = ~cfg_in_core_n;
-  assign core_reset = ~core_in_cfg_n;
+  domain_reset u_cfg_reset (
+    .clk        (clk_cfg),
+    .request_n  (cfg_request_n),
+    .rst_port_n (rst_cfg_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (cfg_rst_n)
+  );
+
+  // Masks held until the other side has released
+  assign core_reset = ~core_request_n | ~engine_released;
+  assign cfg_reset  = ~cfg_request_n | ~cfg_rst_n;
+
+  // Mask ahead of reset
+  assert property (@(posedge clk_core) disable iff (test_mode) $fell(core_rst_n) |-> $past(core_reset));
+  assert property (@(posedge clk_core) disable iff (test_mode) $fell(cfg_rst_n) |-> $past(cfg_reset));
 
   // ==========================================================================
   // Register file to engine
@@ -185,6 +195,7 @@ module sarabande_df #(
     .rst_n             (core_rst_n),
     .cfg_reset         (cfg_reset),
     .test_mode         (test_mode),
+    .released          (engine_released),
     .smp_valid         (smp_valid),
     .smp_data          (smp_data),
     .res_data          (res_data),

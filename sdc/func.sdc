@@ -89,9 +89,9 @@ set_output_delay {*}$cfg_edge -max 3.9 [get_ports irq]
 # Resets
 # ============================================================================
 
-# The resets are asynchronous, and in this mode each reaches only the clear
-# pins of its two synchronisers. Bound that to one clk_core period so that
-# both domains see an assertion within a cycle.
+# The resets are asynchronous, and in this mode each reaches only the first
+# stage of a level synchroniser in the other clock. Bound that to one clk_core
+# period so that the reset latencies counted in clock edges hold.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
 set_max_delay 7.843 -ignore_clock_latency -from $reset_ports
 # Asynchronous input: no hold relation to either clock.

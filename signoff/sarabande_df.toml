@@ -61,13 +61,13 @@ reason = "registers are 32-bit words at byte addresses, so address bits 1 and 0 
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
-reason = "each raw reset reaches only two-stage reset synchronisers, one in each clock"
+reason = "each raw reset reaches only a two-stage level synchroniser in the other clock, and its own domain's reset asserts from that register on its own clock"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["shift"]
-reason = "test_mode selects the raw resets for scan"
+reason = "test_mode selects the raw resets for scan, and the level synchronisers in the other clock still sample them"
 
 # ------------------------------------------------------------------------------
 # Power
