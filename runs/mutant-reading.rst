@@ -60,5 +60,83 @@ an output that a bench can reach, so the bench was left as it is:
        17 of them azimuth loads) saw no difference
    * - group 3's total enable without the stall term
      - The writer stalls only after totals_done, when no total step is left,
-       so a total step never meets the stall at the top level; only a bench of
-       the group alone, with stalls during the segment-end work, could show it
+       so a total step never meets the stall at the top level. The frequency
+       group testbench (tb/frequency_group_tb.sv) shows it in run test=sweep,
+       first with a one-cycle stall in cycle 13, but the mutant check runs
+       that testbench on an unmutated group, so the mutant still survives
+       there (see below)
+
+Frequency group testbench
+=========================
+
+The frequency group testbench drives one ``frequency_group`` through a
+stand-in for stages 0 to 3 of the read pipeline, which holds under its own
+copy of the stall as the real pipeline does. Every pass is compared with the
+arithmetic of the design specification (section 3), lane by lane for the 16
+totals and segment by segment for the four values of the lane that seg_lane
+selects. Its runs are registered as an [[extra_bench]] of the sign-off
+configuration.
+
+.. table:: Runs of the frequency group testbench
+
+   ====================================  ===========================================================
+   Run                                   Stalls
+   ====================================  ===========================================================
+   test=sweep                            An unstalled pass, then one pass for every cycle from 4 to
+                                         80 after the issue of a segment's last sample, with that
+                                         cycle stalled in all eight segments. Totals and segment
+                                         values must equal the unstalled pass
+   test=sweep,length=17,seed=2           The same sweep with stalls of 17 cycles instead of one
+   test=stalls,seed=3                    Twelve tasks under random stalls, of up to 3 cycles in the
+                                         first six and up to 20 in the rest. One group has no task,
+                                         and its totals must stay zero
+   ====================================  ===========================================================
+
+A stall in cycle 7 holds the last accumulate and one in cycle 75 the last
+total add. The runs take 0.1 to 0.4 s each in Verilator.
+
+With the survivor applied by hand (``!stall`` replaced by 1 in the group's
+total enable, in a copy of the RTL outside the repository) and assertions
+left out, as the mutant check leaves them out, all three runs fail::
+
+   BENCH FAIL cycle 12485: stall of 1 at cycle 13: lane 0 total 0x11e45452, expected 0x0995beda
+   BENCH FAIL cycle 13765: stall of 17 at cycle 13: lane 0 total 0x126a9c33, expected 0x011fd776
+   BENCH FAIL cycle 1223: random stalls, pass 0: lane 2 total 0x0249df1d, expected 0x01d2f6f3
+
+Without an error limit, both sweeps fail at the odd cycles from 13 to 75,
+where a total step meets the stall, and nowhere else. Cycles 15, 19 and 23
+pass, because the second add of lanes 0 to 2 is zero in every segment of
+that task, so a repeated add changes nothing. The sweep's cycles are
+therefore those of the read pipeline table (design specification, section
+4.1). With assertions kept, the group's own check of the stalled totals
+stops the simulation first.
+
+The sign-off command (1.6d) accepts the testbench and runs it in the
+coverage and mutant checks, but not in the bench check, whose items list the
+nine runs of the top-level testbench only. Its mutant check builds the extra
+testbench from the RTL files as written plus the mutated design, which is a
+flattened ``sarabande_df`` with every mutant behind a run-time select. The
+``frequency_group`` that the testbench instantiates comes from the unmutated
+file, so every run of it passes whatever mutant is selected. Each survivor's
+last run in the check's log is test=sweep of this testbench, with BENCH
+PASS. The mutant check's figures are therefore those of the top-level
+testbench alone, and its notes give the same 96.7% and 90.0% for that
+testbench.
+
+.. table:: Mutant check and coverage, before and after the testbench
+
+   ======================================  ================  ================
+   Run                                     Fourth whole run  With testbench
+   ======================================  ================  ================
+   Mutants, all modules                    29 of 30 caught   29 of 30 caught
+   Mutants, control logic                  18 of 20 caught   18 of 20 caught
+   Survivors                               5, 93, 104        5, 93, 104
+   Coverage, lines and branches            99.2%, 98.3%      99.2%, 98.3%
+   ======================================  ================  ================
+
+The second column is ``signoff run --only bench,coverage,mutants -j 4`` on
+commit 98cc380 with the testbench added. It ended in SIGNOFF PARTIAL with
+bench, coverage and mutants passed, in 581 s (mutants 580 s, bench and
+coverage 60 s each). The top-level testbench already reached every line
+and branch of the group, so coverage does not move. Mutant 104 stays a survivor
+until the mutant check builds an extra testbench on the mutated RTL.

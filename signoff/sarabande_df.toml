@@ -70,6 +70,19 @@ modes  = ["shift"]
 reason = "test_mode selects the raw resets for scan, and the level synchronisers in the other clock still sample them"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The surface writer stalls the groups only after totals_done, so at the top
+# no stall meets the segment-end work. This bench stalls a group alone there.
+# The mutant check builds it on the unmutated group RTL, so it adds coverage
+# runs but catches no mutant.
+[[extra_bench]]
+top      = "frequency_group_tb"
+files    = ["tb/frequency_group_tb.sv"]
+plusargs = ["+test=sweep", "+test=sweep +length=17 +seed=2", "+test=stalls +seed=3"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
