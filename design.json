@@ -72,7 +72,9 @@
       "+test=reset_both +seed=6",
       "+test=irq +seed=7",
       "+test=surface +seed=8",
-      "+test=random_start +seed=9"
+      "+test=random_start +seed=9",
+      "+test=framing +seed=10",
+      "+test=crossing +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

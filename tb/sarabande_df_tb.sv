@@ -49,6 +49,15 @@ module sarabande_df_tb;
   localparam int COMMAND_LIMIT  = 24;
   localparam int ERROR_LIMIT    = 25;
 
+  // Reset length in clk_core cycles (four clk_cfg cycles), and the latencies
+  // in clk_cfg edges counted from the port's edge
+  localparam int RESET_CYCLES       = 8;
+  localparam int CORE_RESET_SEEN    = 3;
+  localparam int CORE_RESET_CLEARED = 4;
+  localparam int CORE_RESET_SERVED  = 8;
+  localparam int CFG_RESET_IN       = 3;
+  localparam int CFG_RESET_OUT      = 5;
+
   typedef enum int {
     KIND_NONE,
     KIND_CONTROL,
@@ -158,6 +167,7 @@ module sarabande_df_tb;
   realtime     low_time;
   realtime     negedge_time    = 0.0;
   longint      core_cycle      = 0;
+  longint      cfg_edges       = 0;
 
   // ==========================================================================
   // Clocks
@@ -176,6 +186,9 @@ module sarabande_df_tb;
       clk_core   = 1'b1;
       clk_cfg    = ~clk_cfg;
       core_cycle = core_cycle + 1;
+      if (clk_cfg) begin
+        cfg_edges = cfg_edges + 1;
+      end
       #(high_time);
       negedge_time = $realtime;
       clk_core     = 1'b0;
@@ -735,8 +748,9 @@ module sarabande_df_tb;
 
   always @(negedge clk_core) begin
     if (clk_cfg === 1'b0) begin
-      // let the stimulus of this step settle first
-      #(0.001);
+      // let the stimulus of this step settle first, including that of a
+      // reset trial, which is driven 1 ps after the edge
+      #(0.002);
       if (monitor_resets != cfg_resets || rst_cfg_n !== 1'b1) begin
         monitor_resets  = cfg_resets;
         write_addresses = 0;
@@ -851,9 +865,17 @@ module sarabande_df_tb;
         break;
       end
     end
-    if (!ended || case_results[0][63:56] !== 8'h0 || case_results[5][63:56] !== 8'h0
+    if (!ended || case_results[0][63:56] === 8'hA5 || case_results[5][63:56] === 8'hA5
         || case_samples[1023] === {6{32'hA5A5_A5A5}} || case_surface[511] === 32'hA5A5_A5A5) begin
       fail($sformatf("case %s: files missing or short in tests/cases", name));
+      finish_run();
+    end
+
+    // start of message and search number 0 in word 0 only
+    if (case_results[0][63:56] !== 8'h80 || case_results[1][63] !== 1'b0 || case_results[2][63] !== 1'b0
+        || case_results[3][63] !== 1'b0 || case_results[4][63] !== 1'b0 || case_results[5][63] !== 1'b0) begin
+      fail($sformatf("case %s: result words in tests/cases do not follow the result word layout (word 0 0x%016h)",
+                     name, case_results[0]));
       finish_run();
     end
     case_name = name;
@@ -921,15 +943,26 @@ module sarabande_df_tb;
   // Result sink
   // ==========================================================================
 
+  // The sink frames messages by the start bit, as the interface asks of a
+  // receiver: a word with bit 63 set opens a message and drops a partial one.
+  // A plain six-word counter runs beside it, to show what a cut message does
+  // to a receiver without the rule.
   sink_mode_t  sink_mode          = SINK_READY;
   longint      sink_release       = 0;
   int          sink_hold_words    = 6;
   bit          sink_on            = 1'b0;
   logic [63:0] expected_words [$];
-  int          alternative_number = -1;
   int          word_index         = 0;
   int          searches_completed = 0;
+  int          words_taken        = 0;
+  int          partials_dropped   = 0;
+  bit          partial_allowed    = 1'b0;
   logic [63:0] taken_words [0:5];
+  logic [63:0] completed_words [0:5];
+  logic [63:0] started_words [0:5];
+  int          counter_index      = 0;
+  logic [63:0] counter_words [0:5];
+  logic [63:0] counter_message [0:5];
   int          longest_hold [0:5];
   int          hold_left          = 0;
   int          hold_count         = 0;
@@ -939,27 +972,56 @@ module sarabande_df_tb;
 
   task automatic sink_flush();
     expected_words.delete();
-    word_index = 0;
   endtask
+
+  // Position that the offered word takes in its message
+  function automatic int offered_index();
+    return (res_data[63] === 1'b1) ? 0 : word_index;
+  endfunction
 
   task automatic sink_take(input logic [63:0] word);
     logic [63:0] expected;
-    if (expected_words.size() == 0) begin
-      fail($sformatf("unexpected result word 0x%016h", word));
+    words_taken                  = words_taken + 1;
+    counter_words[counter_index] = word;
+    counter_index                = (counter_index + 1) % 6;
+    if (counter_index == 0) begin
+      counter_message = counter_words;
+    end
+
+    // framing
+    if (word[63] === 1'b1 && word_index != 0) begin
+      partials_dropped = partials_dropped + 1;
+      if (partial_allowed) begin
+        $display("NOTE partial message of %0d words dropped", word_index);
+      end else begin
+        fail($sformatf("start of message after %0d words of the last one", word_index));
+        for (int n = word_index; n < 6 && expected_words.size() != 0; n++) begin
+          void'(expected_words.pop_front());
+        end
+      end
+      word_index = 0;
+    end
+    if (word[63] !== 1'b1 && word_index == 0) begin
+      fail($sformatf("result word 0x%016h without a start of message, dropped", word));
       return;
     end
-    expected = expected_words.pop_front();
-    if (word_index == 0 && word !== expected && alternative_number >= 0
-        && word[55:0] === expected[55:0] && word[63:56] === 8'(alternative_number)) begin
-      $display("NOTE search number %0d seen where %0d was counted (search after an abort)",
-               word[63:56], expected[63:56]);
-    end else if (word !== expected) begin
-      fail($sformatf("case %s word %0d: 0x%016h, expected 0x%016h", case_name, word_index, word, expected));
+    if (word_index == 0) begin
+      partial_allowed = 1'b0;
+    end
+
+    if (expected_words.size() == 0) begin
+      fail($sformatf("unexpected result word 0x%016h", word));
+    end else begin
+      expected = expected_words.pop_front();
+      if (word !== expected) begin
+        fail($sformatf("case %s word %0d: 0x%016h, expected 0x%016h", case_name, word_index, word, expected));
+      end
     end
     taken_words[word_index] = word;
     word_index = word_index + 1;
     if (word_index == 6) begin
       word_index         = 0;
+      completed_words    = taken_words;
       last_word_cycle    = core_cycle + 1;
       searches_completed = searches_completed + 1;
     end
@@ -998,15 +1060,15 @@ module sarabande_df_tb;
         end
       end
       default: begin
-        res_ready = (word_index < sink_hold_words) || (sink_release != 0 && core_cycle >= sink_release);
+        res_ready = (offered_index() < sink_hold_words) || (sink_release != 0 && core_cycle >= sink_release);
       end
     endcase
 
     // transfer at the coming edge
     if (sink_on && res_valid === 1'b1) begin
       if (res_ready) begin
-        if (hold_count > longest_hold[word_index]) begin
-          longest_hold[word_index] = hold_count;
+        if (hold_count > longest_hold[offered_index()]) begin
+          longest_hold[offered_index()] = hold_count;
         end
         sink_take(res_data);
       end else begin
@@ -1025,15 +1087,32 @@ module sarabande_df_tb;
   // Resets
   // ==========================================================================
 
-  int          search_number   = 0;
-  logic        bank_expected   = 1'b1;
+  int          search_number     = 0;
+  logic        bank_expected     = 1'b1;
   logic [31:0] readable_surface [0:511];
   logic [31:0] pending_surface  [0:511];
-  bit          readable_known  = 1'b0;
+  bit          readable_known    = 1'b0;
+  longint      core_release_edge = 0;
 
-  // Holds the chosen resets low for two clk_cfg cycles, the minimum length,
-  // from the current falling clk_core edge.
+  // What the bench knows of the engine after its reset. A message that the
+  // reset cut may be left partial in the sink.
+  task automatic forget_engine();
+    search_number     = 0;
+    bank_expected     = 1'b1;
+    readable_known    = 1'b0;
+    partial_allowed   = word_index != 0;
+    core_release_edge = cfg_edges;
+    completed_words   = '{default: 64'h0};
+    sink_flush();
+  endtask
+
+  // Holds the chosen resets low for the minimum length from the current
+  // falling clk_core edge. Each domain may run on for a few clk_cfg edges
+  // before its reset asserts, so the outputs are judged only from the last
+  // edge that the interface allows.
   task automatic apply_reset(input bit core, input bit cfg);
+    longint fall_edge;
+    fall_edge = cfg_edges;
     if (cfg) begin
       rst_cfg_n     = 1'b0;
       cfg_resets    = cfg_resets + 1;
@@ -1045,9 +1124,9 @@ module sarabande_df_tb;
       rst_core_n  = 1'b0;
       core_resets = core_resets + 1;
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RESET_CYCLES; i++) begin
       @(negedge clk_core);
-      if (cfg && monitors_on) begin
+      if (cfg && monitors_on && cfg_edges - fall_edge >= CFG_RESET_IN) begin
         if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
           fail("AXI ready or response output high during rst_cfg_n");
         end
@@ -1055,7 +1134,7 @@ module sarabande_df_tb;
           fail("irq high during rst_cfg_n");
         end
       end
-      if (core && monitors_on && res_valid !== 1'b0) begin
+      if (core && monitors_on && cfg_edges - fall_edge >= CORE_RESET_CLEARED && res_valid !== 1'b0) begin
         fail("res_valid high during rst_core_n");
       end
     end
@@ -1065,11 +1144,17 @@ module sarabande_df_tb;
       reset_shadow();
     end
     if (core) begin
-      search_number  = 0;
-      bank_expected  = 1'b1;
-      readable_known = 1'b0;
-      sink_flush();
+      forget_engine();
     end
+  endtask
+
+  // The engine is served again from a fixed number of clk_cfg edges after
+  // rst_core_n rises
+  task automatic wait_engine_served(input string what);
+    while (cfg_edges < core_release_edge + CORE_RESET_SERVED) begin
+      cfg_step();
+    end
+    check_status(ST_CORE_RESET, 32'h0, what);
   endtask
 
   // Reset from an idle bus, then wait until the register file sees the engine
@@ -1081,7 +1166,7 @@ module sarabande_df_tb;
     apply_reset(1'b1, 1'b1);
     monitors_on = 1'b1;
     sink_on     = 1'b1;
-    wait_status(ST_CORE_RESET, 32'h0, 12, "engine out of reset");
+    wait_engine_served("engine out of reset");
     check_status(ST_ALL, ST_BANK, "status after reset");
   endtask
 
@@ -1091,6 +1176,17 @@ module sarabande_df_tb;
 
   int     completion_target = 0;
   longint search_start      = 0;
+
+  // Holds the sink until the given word of a message is offered
+  task automatic wait_word_offered(input int index, input string what);
+    while (!(res_valid === 1'b1 && offered_index() == index)) begin
+      core_step();
+      if (core_cycle > search_start + SEARCH_TIMEOUT) begin
+        fail($sformatf("%s: word %0d not offered", what, index));
+        finish_run();
+      end
+    end
+  endtask
 
   // Freezes, resumes and captures the loaded case with extra samples ahead
   // of it. An even extra count keeps sample 0 of the case in the even half.
@@ -1127,9 +1223,10 @@ module sarabande_df_tb;
     for (int n = 0; n < 6; n++) begin
       word = case_results[n];
       if (n == 0) begin
-        word[63:56] = 8'(search_number);
+        word[62:56] = 7'(search_number);
       end
       expected_words.push_back(word);
+      started_words[n] = word;
     end
     pending_surface   = case_surface;
     completion_target = searches_completed + 1;
@@ -1450,12 +1547,9 @@ module sarabande_df_tb;
       fail("res_valid high in engine reset");
     end
     cfg_step();
-    rst_core_n     = 1'b1;
-    search_number  = 0;
-    bank_expected  = 1'b1;
-    readable_known = 1'b0;
-    sink_flush();
-    wait_status(ST_CORE_RESET, 32'h0, 12, "engine out of reset");
+    rst_core_n = 1'b1;
+    forget_engine();
+    wait_engine_served("engine out of reset");
     check_status(ST_ALL, ST_BANK, "STATUS after engine reset");
     check_register(ADDR_CYCLES, 32'h0, "CYCLES after engine reset");
     for (int n = 0; n < 12; n++) begin
@@ -1509,6 +1603,8 @@ module sarabande_df_tb;
 
   task automatic run_reset_core();
     int          cycles;
+    int          taken;
+    int          dropped;
     logic [31:0] value;
     logic [1:0]  write_response;
     logic [1:0]  read_response;
@@ -1540,17 +1636,12 @@ module sarabande_df_tb;
     prepare_search(0, 1, 1'b0);
     start_search();
     command(CMD_FREEZE, SLVERR);
-    while (!(word_index == 3 && res_valid === 1'b1)) begin
-      core_step();
-      if (core_cycle > search_start + SEARCH_TIMEOUT) begin
-        fail("fourth result word not offered");
-        finish_run();
-      end
-    end
+    wait_word_offered(3, "engine reset under a held word");
     core_steps(5);
     cfg_step();
     cfg_step();
     apply_reset(1'b1, 1'b0);
+    taken = words_taken;
 
     // accesses in the first cycle after the reset
     fork
@@ -1563,7 +1654,7 @@ module sarabande_df_tb;
     if (value !== 32'h0 || (read_response !== OKAY && read_response !== SLVERR)) begin
       fail($sformatf("RESULT[0] after the engine reset: 0x%08h response %b", value, read_response));
     end
-    wait_status(ST_CORE_RESET, 32'h0, 12, "engine out of reset");
+    wait_engine_served("engine out of reset");
     if (write_response === OKAY) begin
       check_status(ST_ALL, ST_BANK | ST_FROZEN, "STATUS after FREEZE taken after the engine reset");
     end else if (write_response === SLVERR) begin
@@ -1577,17 +1668,21 @@ module sarabande_df_tb;
     for (int n = 0; n < 12; n++) begin
       check_register(ADDR_RESULT + 12'(4 * n), 32'h0, "RESULT after the engine reset");
     end
+    sink_hold_words = 6;
     cfg_steps(50);
-    if (expected_words.size() != 0 || word_index != 0) begin
-      fail("words after the engine reset");
+    if (words_taken != taken || word_index != 3) begin
+      fail($sformatf("%0d words after the engine reset", words_taken - taken));
     end
 
-    // a full search on the kept configuration
-    sink_hold_words = 6;
-    sink_mode       = SINK_READY;
+    // a full search on the kept configuration, which drops the partial message
+    dropped   = partials_dropped;
+    sink_mode = SINK_READY;
     prepare_search(0, 0, 1'b0);
     run_search(cycles);
     check_after_search(cycles);
+    if (partials_dropped != dropped + 1) begin
+      fail("the partial message was not dropped at the next start of message");
+    end
   endtask
 
   // ==========================================================================
@@ -1718,27 +1813,19 @@ module sarabande_df_tb;
     write_register(ADDR_IRQ_ENABLE, 32'h1, OKAY);
     check_status(ST_DONE | ST_ABORTED | ST_BUSY, ST_ABORTED, "no DONE from the aborted search");
     check_irq(1'b0, "no DONE from the aborted search");
-    alternative_number = search_number + 1;
-    sink_mode          = SINK_MANUAL;
-    sink_hold_words    = 2;
-    sink_release       = 0;
+    sink_mode       = SINK_MANUAL;
+    sink_hold_words = 2;
+    sink_release    = 0;
     start_search();
     wait_status(ST_ABORTED | ST_BUSY, ST_BUSY, 8, "ABORTED cleared by START");
 
     // a register reset once the words have started, which the search survives
-    while (!(word_index == 2 && res_valid === 1'b1)) begin
-      core_step();
-      if (core_cycle > search_start + SEARCH_TIMEOUT) begin
-        fail("third result word not offered");
-        finish_run();
-      end
-    end
+    wait_word_offered(2, "register reset under a held word");
     cfg_step();
     apply_reset(1'b0, 1'b1);
     write_register(ADDR_IRQ_ENABLE, 32'h1, OKAY);
     sink_hold_words = 6;
     finish_search(cycles, 1'b1);
-    alternative_number = -1;
     check_after_search(cycles);
     cfg_steps(2);
     check_irq(1'b1, "DONE raised");
@@ -1782,9 +1869,6 @@ module sarabande_df_tb;
       end else if (first_taken >= 0) begin
         fail($sformatf("FREEZE taken when reset at offset %0d but not at offset %0d", first_taken, offset));
       end
-    end
-    if (first_taken == 0) begin
-      fail("FREEZE taken although the reset came in the cycle of its handshake");
     end
     $display("FREEZE survives a register reset from offset %0d", first_taken);
 
@@ -1843,7 +1927,7 @@ module sarabande_df_tb;
       end
     join
     read_status(status);
-    wait_status(ST_CORE_RESET, 32'h0, 12, "engine out of reset");
+    wait_engine_served("engine out of reset");
     check_status(ST_ALL, ST_BANK, "STATUS after both resets");
     check_config("register reset values after both resets");
     check_register(ADDR_CYCLES, 32'h0, "CYCLES after both resets");
@@ -1862,13 +1946,7 @@ module sarabande_df_tb;
 
   // Hold the last word until the caller releases it
   task automatic wait_last_word_offered();
-    while (!(word_index == 5 && res_valid === 1'b1)) begin
-      core_step();
-      if (core_cycle > search_start + SEARCH_TIMEOUT) begin
-        fail("last result word not offered");
-        finish_run();
-      end
-    end
+    wait_word_offered(5, "DONE");
     cfg_step();
   endtask
 
@@ -2128,6 +2206,576 @@ module sarabande_df_tb;
   endtask
 
   // ==========================================================================
+  // Accesses across a reset
+  // ==========================================================================
+
+  // clk_cfg cycles from the start of a trial to its access
+  localparam int TRIAL_LEAD = 6;
+
+  typedef enum int {
+    TRIAL_NONE,
+    TRIAL_CORE,
+    TRIAL_CFG
+  } trial_reset_t;
+
+  bit          trial_accepted;
+  bit          trial_withdrawn;
+  bit          trial_answered;
+  bit          trial_late;
+  logic [1:0]  trial_response;
+  logic [31:0] trial_data;
+  longint      trial_accept_cycle;
+  longint      trial_answer_cycle;
+  int          trial_edges_before;
+  longint      trial_fall_cycle;
+  longint      trial_rise_edge;
+  longint      trial_answer_edge;
+
+  // One access, offered at a configuration step, with one reset port low for
+  // the minimum length from the falling clk_core edge `offset` cycles after
+  // that step. The channels are driven here, so that the access can be
+  // followed through the reset. An offer not yet accepted when rst_cfg_n
+  // falls is taken back, as by a master on the same reset.
+  task automatic crossing_trial(input trial_reset_t kind, input bit write, input logic [11:0] address,
+                                input logic [31:0] data, input int offset);
+    longint offer_cycle;
+    longint fall_cycle;
+    longint end_cycle;
+    longint fall_edge;
+    bit     fallen;
+    bit     address_done;
+    bit     data_done;
+    bit     drop_address;
+    bit     drop_data;
+    int     responses;
+    if (!at_step_point()) begin
+      cfg_step();
+    end
+    cfg_steps(2);
+    offer_cycle        = core_cycle + 2 * TRIAL_LEAD;
+    fall_cycle         = offer_cycle + offset;
+    trial_fall_cycle   = fall_cycle;
+    end_cycle          = (fall_cycle > offer_cycle ? fall_cycle : offer_cycle) + RESET_CYCLES
+                         + 2 * (CORE_RESET_SERVED + COMMAND_LIMIT);
+    trial_accepted     = 1'b0;
+    trial_withdrawn    = 1'b0;
+    trial_answered     = 1'b0;
+    trial_late         = 1'b0;
+    trial_response     = 2'bxx;
+    trial_data         = 'x;
+    trial_accept_cycle = 0;
+    trial_answer_cycle = 0;
+    trial_edges_before = -1;
+    trial_rise_edge    = 0;
+    trial_answer_edge  = 0;
+    fallen             = 1'b0;
+    fall_edge          = 0;
+    address_done       = 1'b0;
+    data_done          = !write;
+    drop_address       = 1'b0;
+    drop_data          = 1'b0;
+    responses          = 0;
+    s_axi_bready       = 1'b1;
+    s_axi_rready       = 1'b1;
+    fork
+      begin
+        if (kind != TRIAL_NONE) begin
+          while (core_cycle < fall_cycle) begin
+            @(negedge clk_core);
+          end
+          fall_edge = cfg_edges;
+          fallen    = 1'b1;
+          if (kind == TRIAL_CFG && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)) begin
+            trial_withdrawn = 1'b1;
+          end
+          apply_reset(kind == TRIAL_CORE, kind == TRIAL_CFG);
+          trial_rise_edge = cfg_edges;
+        end
+      end
+      begin
+        while (core_cycle < end_cycle) begin
+          // after a reset port that falls on this edge, before the monitor
+          @(negedge clk_core);
+          #(0.001);
+          if (clk_cfg !== 1'b0) begin
+            continue;
+          end
+
+          // offer, and take back what the last edge accepted
+          if (drop_address) begin
+            s_axi_awvalid = 1'b0;
+            s_axi_arvalid = 1'b0;
+          end
+          if (drop_data) begin
+            s_axi_wvalid = 1'b0;
+          end
+          drop_address = 1'b0;
+          drop_data    = 1'b0;
+          if (core_cycle == offer_cycle) begin
+            if (write) begin
+              s_axi_awaddr  = address;
+              s_axi_awvalid = 1'b1;
+              s_axi_wdata   = data;
+              s_axi_wstrb   = 4'hF;
+              s_axi_wvalid  = 1'b1;
+            end else begin
+              s_axi_araddr  = address;
+              s_axi_arvalid = 1'b1;
+            end
+          end
+
+          // handshakes at the coming edge
+          if (write) begin
+            if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+              address_done = 1'b1;
+              drop_address = 1'b1;
+            end
+            if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+              data_done = 1'b1;
+              drop_data = 1'b1;
+            end
+          end else if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+            address_done = 1'b1;
+            drop_address = 1'b1;
+          end
+          if (address_done && data_done && !trial_accepted) begin
+            trial_accepted     = 1'b1;
+            trial_accept_cycle = core_cycle + 1;
+            trial_edges_before = fallen ? int'(cfg_edges - fall_edge) : -1;
+          end
+          if ((write ? s_axi_bvalid : s_axi_rvalid) === 1'b1) begin
+            responses = responses + 1;
+            if (responses == 1) begin
+              trial_answered     = 1'b1;
+              trial_response     = write ? s_axi_bresp : s_axi_rresp;
+              trial_data         = write ? 32'h0 : s_axi_rdata;
+              trial_answer_cycle = core_cycle - 1;
+              trial_answer_edge  = cfg_edges;
+              trial_late         = kind == TRIAL_CFG && fallen && cfg_edges - fall_edge >= CFG_RESET_IN;
+            end else begin
+              fail($sformatf("0x%03h: %0d responses to one access", address, responses));
+            end
+          end
+        end
+      end
+    join
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  // The answer came once the engine could be served again
+  function automatic bit trial_released();
+    return trial_rise_edge != 0 && trial_answered && trial_answer_edge >= trial_rise_edge + 2;
+  endfunction
+
+  typedef enum int {
+    ACCESS_READ,
+    ACCESS_STATUS,
+    ACCESS_COMMAND
+  } access_t;
+
+  // Outcome of an access that needs the engine: the true value with OKAY
+  // (either of two where a search ends), SLVERR with RDATA zero while the
+  // engine is in reset, or no answer when the register file's own reset cut
+  // the transfer before its response was taken. A rst_core_n that fell the
+  // latency's number of clk_cfg edges ahead of the handshake leaves the
+  // engine in reset only. STATUS then reads CORE_RESET alone, with the
+  // sticky bits either kept or cleared. An answer two clk_cfg edges or more
+  // after rst_core_n rose may already come from the engine out of reset,
+  // with the value given as `after`.
+  task automatic judge_access(input trial_reset_t kind, input access_t access, input string what,
+                              input int offset, input logic [31:0] value, input logic [31:0] other,
+                              input logic [31:0] after);
+    string label;
+    bit    in_reset;
+    bit    forced;
+    bit    released;
+    int    limit;
+    label    = $sformatf("%s, %s at offset %0d", what, kind == TRIAL_CORE ? "rst_core_n" : "rst_cfg_n", offset);
+    released = kind == TRIAL_CORE && trial_released();
+    forced   = kind == TRIAL_CORE && trial_edges_before >= CORE_RESET_SEEN && !released;
+    limit    = 2 * (access == ACCESS_COMMAND ? COMMAND_LIMIT : ANSWER_LIMIT);
+    if (!trial_accepted) begin
+      if (!trial_withdrawn) begin
+        fail($sformatf("%s: not accepted", label));
+      end
+      return;
+    end
+    if (!trial_answered) begin
+      if (kind != TRIAL_CFG || trial_fall_cycle >= trial_accept_cycle + limit + 2) begin
+        fail($sformatf("%s: no response", label));
+      end
+      return;
+    end
+    if (trial_late) begin
+      fail($sformatf("%s: response after the register file's reset asserted", label));
+    end
+    if (trial_answer_cycle - trial_accept_cycle > limit) begin
+      fail($sformatf("%s: answered %0d clk_core cycles after its handshake", label,
+                     trial_answer_cycle - trial_accept_cycle));
+    end
+
+    if (access == ACCESS_STATUS) begin
+      in_reset = trial_response === OKAY && trial_data[5:0] === ST_CORE_RESET[5:0] && trial_data[7:6] === 2'b00
+                 && (trial_data[10:8] === 3'b000 || trial_data[10:8] === value[10:8]) && trial_data[31:11] === '0;
+      if (released && trial_response === OKAY && trial_data === after) begin
+        return;
+      end
+      if (forced && !in_reset) begin
+        fail($sformatf("%s: STATUS 0x%03h %b, expected the engine in reset", label, trial_data, trial_response));
+      end else if (trial_response !== OKAY || (trial_data !== value && !(kind == TRIAL_CORE && in_reset))) begin
+        fail($sformatf("%s: STATUS 0x%03h %b, expected 0x%03h%s", label, trial_data, trial_response, value,
+                       kind == TRIAL_CORE ? " or the engine in reset" : ""));
+      end
+    end else if (trial_response === SLVERR) begin
+      if (kind != TRIAL_CORE) begin
+        fail($sformatf("%s: SLVERR with the engine running", label));
+      end else if (trial_data !== 32'h0) begin
+        fail($sformatf("%s: SLVERR with data 0x%08h", label, trial_data));
+      end
+    end else if (trial_response === OKAY) begin
+      if (released && access == ACCESS_READ && trial_data === after) begin
+        return;
+      end
+      if (forced) begin
+        fail($sformatf("%s: OKAY %0d clk_cfg edges after rst_core_n fell", label, trial_edges_before));
+      end else if (access == ACCESS_READ && trial_data !== value && trial_data !== other) begin
+        fail($sformatf("%s: OKAY with 0x%08h, true value 0x%08h", label, trial_data, value));
+      end
+    end else begin
+      fail($sformatf("%s: response %b", label, trial_response));
+    end
+  endtask
+
+  // The AXI port takes a transfer again within its latency after rst_cfg_n
+  // rises
+  task automatic port_after_cfg_reset();
+    longint rise_edge;
+    cfg_step();
+    apply_reset(1'b0, 1'b1);
+    rise_edge     = cfg_edges;
+    s_axi_araddr  = ADDR_VEC_COUNT;
+    s_axi_arvalid = 1'b1;
+    while (s_axi_arready !== 1'b1 && cfg_edges < rise_edge + 4 * CFG_RESET_OUT) begin
+      cfg_step();
+    end
+    if (cfg_edges + 1 - rise_edge > CFG_RESET_OUT) begin
+      fail($sformatf("read after rst_cfg_n accepted %0d clk_cfg edges after it rose", cfg_edges + 1 - rise_edge));
+    end
+    cfg_step();
+    s_axi_arvalid = 1'b0;
+    while (s_axi_rvalid !== 1'b1 && cfg_edges < rise_edge + 8 * CFG_RESET_OUT) begin
+      cfg_step();
+    end
+    if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY || s_axi_rdata !== 32'd1) begin
+      fail($sformatf("first read after rst_cfg_n: VEC_COUNT 0x%08h %b", s_axi_rdata, s_axi_rresp));
+    end
+    cfg_step();
+  endtask
+
+  // Plain trials give the answer delays that set the ranges of offsets
+  task automatic answer_delay(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output int delay);
+    crossing_trial(TRIAL_NONE, write, address, data, 0);
+    if (!trial_answered || trial_response !== OKAY) begin
+      fail($sformatf("plain access to 0x%03h answered %b", address, trial_response));
+    end
+    delay = int'(trial_answer_cycle - trial_accept_cycle);
+  endtask
+
+  // Capture frozen and full for a START, with ABORTED clear
+  task automatic ready_for_start();
+    logic [31:0] status;
+    read_status(status);
+    if ((status & (ST_FROZEN | ST_FULL | ST_ABORTED)) !== (ST_FROZEN | ST_FULL)) begin
+      if ((status & ST_ABORTED) !== 32'h0) begin
+        cfg_step();
+        apply_reset(1'b1, 1'b0);
+        wait_engine_served("engine out of reset before a START");
+      end
+      prepare_search(0, 0, 1'b0);
+    end
+  endtask
+
+  // A RESULT register whose value is not zero, so that a cleared one shows
+  function automatic int nonzero_result_word();
+    int word;
+    for (int i = 0; i < 12; i++) begin
+      word = random_range(0, 11);
+      if (completed_words[word / 2][32 * (word % 2) +: 32] !== 32'h0) begin
+        break;
+      end
+    end
+    return word;
+  endfunction
+
+  task automatic start_trial(input trial_reset_t kind, input int offset);
+    logic [31:0] status;
+    logic [31:0] later;
+    string       label;
+    label = $sformatf("START, %s at offset %0d", kind == TRIAL_CORE ? "rst_core_n" : "rst_cfg_n", offset);
+    ready_for_start();
+    crossing_trial(kind, 1'b1, ADDR_CONTROL, CMD_START, offset);
+    judge_access(kind, ACCESS_COMMAND, "START", offset, 32'h0, 32'h0, 32'h0);
+    if (kind == TRIAL_CORE) begin
+      wait_engine_served("engine out of reset after a START");
+    end
+
+    // whole or not at all, and never replayed
+    read_status(status);
+    cfg_steps(30);
+    read_status(later);
+    if (later !== status || res_valid !== 1'b0) begin
+      fail($sformatf("%s: STATUS 0x%03h, then 0x%03h 30 clk_cfg cycles later", label, status, later));
+    end
+    if ((status & ST_BUSY) !== 32'h0) begin
+      fail($sformatf("%s: search running after the reset", label));
+    end
+    // a START decided once the engine is back finds capture not frozen
+    if (kind == TRIAL_CORE && status !== ST_BANK
+        && !(trial_released() && trial_response === SLVERR && status === (ST_BANK | ST_NOT_READY))) begin
+      fail($sformatf("%s: STATUS 0x%03h after the engine reset", label, status));
+    end
+    if (kind == TRIAL_CFG) begin
+      if (trial_answered && trial_response === OKAY && (status & ST_ABORTED) === 32'h0) begin
+        fail($sformatf("%s: taken, but no search was aborted", label));
+      end
+      if (!trial_accepted && (status & ST_ABORTED) !== 32'h0) begin
+        fail($sformatf("%s: never accepted, but a search was aborted", label));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: framing
+  // ==========================================================================
+
+  // The engine is reset while the given word of a message is offered and
+  // held, so the sink keeps the words before it as a partial message. The
+  // reset falls `offset` clk_core cycles after a RESULT read is offered,
+  // which returns the last search's word or this one's.
+  task automatic cut_message(input int position, input int offset);
+    int          taken;
+    int          word;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    sink_mode       = SINK_MANUAL;
+    sink_hold_words = position;
+    sink_release    = 0;
+    counter_index   = 0;
+    start_search();
+    wait_word_offered(position, "message cut by the engine reset");
+    core_steps(random_range(1, 6));
+    word      = nonzero_result_word();
+    old_value = completed_words[word / 2][32 * (word % 2) +: 32];
+    new_value = started_words[word / 2][32 * (word % 2) +: 32];
+    crossing_trial(TRIAL_CORE, 1'b0, ADDR_RESULT + 12'(4 * word), 32'h0, offset);
+    judge_access(TRIAL_CORE, ACCESS_READ, $sformatf("RESULT register %0d", word), offset, old_value, new_value,
+                 32'h0);
+    if (word_index != position) begin
+      fail($sformatf("engine reset under word %0d: the sink holds %0d words", position, word_index));
+    end
+    taken           = words_taken;
+    sink_hold_words = 6;
+    wait_engine_served("engine out of reset after a cut message");
+    check_register(ADDR_RESULT + 12'(4 * word), 32'h0, "RESULT after the engine reset");
+    if (words_taken != taken || res_valid !== 1'b0) begin
+      fail($sformatf("engine reset under word %0d: %0d more words offered", position, words_taken - taken));
+    end
+  endtask
+
+  // The register file is reset while the given word is offered and held.
+  // The search goes on, and all six words must arrive once and in order.
+  // DONE is judged only when the last word is taken after the register file
+  // is sure to be out of reset.
+  task automatic cross_message(input int position);
+    int     cycles;
+    int     dropped;
+    int     taken;
+    bit     aligned;
+    longint rise_edge;
+    dropped         = partials_dropped;
+    sink_mode       = SINK_MANUAL;
+    sink_hold_words = position;
+    sink_release    = 0;
+    start_search();
+    wait_word_offered(position, "message across the register reset");
+    core_steps(random_range(1, 6));
+    apply_reset(1'b0, 1'b1);
+    rise_edge = cfg_edges;
+    core_steps(random_range(0, 12));
+    sink_hold_words = 6;
+    finish_search(cycles, cfg_edges >= rise_edge + CFG_RESET_OUT);
+    taken = words_taken;
+    cfg_steps(8);
+    if (words_taken != taken) begin
+      fail($sformatf("register reset under word %0d: %0d words after the message", position, words_taken - taken));
+    end
+    check_result_registers();
+
+    // the partial message of the cut is dropped at this one's word 0
+    if (partials_dropped - dropped != (position > 0 ? 1 : 0)) begin
+      fail($sformatf("cut under word %0d: %0d partial messages dropped", position, partials_dropped - dropped));
+    end
+
+    // A plain six-word counter takes the words of the cut and the head of
+    // this message as one message
+    aligned = counter_index == 0 && counter_message == taken_words;
+    if (position > 0 && aligned) begin
+      fail($sformatf("cut under word %0d: a six-word counter stays aligned", position));
+    end else if (position == 0 && !aligned) begin
+      fail("no cut words, yet the six-word counter is misaligned");
+    end else if (position > 0) begin
+      $display("NOTE cut under word %0d: a six-word counter takes 0x%016h as word 0 and is %0d words off",
+               position, counter_message[0], counter_index);
+    end
+  endtask
+
+  // Each position of a message is cut by the engine reset, and the next
+  // message crosses a register file reset at the same position. The cuts
+  // also sweep a RESULT read over the clk_cfg cycles before its answer,
+  // each with the results of a completed search.
+  task automatic run_framing();
+    string cases [6] = '{"vec1", "phase_wrap", "mixed_symbols", "edge_phase_0", "bin_near_tie", "nominal"};
+    int    cycles;
+    int    read_delay;
+    watchdog_end = 580_000;
+    reset_all();
+    smp_garbage = 1'b1;
+    answer_delay(1'b0, ADDR_CYCLES, 32'h0, read_delay);
+    load_case(cases[5]);
+    prepare_search(2 * random_range(0, 100), 0, 1'b1);
+    run_search(cycles);
+    for (int position = 0; position < 6; position++) begin
+      cut_message(position, read_delay - 5 + position);
+      load_case(cases[position]);
+      prepare_search(2 * random_range(0, 100), random_range(0, 1), 1'b1);
+      cross_message(position);
+
+      // the register reset cleared the configuration, and the snapshot stays
+      write_case_config();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: crossing
+  // ==========================================================================
+
+  // The engine is reset `offset` clk_core cycles after a CYCLES read is
+  // offered
+  task automatic cycles_across_reset(input int offset);
+    logic [31:0] value;
+    read_register(ADDR_CYCLES, value, OKAY);
+    crossing_trial(TRIAL_CORE, 1'b0, ADDR_CYCLES, 32'h0, offset);
+    judge_access(TRIAL_CORE, ACCESS_READ, "CYCLES", offset, value, value, 32'h0);
+    wait_engine_served("engine out of reset after a CYCLES read");
+    check_register(ADDR_CYCLES, 32'h0, "CYCLES after the engine reset");
+  endtask
+
+  // Each reset alone at every clk_core edge around the answer of a STATUS,
+  // SURFACE, RESULT and CYCLES read and of a START. The engine reset's sweep
+  // of RESULT reads, which needs a completed search for each offset, runs
+  // on the cuts of the framing run.
+  task automatic run_crossing();
+    int          cycles;
+    int          read_delay;
+    int          surface_delay;
+    int          command_delay;
+    int          entry;
+    int          word;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] bank_one [0:511];
+    logic [11:0] registers [3] = '{ADDR_RESULT, ADDR_CYCLES, ADDR_STATUS};
+    string       names [3]     = '{"RESULT", "CYCLES", "STATUS"};
+    watchdog_end = 420_000;
+    reset_all();
+    sink_mode = SINK_READY;
+
+    // two searches, so that both surface banks hold a known surface
+    load_case("nominal");
+    prepare_search(2 * random_range(0, 100), 0, 1'b1);
+    run_search(cycles);
+    start_search();
+    finish_search(cycles, 1'b1);
+    check_after_search(cycles);
+    bank_one = readable_surface;
+
+    answer_delay(1'b0, ADDR_CYCLES, 32'h0, read_delay);
+    answer_delay(1'b0, ADDR_SURFACE, 32'h0, surface_delay);
+    answer_delay(1'b1, ADDR_CONTROL, CMD_FREEZE, command_delay);
+    $display("answer delays in clk_core cycles: register %0d, surface %0d, command %0d",
+             read_delay, surface_delay, command_delay);
+
+    // register file reset around reads of engine values
+    port_after_cfg_reset();
+    for (int r = 0; r < 3; r++) begin
+      for (int offset = 1; offset <= read_delay + 3; offset++) begin
+        word = (r == 0) ? nonzero_result_word() : 0;
+        read_register(registers[r] + 12'(4 * word), value, OKAY);
+        crossing_trial(TRIAL_CFG, 1'b0, registers[r] + 12'(4 * word), 32'h0, offset);
+        judge_access(TRIAL_CFG, r == 2 ? ACCESS_STATUS : ACCESS_READ, names[r], offset, value, value, value);
+        check_register(registers[r] + 12'(4 * word), r == 2 ? value & ~(ST_DONE | ST_REFUSED | ST_NOT_READY) : value,
+                       {names[r], " after the register reset"});
+      end
+    end
+    for (int offset = 1; offset <= surface_delay + 3; offset++) begin
+      entry = random_range(0, 511);
+      crossing_trial(TRIAL_CFG, 1'b0, ADDR_SURFACE + 12'(4 * entry), 32'h0, offset);
+      judge_access(TRIAL_CFG, ACCESS_READ, $sformatf("SURFACE[%0d]", entry), offset, readable_surface[entry],
+                   readable_surface[entry], readable_surface[entry]);
+      check_surface(entry, 1, 1);
+    end
+    check_result_registers();
+
+    // engine reset around CYCLES reads, each after a completed search
+    write_case_config();
+    for (int offset = read_delay - 5; offset <= read_delay; offset++) begin
+      if (offset != read_delay - 5) begin
+        ready_for_start();
+        run_search(cycles);
+      end
+      cycles_across_reset(offset);
+    end
+
+    // Engine reset around STATUS and SURFACE reads. Capture is frozen short
+    // of full, so that a START is refused and STATUS differs from its
+    // values in and after the reset. From the first reset on, bank 1 is read.
+    command(CMD_RESUME, OKAY);
+    for (int offset = -2 * CORE_RESET_SEEN - 2; offset <= read_delay + 2; offset++) begin
+      command(CMD_FREEZE, OKAY);
+      command(CMD_START, SLVERR);
+      read_status(status);
+      crossing_trial(TRIAL_CORE, 1'b0, ADDR_STATUS, 32'h0, offset);
+      judge_access(TRIAL_CORE, ACCESS_STATUS, "STATUS", offset, status, status, ST_BANK);
+      wait_engine_served("engine out of reset after a STATUS read");
+      check_status(ST_ALL, ST_BANK, "STATUS after the engine reset");
+    end
+    for (int offset = -2 * CORE_RESET_SEEN - 2; offset <= surface_delay + 2; offset++) begin
+      entry = random_range(0, 511);
+      while (bank_one[entry] === 32'h0) begin
+        entry = (entry + 1) % 512;
+      end
+      crossing_trial(TRIAL_CORE, 1'b0, ADDR_SURFACE + 12'(4 * entry), 32'h0, offset);
+      judge_access(TRIAL_CORE, ACCESS_READ, $sformatf("SURFACE[%0d]", entry), offset, bank_one[entry],
+                   bank_one[entry], bank_one[entry]);
+      wait_engine_served("engine out of reset after a SURFACE read");
+      readable_surface = bank_one;
+      readable_known   = 1'b1;
+      check_surface(entry, 1, 1);
+    end
+
+    // START cut by either reset
+    for (int offset = -2 * CORE_RESET_SEEN - 2; offset <= command_delay + 2; offset++) begin
+      start_trial(TRIAL_CORE, offset);
+    end
+    for (int offset = 1; offset <= command_delay + 3; offset++) begin
+      start_trial(TRIAL_CFG, offset);
+    end
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2154,8 +2802,8 @@ module sarabande_df_tb;
     end
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "backpressure", "axi", "reset_core", "reset_cfg",
-      "reset_both", "irq", "surface", "random_start": chosen = 1'b1;
+      "workload", "backpressure", "axi", "reset_core", "reset_cfg", "reset_both",
+      "irq", "surface", "random_start", "framing", "crossing": chosen = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2232,6 +2880,22 @@ module sarabande_df_tb;
     wait (chosen);
     if (test_name == "random_start") begin
       run_random_start();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test_name == "framing") begin
+      run_framing();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (chosen);
+    if (test_name == "crossing") begin
+      run_crossing();
       end_run();
     end
   end

@@ -6,9 +6,10 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD  = 7.843;
-  localparam real CFG_PERIOD   = 2.0 * CORE_PERIOD;
-  localparam int  IDLE_AFTER   = 256;
+  localparam real CORE_PERIOD   = 7.843;
+  localparam real CFG_PERIOD    = 2.0 * CORE_PERIOD;
+  localparam int  IDLE_AFTER    = 256;
+  localparam int  RESET_LATENCY = 4;
 
   // ==========================================================================
   // Clocks and idle inputs
@@ -143,6 +144,7 @@ module reset_x_tb;
   initial begin
     int failed;
     logic [OUTPUTS-1:0] unknown_at_start;
+    realtime asserted_at;
 
     // The resets are asserted ahead of the first clock edge. A register
     // clocked while its reset input is still unknown takes the else branch
@@ -154,13 +156,18 @@ module reset_x_tb;
       $fatal(1, "every control output is known before reset, so the start was not unknown");
     end
 
-    // Both resets for exactly two clk_cfg cycles, released a quarter of a
-    // clk_core cycle away from any clock edge
-    rst_core_n = 1'b0;
-    rst_cfg_n  = 1'b0;
-    checking   = 1'b1;
+    // Both resets for exactly four clk_cfg cycles, the minimum length,
+    // released a quarter of a clk_core cycle away from any clock edge. Each
+    // reset reaches its domain through a synchroniser in the other clock,
+    // up to four clk_cfg edges after the port falls, so the outputs are
+    // judged from the fourth edge on.
+    rst_core_n  = 1'b0;
+    rst_cfg_n   = 1'b0;
+    asserted_at = $realtime;
     $display("%10.3f ns  resets asserted", $realtime);
-    #(2.0 * CFG_PERIOD);
+    repeat (RESET_LATENCY) @(posedge clk_cfg);
+    checking = 1'b1;
+    #(4.0 * CFG_PERIOD - ($realtime - asserted_at));
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
     $display("%10.3f ns  resets released", $realtime);
