@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check equivalence-routed handoff em-check drc-extra signoff clean FORCE
+        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff em-check drc-extra signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -177,6 +177,12 @@ scan-check: $(SCAN_NETLIST) $(BUILD)/scan/chain_lengths.hex
 reset-check:
 	$(call run_reset_x,$(RESET_RTL),$(BUILD)/reset/reset_x.log)
 
+# With test_mode low, the reset ports may drive only synchroniser inputs
+reset-structure:
+	@mkdir -p $(BUILD)/reset
+	python3 tests/reset/reset_structure.py --hold test_mode=0 $(foreach lib,$(LIBERTY),--liberty $(lib)) \
+	    --out $(BUILD)/reset $(RESET_RTL) 2>&1 | tee $(BUILD)/reset/reset_structure.log; exit $${PIPESTATUS[0]}
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -271,7 +277,7 @@ signoff: $(LAYOUT)/final.gds
 	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
 	for check in route-check "clock-check CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=eco" reset-check equivalence-routed em-check handoff; do \
+	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check handoff; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi

@@ -104,9 +104,10 @@ set place_density            0.70
 
 # Liberty allows 2.5 ns of slew, at which a net across a column costs over a
 # nanosecond, so repair holds every net to 0.75 ns. The limit is the flow's
-# aim, not part of the constraints: the tie nets of the unused reset pins,
-# which never switch, keep up to 1.8 ns after extraction.
+# aim, not part of the constraints.
 set repair_max_slew          0.75
+set tie_ports                {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set tie_separation           1.0
 set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_engine.u_read_reset.}
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -127,8 +128,11 @@ set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_b
 # ============================================================================
 
 # Hold into the SRAMs' data inputs is repaired with 0.15 ns in hand; 0.1 ns
-# left 18 ps short at the fast corner after extraction
-set post_cts_setup_margin    0.05
+# left 18 ps short at the fast corner after extraction. Setup is repaired
+# with 0.3 ns in hand, because the worst paths after routing are long wires
+# whose buffers are set here, and a margin of 0.05 ns left the bearing
+# fitter 0.085 ns short after extraction (run R4).
+set post_cts_setup_margin    0.3
 set post_cts_hold_margin     0.15
 
 # Extraction at sign-off gave more slew than the estimate of placed wires,
@@ -164,9 +168,10 @@ set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # ECO on the routed database
 # ============================================================================
 
-# The ECO mends what sign-off would fail on the routed wires. Its hold
-# margin is a third of the tree stage's, because the wires are now known.
-set eco_setup_margin         0.02
-set eco_hold_margin          0.05
+# The ECO mends what sign-off would fail on the routed wires. Sign-off's
+# extraction read hold 0.034 ns and setup about 0.1 ns worse than the
+# router's own in run R4, so the margins cover that gap.
+set eco_setup_margin         0.15
+set eco_hold_margin          0.1
 set eco_slew_margin          0
 set eco_cap_margin           0

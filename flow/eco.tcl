@@ -19,12 +19,21 @@ foreach corner {slow fast} {
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+bound_reset_bypass
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 leave_crosstalk_alone
 
 set block [ord::get_db_block]
+
+# A margin can be raised for one run, to try the stage on a layout that meets
+# the flow's own margins
+foreach {name variable} {ECO_SETUP_MARGIN eco_setup_margin ECO_HOLD_MARGIN eco_hold_margin} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set $variable $::env($name)
+    }
+}
 
 # ============================================================================
 # Parasitics

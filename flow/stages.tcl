@@ -26,7 +26,22 @@ proc read_constraints {} {
     set_max_transition $repair_max_slew [current_design]
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    bound_reset_bypass
     source $::platform/setRC.tcl
+}
+
+# With test_mode free the raw resets also reach every register through the
+# test bypass, which only the shift mode uses and bounds to 20 ns. Left at the
+# functional mode's 7.843 ns, that path drew a chain of 40 buffers across the
+# die. The functional path, to the first synchroniser stage, keeps its bound.
+proc bound_reset_bypass {} {
+    set reset_ports [get_ports {rst_core_n rst_cfg_n}]
+    set first_stages [get_pins {u_core_request.first_stage*/D u_cfg_request.first_stage*/D}]
+    if {[llength $first_stages] != 2} {
+        error "reset synchroniser first stages not found"
+    }
+    set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
+    set_max_delay 7.843 -ignore_clock_latency -from $reset_ports -to $first_stages
 }
 
 proc open_stage {stage} {
