@@ -118,33 +118,69 @@ define run_tm2_check
 endef
 
 # ============================================================================
-# Hand-off views
+# Hand-off package
 # ============================================================================
 
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS   := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+HANDOFF_MODES   := func shift
+HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner)))
+HANDOFF_SMALL   := $(TOP).lef $(foreach view,$(HANDOFF_TIMING),$(view).sdc $(view).lib) $(TOP)_paths.rpt $(TOP)_pins.csv
+HANDOFF_VIEWS   := $(TOP).gds $(TOP).v $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) $(HANDOFF_SMALL) \
+                   $(TOP)_sdc_check.rpt $(TOP)_manifest.txt
 SPEF_slow       := slow_1p08V_125C.spef
 SPEF_fast       := fast_1p32V_m40C.spef
 
 # $(1): layout folder, $(2): build folder, $(3): the sign-off run's
-# parasitics folder, whose SPEF of each corner is handed off and timed
+# parasitics folder, whose SPEF of each corner is handed off and timed.
+# The package constraints are written and read back in openroad, because
+# laypnr's copy of at_mean_arrival picks other reference registers than
+# the sign-off timer does.
 define run_handoff
-	mkdir -p $(2)/handoff $(2)/logs
-	rm -f $(foreach view,$(HANDOFF_VIEWS),$(2)/handoff/$(view))
+	rm -rf $(2)/handoff $(2)/logs/handoff
+	mkdir -p $(2)/handoff $(2)/logs/handoff $(2)/reports
 	cp $(1)/final.gds $(2)/handoff/$(TOP).gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(3)/$(SPEF_$(corner)) $(2)/handoff/$(TOP)_$(corner).spef;)
-	sed '/^[[:space:]]*set_driving_cell/d' sdc/func.sdc > $(2)/handoff/views.sdc
-	if grep -n set_driving_cell $(2)/handoff/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
 	THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2))/handoff \
-	$(LAYPNR) -exit flow/write_views.tcl > $(2)/logs/write_views.log 2>&1 || { tail -20 $(2)/logs/write_views.log; exit 1; }
+	$(LAYPNR) -exit flow/write_views.tcl > $(2)/logs/handoff/write_views.log 2>&1 || { tail -20 $(2)/logs/handoff/write_views.log; exit 1; }
+	python3 flow/write_pin_table.py $(1)/final.def --csv $(2)/handoff/$(TOP)_pins.csv --rst $(2)/reports/pin_table.rst
 	for corner in $(HANDOFF_CORNERS); do \
-	    log=$(2)/logs/timing_view_$$corner.log; \
-	    THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2))/handoff \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(2))/handoff/views.sdc VIEW_SPEF=$(abspath $(2))/handoff/$(TOP)_$$corner.spef \
-	    $(LAYPNR) -exit flow/write_timing_view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(2)/logs/handoff/package_sdc_$${mode}_$$corner.log; \
+	        THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$$corner MODE_SDC=sdc/$$mode.sdc \
+	        PACKAGE_SDC=$(2)/handoff/$(TOP)_$${mode}_$$corner.sdc VIEW_NETLIST=$(2)/handoff/$(TOP).v \
+	        VIEW_SPEF=$(2)/handoff/$(TOP)_$$corner.spef SLACK_FIGURES=$(2)/logs/handoff/original_slack.tsv \
+	        $(OPENROAD) -no_init -no_splash -exit flow/write_package_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	grep -h "^WARNING\|^\[ERROR\|^Error" $(2)/logs/write_views.log $(2)/logs/timing_view_*.log || true
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(2)/logs/handoff/check_sdc_$${mode}_$$corner.log; \
+	        THREADS=$(HANDOFF_THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	        PACKAGE_SDC=$(2)/handoff/$(TOP)_$${mode}_$$corner.sdc VIEW_NETLIST=$(2)/handoff/$(TOP).v \
+	        VIEW_SPEF=$(2)/handoff/$(TOP)_$$corner.spef SLACK_FIGURES=$(2)/logs/handoff/original_slack.tsv \
+	        SDC_CHECK_REPORT=$(2)/handoff/$(TOP)_sdc_check.rpt \
+	        $(OPENROAD) -no_init -no_splash -exit flow/check_package_sdc.tcl > $$log 2>&1 || { status=1; tail -5 $$log; }; \
+	    done; \
+	done; \
+	cat $(2)/handoff/$(TOP)_sdc_check.rpt 2> /dev/null; \
+	if [ $$status -ne 0 ]; then echo "PACKAGE SDC CHECK FAILED"; exit 1; fi
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(2)/logs/handoff/timing_view_$${mode}_$$corner.log; \
+	        THREADS=$(HANDOFF_THREADS) LAYOUT_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2))/handoff \
+	        VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_SDC=$(abspath $(2))/handoff/$(TOP)_$${mode}_$$corner.sdc \
+	        VIEW_SPEF=$(abspath $(2))/handoff/$(TOP)_$$corner.spef VIEW_WORK=$(abspath $(2))/logs/handoff \
+	        $(LAYPNR) -exit flow/write_timing_view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	done
+	THREADS=$(HANDOFF_THREADS) CHECK_DB=$(1)/final.odb CHECK_PARASITICS=$(3) MODE_SDC=sdc/func.sdc \
+	CRITICAL_REPORT=$(2)/logs/handoff/paths.rpt \
+	$(LAYPNR) -exit flow/report_critical.tcl > $(2)/logs/handoff/paths.log 2>&1 || { tail -20 $(2)/logs/handoff/paths.log; exit 1; }
+	{ echo "# Generated by make handoff from the routed layout. Do not edit."; cat $(2)/logs/handoff/paths.rpt; } > $(2)/handoff/$(TOP)_paths.rpt
+	grep -h "^WARNING\|^\[WARNING\|^\[ERROR\|^Error" $(2)/logs/handoff/*.log || true
+	python3 flow/write_manifest.py $(2)/handoff --out $(2)/handoff/$(TOP)_manifest.txt --layout $(1)/final.odb --parasitics $(3)
 	missing=""; \
 	for view in $(HANDOFF_VIEWS); do test -s $(2)/handoff/$$view || missing="$$missing $$view"; done; \
 	ls -l $(2)/handoff; \
