@@ -14,7 +14,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff em-check drc-extra signoff clean FORCE
+        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -220,13 +220,25 @@ equivalence-routed: $(BUILD)/routed/eco.v
 # Hand-off
 # ============================================================================
 
-# The views read the sign-off run's extracted parasitics, so they follow it
+# The package reads the sign-off run's extracted parasitics, so it follows it
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 $(LAYOUT)/final.odb: $(LAYOUT)/eco.odb ;
 
-handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.gds
+handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(call run_handoff,$(LAYOUT),$(BUILD),$(SIGNOFF_OUT)/parasitics)
+
+# Committed copies of the package's small views and of the pin table, which
+# sign-off's rebuilt check compares with every new package
+views:
+	@for view in $(HANDOFF_SMALL) $(TOP)_manifest.txt; do \
+	    test -s $(BUILD)/handoff/$$view || { echo "VIEWS FAILED: no $(BUILD)/handoff/$$view, run make handoff"; exit 1; }; \
+	done
+	@test -s $(BUILD)/reports/pin_table.rst || { echo "VIEWS FAILED: no $(BUILD)/reports/pin_table.rst"; exit 1; }
+	mkdir -p views
+	rm -f views/*
+	cp $(foreach view,$(HANDOFF_SMALL) $(TOP)_manifest.txt,$(BUILD)/handoff/$(view)) views/
+	cp $(BUILD)/reports/pin_table.rst doc/pin_table.rst
 
 # ============================================================================
 # Electromigration
@@ -271,17 +283,22 @@ drc-extra: $(LAYOUT)/final.gds
 # ============================================================================
 
 # The whole sign-off run on the final layout, then the project's own checks
-# of the targets that it does not measure
+# of the targets that it does not measure. The whole run compares the
+# committed views with the package, so the package comes first, on an
+# extraction of its own.
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
+	signoff run signoff/sarabande_df.toml --only parasitics --out $(BUILD)/signoff/extraction || failed="$$failed extraction"; \
+	$(MAKE) handoff SIGNOFF_OUT=$(BUILD)/signoff/extraction || failed="$$failed handoff"; \
 	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
 	for check in route-check "clock-check CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check handoff; do \
+	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
-	       $(BUILD)/signoff/early $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff $(BUILD)/routed
+	       $(BUILD)/signoff/early $(BUILD)/signoff/extraction $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff \
+	       $(BUILD)/routed

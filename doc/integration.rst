@@ -2,85 +2,344 @@
 sarabande-df integration notes
 ==========================================
 
-1. Views
+.. contents::
+   :depth: 2
+
+1. Macro
 ========
 
-The macro is handed to chip integration as the views below. ``make handoff``
-builds them from the final layout after the whole sign-off run, whose
-extracted parasitics they carry. The README states the sign-off status.
+``sarabande_df`` is a flat hard macro in IHP SG13G2 that holds the
+direction-finding correlator and bearing engine with its ten SRAMs. It runs
+on two clocks from one source, takes samples on its south edge and is
+programmed over AXI4-Lite on its north edge. It draws on Metal1 to TopMetal1
+and leaves TopMetal2 to the chip, which feeds the macro's TopMetal1 supply
+straps from above.
 
-.. table:: Hand-off views
+The figures in these notes come from the routed layout of run R3 and the
+sign-off runs on it (*Sign-off runs on the layout of run R3*) unless a
+section says otherwise. ``make handoff`` renews every generated table and
+file from the final layout.
 
-   ==================  ================================================  ==================================
-   View                File                                              Made by
-   ==================  ================================================  ==================================
-   Layout              build/handoff/sarabande_df.gds                    GDS merge of the layout
-   Abstract            build/handoff/sarabande_df.lef                    abstract writer
-   Timing, slow        build/handoff/sarabande_df_slow.lib               timing model, slow corner alone
-   Timing, fast        build/handoff/sarabande_df_fast.lib               timing model, fast corner alone
-   Netlist             build/handoff/sarabande_df.v                      final netlist without fill cells
-   Parasitics, slow    build/handoff/sarabande_df_slow.spef              sign-off extraction, maximum RC
-   Parasitics, fast    build/handoff/sarabande_df_fast.spef              sign-off extraction, minimum RC
-   Path report         build/reports/critical_paths.rpt                  stall and broadcast paths, routed
-   Constraints         sdc/func.sdc, sdc/shift.sdc                       committed
-   ==================  ================================================  ==================================
+.. table:: Macro summary
 
-The abstract blocks Metal1 to TopMetal1 over the whole macro and leaves
-TopMetal2 to the chip. Its supply pins are the TopMetal1 straps. The die's
-lower left corner lies at (0.04, 2.80) um in the layout, so the abstract
-carries ORIGIN -0.04 -2.80 and places the GDS with that offset.
+   ====================  ==========================================================
+   Item                  Value
+   ====================  ==========================================================
+   Die                   3,775.60 x 1,510.18 um, 2.5:1, long edges north and south
+   Layers drawn          Metal1 to TopMetal1, TopMetal2 left to the chip
+   Supply                VDD 1.2 V (1.08 V slow, 1.32 V fast corner), VSS
+   Clocks, func mode     clk_core 127.5 MHz, clk_cfg 63.75 MHz, edges aligned
+   Clocks, shift mode    both 25 MHz
+   Signal pins           436 (section 4)
+   Power, workload       207.9 mW, func mode, typical corner (section 6)
+   Sign-off              SIGNOFF PASS on the layout of run R3
+   ====================  ==========================================================
 
-Each timing view is written in a session that holds only its own corner's
-cell and SRAM views, so that the fast view carries the fast clock-to-output.
-The views are written from func.sdc without its driving cells, so that no
-arc includes the clock port's driver. The timing model drops the
-constraints' exceptions that end on a pin (the scan outputs' false paths),
-so the views still time scan_out against clk_core.
+2. Hand-off package
+===================
 
-2. Placement in the chip
-========================
+``make handoff`` writes the package to ``build/handoff/`` from the final
+layout and the sign-off extraction of it. ``make signoff`` builds it ahead
+of its whole run, whose rebuilt check then compares the committed views
+with it. The files are listed below.
 
-The macro is a 2.5:1 rectangle with its long edges north and south. The
+.. table:: Package files
+
+   ============================  ===========================================================
+   File                          Contents
+   ============================  ===========================================================
+   sarabande_df.gds              Layout, with the PDK's cell and SRAM layouts merged in
+   sarabande_df.lef              Abstract, with pins, supply straps and blockages
+   sarabande_df.v                Routed netlist without fill cells
+   sarabande_df_slow.spef        Parasitics of the sign-off extraction, maximum RC
+   sarabande_df_fast.spef        Parasitics of the sign-off extraction, minimum RC
+   sarabande_df_MODE_CORNER.sdc  Constraints of one mode, port budgets resolved at one corner
+   sarabande_df_MODE_CORNER.lib  Timing view of one mode at one corner
+   sarabande_df_paths.rpt        Slack of the stall and broadcast paths at both corners
+   sarabande_df_pins.csv         Pin table of section 4
+   sarabande_df_sdc_check.rpt    Slack of the constraints read back against the originals
+   sarabande_df_manifest.txt     Size and SHA-256 of every file, and the source commit
+   ============================  ===========================================================
+
+MODE is ``func`` or ``shift`` and CORNER is ``slow`` or ``fast``. The
+manifest gives the commit that the package was built from and whether the
+work tree was clean. The abstract, the constraints, the timing views, the
+path report, the pin table and the manifest are also committed in
+``views/`` (``make views`` copies them there). Each of them but the CSV
+file starts with a line saying that ``make handoff`` generated it. The GDS, the netlist and the
+parasitics are not committed, and the manifest holds their checksums.
+
+2.1 Views by mode and corner
+----------------------------
+
+Each mode and corner has its own constraints and timing view, as listed
+below. The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and
+-40 C for the cells and -55 C for the SRAMs, which the PDK characterises
+at no other cold temperature.
+
+.. table:: Files to use
+
+   =====  ======  ===========================  ===========================  ======================
+   Mode   Corner  Constraints                  Timing view                  Parasitics
+   =====  ======  ===========================  ===========================  ======================
+   func   slow    sarabande_df_func_slow.sdc   sarabande_df_func_slow.lib   sarabande_df_slow.spef
+   func   fast    sarabande_df_func_fast.sdc   sarabande_df_func_fast.lib   sarabande_df_fast.spef
+   shift  slow    sarabande_df_shift_slow.sdc  sarabande_df_shift_slow.lib  sarabande_df_slow.spef
+   shift  fast    sarabande_df_shift_fast.sdc  sarabande_df_shift_fast.lib  sarabande_df_fast.spef
+   =====  ======  ===========================  ===========================  ======================
+
+The chip times the macro through the timing view of the mode and corner.
+The constraints and parasitics serve to time the macro on its own from the
+netlist, where they give the sign-off slack (section 3.1).
+
+3. Constraints and timing views
+===============================
+
+3.1 Constraints
+---------------
+
+The block's constraints count every port budget from the mean clock
+arrival at the registers, through a procedure of the sign-off command
+(at_mean_arrival) that picks the register clock pin nearest the mean
+insertion delay of each clock. Chip tools do not have it. ``make handoff``
+therefore writes each mode's constraints once for each corner, with that
+pin written into plain ``set_input_delay`` and ``set_output_delay`` lines
+as ``-reference_pin``, the port groups written out in every line and
+``set_propagated_clock`` set, as the procedure sets it. The reference pins
+of run R3 are listed below.
+
+.. table:: Reference pins, run R3
+
+   ========  ======  ===========  ============================================================
+   Clock     Corner  Mean (ns)    Reference pin
+   ========  ======  ===========  ============================================================
+   clk_core  slow    2.191        u_engine.g_group[0].u_group.gen_lane[8].u_lane.minus_q[2]$_DFF_P_/CLK
+   clk_cfg   slow    2.194        u_register_file.ambiguity[58][18]$_DFFE_PP0P_/CLK
+   clk_core  fast    0.968        u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK
+   clk_cfg   fast    0.903        u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK
+   ========  ======  ===========  ============================================================
+
+Each file is read back in a fresh timing session with the routed netlist,
+the parasitics and the Liberty views of its corner, and its worst setup and
+hold slack must equal those of the original constraints with the procedure
+in the same session setup, to the femtosecond. ``make handoff`` fails
+otherwise. The figures below equal those of the sign-off run.
+
+.. table:: Read-back of the constraints, run R3
+
+   =====  ======  ===============  ===============  ==============  ==============
+   Mode   Corner  Setup, original  Setup, package   Hold, original  Hold, package
+   =====  ======  ===============  ===============  ==============  ==============
+   func   slow    0.470529         0.470529         0.153681        0.153681
+   func   fast    2.429307         2.429307         0.057357        0.057357
+   shift  slow    12.823545        12.823545        0.153664        0.153664
+   shift  fast    17.102571        17.102571        0.057346        0.057346
+   =====  ======  ===============  ===============  ==============  ==============
+
+3.2 Timing views
+----------------
+
+Each view is written in a session that holds only its own corner's cell and
+SRAM views, with the sign-off parasitics and propagated clocks, so that the
+fast view carries the fast clock-to-output. It is written from the
+package constraints without their driving cells, so that no arc includes
+the clock port's driver. The clock pins carry the trees' insertion delays
+as clock tree path arcs. Each clock-to-output arc appears twice, and the
+group with ``sdf_cond`` holds the early times.
+
+The timing model would drop exceptions that end on a pin or pass through
+one. The outputs that a mode cuts with a full false path (scan_out in func
+mode, res_*, irq and the AXI outputs in shift mode) are therefore cut at
+their own output buffers before the model is written, and have no arcs in
+that mode's view. Any other such exception stops ``make handoff``. The arcs
+that each view carries are given below. The eight AXI input bits that the
+register file ignores have none in either mode.
+
+.. table:: Arcs by view
+
+   ==========================  ==========================================  ==========================================
+   Ports                       func views                                  shift views
+   ==========================  ==========================================  ==========================================
+   smp_*, res_ready, AXI in    setup and hold against their clock          none
+   res_*, irq, AXI out         clock to output                             none
+   scan_in                     setup and hold against the chain's clock    setup and hold against the chain's clock
+   scan_out                    none                                        clock to output
+   rst_core_n, rst_cfg_n       setup against both clocks, no hold          setup against both clocks, no hold
+   test_mode, scan_en          none                                        none
+   clk_core, clk_cfg           period, pulse width, insertion delay        period, pulse width, insertion delay
+   ==========================  ==========================================  ==========================================
+
+The chip's constraints must add the following, because no view can carry
+them:
+
+1. Case analysis in each mode: test_mode and scan_en at 0 in func mode and
+   at 1 in shift mode.
+2. One clock source for clk_core and clk_cfg with aligned rising edges and
+   no clock groups between them, so that every path between the two gets
+   one clk_core period.
+3. The resets as asynchronous inputs. The setup arcs of rst_core_n and
+   rst_cfg_n are the recovery checks of the registers they reach. The
+   block bounds each reset port by a maximum delay without clock latency
+   instead (7.843 ns in func mode, 20 ns in shift mode), and the views do
+   not hold that bound. In func mode the resets reach only the reset
+   synchronisers, so the chip may cut their arcs. In shift mode they reach
+   every register, and the tester holds them still around each shift edge.
+4. scan_in carries no data in func mode. The block bounds it by one
+   clk_core period from an input delay of 0, and the func views time it
+   against the clock of each chain's first register instead. The chip may
+   cut it in func mode.
+
+4. Pins
+=======
+
+The samples enter on the south edge and the AXI4-Lite port (west half),
+the result stream and the interrupt (east half) leave on the north edge.
+clk_core, clk_cfg, the resets, scan_en and scan_out stand near the middle
+of the west edge, test_mode higher up, scan_in[0] and scan_in[10] at its
+north end and the other 30 scan inputs at its south end. The tables below
+are generated by ``flow/write_pin_table.py``, which ``make handoff`` runs
+on the routed DEF. They give each signal pin's centre relative to the die's
+lower left corner, which the abstract's ORIGIN puts at the placement point,
+and its width along the edge. Every signal pin is 0.72 um deep. The supply
+straps run the height of the core.
+
+.. include:: pin_table.rst
+
+5. Placement and blockages
+==========================
+
+The macro is placed unrotated, with its long edges north and south. The
 digital downconverter must sit beside the south edge, where the 193 sample
-inputs lie, and the processor subsystem beside the north edge, where the
-AXI4-Lite port (west half) and the result stream and interrupt (east half)
-lie. Clocks, resets and scan enter at the middle of the west edge.
+inputs lie, and the processor subsystem beside the north edge.
 
-3. Supplies
-===========
+The abstract blocks Metal1 to TopMetal1 over the whole die. TopMetal2 over
+the macro belongs to the chip, and the macro draws nothing on it. The die's
+lower left corner lies at (0.04, 2.80) um in the layout, so the abstract
+carries ORIGIN -0.04 -2.80 and FOREIGN sarabande_df 0.04 2.8, which place
+the GDS under the abstract.
 
-The supply pins are the TopMetal1 vertical straps of VDD and VSS, 4 um wide
-at a 75.6 um pitch for each net. The chip joins them from its TopMetal2
-straps, which cross them at right angles. TopMetal2 over the macro belongs to
-the chip, and the macro draws nothing on it.
+6. Supplies and power
+=====================
 
-The macro assumes that the chip's east-west TopMetal2 straps cross it at a
-pitch of at most 150 um for each net, so that one VDD and one VSS strap
-lie in every 150 um of its height. Every crossing with a TopMetal1 strap of
-the same net must carry a TopVia2 array across the full overlap of the two
-straps. At this pitch the TopMetal1 straps carry less than 1% of their
-electromigration limit wherever the chip's straps fall. The static IR drop of
-the macro is held to 3% of the supply per rail when it is fed at every
-crossing. The chip's own drop adds to this, so the chip's budget must leave
-room for it.
+The supply pins are TopMetal1 vertical straps of 4 um, one of each net
+every 75.6 um, with VDD and VSS alternating 37.8 um apart (49 of each, see
+the supply strap table in section 4). The chip feeds them from its own
+TopMetal2 straps, which cross the macro east to west. The macro assumes a
+TopMetal2 strap of each net at most every 150 um, with a TopVia2 array
+across each full overlap with a TopMetal1 strap of the same net. The
+macro's electromigration check assumes this pitch, and at it the TopMetal1
+straps carry under 1% of their limit wherever the chip's straps fall. Static
+IR drop inside
+the macro is held to 3% of the supply per rail (36 mV), and the sign-off IR
+check measured 0.7 mV (0.06%) fed at every TopMetal1 strap. The chip's own
+drop adds to this.
 
-4. Clocks and resets
-====================
+The power below is the sign-off command's power check in its fourth whole
+run on the layout of run R3, with the activity of the testbench's workload
+test (five searches, 1.58 ms), in func mode at the typical corner (1.20 V,
+25 C). The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+.. table:: Workload power, func mode, typical corner
+
+   ==========================  ===========
+   Part                        Power (mW)
+   ==========================  ===========
+   Internal                    165.0
+   Switching                   42.9
+   Leakage                     0.04
+   Total                       207.9
+   Of it, clock network        35.2
+   Of it, registers            85.3
+   Of it, logic                31.4
+   Of it, SRAMs                56.0
+   ==========================  ===========
+
+7. Clocks
+=========
 
 clk_core and clk_cfg must come from one source with aligned rising edges,
-clk_cfg at half the frequency. The macro times them as synchronous clocks with
-one clk_core period on every path between them. The ports of the macro are
-timed against the mean clock arrival at its registers; the insertion delay of
-each tree is stated in the timing views.
+clk_cfg at half the frequency in func mode and both at 25 MHz in shift
+mode. The macro times them as synchronous clocks with one clk_core period
+on every path between them.
 
-rst_core_n and rst_cfg_n are asynchronous and active low, and each must stay
-low for at least four clk_cfg cycles with both clocks running. For scan,
-test_mode high opens every clock gate and takes the resets straight from the
-ports, and scan_en selects shift. The 32 chains run from scan_in[n] to
-scan_out[n] at 25 MHz.
+The chip balances its clock tree against the insertion delays below, which
+``make clock-check`` measured on the routed layout of run R3 with the
+sign-off extraction. Earliest and latest are the late arrivals at the
+register and SRAM clock pins. The mean is the mean of early and late
+arrival at the registers, from which the port budgets count (section 3.1).
+Shift mode gives the same figures.
 
-5. Software
-===========
+.. table:: Clock insertion delay, run R3
+
+   ========  ======  =====  =============  ===========  =========  =========
+   Clock     Corner  Pins   Earliest (ns)  Latest (ns)  Skew (ns)  Mean (ns)
+   ========  ======  =====  =============  ===========  =========  =========
+   clk_core  slow    17976  2.035          2.439        0.404      2.191
+   clk_cfg   slow    2562   2.266          2.331        0.065      2.194
+   clk_core  fast    17976  0.899          1.070        0.172      0.968
+   clk_cfg   fast    2562   0.933          0.968        0.034      0.903
+   ========  ======  =====  =============  ===========  =========  =========
+
+8. Resets
+=========
+
+rst_core_n and rst_cfg_n are asynchronous and active low. Each port is
+sampled by a two-stage synchroniser in the other clock domain, which stops
+reading across the boundary first, and the reset then asserts in its own
+domain on the next edge of its own clock (*sarabande-df interface*,
+section 6). The chip resets the macro as follows:
+
+1. Start clk_core and clk_cfg.
+2. Drive both resets low for at least four clk_cfg cycles (62.7 ns at
+   63.75 MHz) with both clocks running, so that both synchronisers see the
+   reset even when a first stage goes metastable.
+3. Release both resets. The AXI port accepts transfers 5 clk_cfg edges at
+   most after rst_cfg_n rises, and the register file serves the engine 8
+   edges at most after rst_core_n rises.
+
+Each reset may also be asserted alone, with the outcome that the interface
+document gives. In test mode (test_mode at 1) the resets bypass the
+synchronisers and reach every register straight from the ports.
+
+9. Scan
+=======
+
+Scan is full scan in 32 chains, chain n from scan_in[n] to scan_out[n]. In
+test mode every clock gate is open and the resets come from the ports, and
+scan_en at 1 shifts. Both clocks run at 25 MHz in shift mode with aligned
+rising edges, and a chain shifts on the clock of its registers. The chains
+of run R3 (``reports/scan_chains.rpt`` of its build) are listed below.
+
+.. table:: Scan chains, run R3
+
+   ======  ========  ========  ======  ========  ========
+   Chain   Clock     Flops     Chain   Clock     Flops
+   ======  ========  ========  ======  ========  ========
+   0       clk_cfg   641       16      clk_core  641
+   1       clk_cfg   640       17      clk_core  642
+   2       clk_cfg   641       18      clk_core  642
+   3       clk_cfg   640       19      clk_core  641
+   4       clk_core  642       20      clk_core  642
+   5       clk_core  641       21      clk_core  642
+   6       clk_core  642       22      clk_core  641
+   7       clk_core  642       23      clk_core  642
+   8       clk_core  641       24      clk_core  642
+   9       clk_core  642       25      clk_core  641
+   10      clk_core  642       26      clk_core  642
+   11      clk_core  641       27      clk_core  641
+   12      clk_core  642       28      clk_core  642
+   13      clk_core  641       29      clk_core  642
+   14      clk_core  642       30      clk_core  641
+   15      clk_core  642       31      clk_core  642
+   ======  ========  ========  ======  ========  ========
+
+A full load takes 642 shift cycles (25.7 us). The chains of the routed
+netlist were shifted in simulation, and the shift mode is timed at both
+corners (section 3).
+
+10. Software
+============
 
 PROJ and BASE carry the array geometry. With B the 7 x 2 matrix of baselines
 from the reference element to the other seven elements, in wavelengths (east
@@ -89,3 +348,28 @@ and PROJ = round(16384 x pinv(B)). The direction cosines d_0 and d_1 then read
 16384 for 1.0, and the azimuth counts from east towards north in 65,536 units
 to a turn. The ambiguity vectors list the integer turns that each difference
 may have wrapped by, for the directions that the array can see.
+
+11. Left out and unmet
+======================
+
+The package does not cover the items below.
+
+1. Capture mode (test_mode at 1, scan_en at 0) has no constraints and no
+   views, so scan capture is not timed, at speed or otherwise. The
+   switching of scan_en and test_mode is not timed in any mode, since both
+   are held by case analysis.
+2. The views carry no reset length. The chip must hold each reset low for
+   four clk_cfg cycles (section 8).
+3. The views carry no power data and no noise models. Section 6 gives the
+   workload power. There is no view at the typical corner.
+4. The electromigration check uses the technology LEF's DC limits at
+   105 C without derating to the slow corner's 125 C, for which the PDK
+   gives no figure. TopMetal1 carries no current in the sign-off IR
+   analysis, which feeds every strap, so that layer is not checked in
+   effect, and a TopMetal2 pitch over 150 um is not covered.
+5. The DRC deck's extra rules were not run on the layout, as the sign-off
+   command's release run leaves them out for a block of this size.
+6. The reference pins, the read-back figures, the pin and strap tables, the
+   clock insertion delays and the scan chain lengths are those of run R3.
+   ``make handoff`` renews the generated files from the final layout, and
+   the tables of these notes follow them.

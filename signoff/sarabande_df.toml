@@ -90,6 +90,36 @@ plusargs = ["+test=sweep", "+test=sweep +length=17 +seed=2", "+test=stalls +seed
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make handoff builds the package, and make views copies its small files
+# into views/ and the pin table into doc/
+[[rebuilt]]
+committed = "views/sarabande_df.lef"
+built     = "build/handoff/sarabande_df.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/sarabande_df_paths.rpt"
+built     = "build/handoff/sarabande_df_paths.rpt"
+
+[[rebuilt]]
+committed = "views/sarabande_df_pins.csv"
+built     = "build/handoff/sarabande_df_pins.csv"
+
+[[rebuilt]]
+committed = "doc/pin_table.rst"
+built     = "build/reports/pin_table.rst"
+
+# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 

@@ -71,8 +71,10 @@ Left out or unmet, with the reason:
   compare the scan and test-mode paths. The scan shift simulation exercises
   the shift path of every chain, and nothing compares the test-mode capture
   logic with the RTL.
-- The timing views drop the false paths to scan_out, so they time scan_out
-  against clk_core.
+- The hand-off views carry no case analysis, reset bound or reset length,
+  and scan capture has no constraints or views. The integration notes
+  (*sarabande-df integration notes*, sections 3.2 and 11) say what the
+  chip's constraints must add.
 
 ## Building
 
@@ -92,11 +94,13 @@ GDS at full size, checks the routing, floorplan, scan, clock and TopMetal2
 targets, runs the scan shift and reset simulations, proves the synthesised
 and routed netlists equal to the RTL, and runs the early sign-off on the
 placed layout and the sign-off timing checks on the routed one. `make gds`
-builds the layout into `build/`. `make signoff` runs the whole sign-off on
-it (`signoff run signoff/sarabande_df.toml`) and then the project's own
-checks: route, clock tree, TopMetal2, stall and broadcast paths, scan shift,
-four-state reset, routed equivalence and electromigration, and writes the
-hand-off views.
+builds the layout into `build/`. `make signoff` writes the hand-off
+package (`make handoff`), runs the whole sign-off on the layout (`signoff
+run signoff/sarabande_df.toml`), which compares the views committed in
+`views/` with the package, and then the project's own checks: route, clock
+tree, TopMetal2, stall and broadcast paths, scan shift, four-state reset,
+routed equivalence and electromigration. `make views` copies a new
+package's small views into `views/`.
 
 ## Documents
 
@@ -105,5 +109,5 @@ hand-off views.
 | `doc/plan.rst` | Specification: arithmetic, units, pipeline, floorplan, clocks, cycle budget |
 | `doc/interface.rst` | Ports, registers, collisions and resets |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
-| `doc/integration.rst` | Views, placement, supplies, clocks and software set-up |
+| `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
 | `runs/runs.rst` | Table of runs and the records of each decision |
