@@ -22,7 +22,14 @@ module reset_sync (
     end
   end
 
-  // raw reset in test mode so scan controls it directly
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  // Raw reset in test mode, so that scan controls it directly. A kit mux,
+  // because synthesis gave the plain select a consensus term through which
+  // the port reached the registers with test_mode low.
+  sg13g2_mux2_1 u_test_mux (
+    .A0 (second_stage),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -44,11 +44,19 @@ def fail(message):
 # Netlist
 # ============================================================================
 
+KIT_MUX_MODEL = """module sg13g2_mux2_1 (input A0, input A1, input S, output X);
+  assign X = S ? A1 : A0;
+endmodule"""
+
+
 def run_yosys(top, files, liberty, holds, out_dir):
     script = out_dir / "reset_structure.ys"
     netlist = out_dir / "reset_structure.json"
     log = out_dir / "reset_structure.yosys.log"
     lines = [f"read_liberty -lib {lib}" for lib in liberty]
+    # The reset wrappers' test-mode select is a kit mux. It gets its function
+    # here, so that a held select cuts the input that it does not choose.
+    lines += ["read_verilog -overwrite <<EOT", KIT_MUX_MODEL, "EOT"]
     lines += [
         f"read_slang --ignore-assertions --top {top} {' '.join(files)}",
         f"hierarchy -top {top}",
