@@ -106,8 +106,8 @@ set place_density            0.70
 # nanosecond, so repair holds every net to 0.75 ns. The limit is the flow's
 # aim, not part of the constraints.
 set repair_max_slew          0.75
-set tie_ports                {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
-set tie_separation           1.0
+# Tie nets of more loads than this stay out of placement's buffering
+set tie_fanout_held          64
 set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_engine.u_read_reset.}
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -161,7 +161,30 @@ puts [format "read pipeline cells %d, group 0 cells %d, upper density %.3f, lane
 # Global placement
 # ============================================================================
 
+# Synthesis ties the reset pins of all flops without a reset, 17,000 of them,
+# to one tie cell. Timing-driven placement buffered that net into a tree
+# across the die with up to 3 ns of slew at its leaves, so the large tie nets
+# are held out of placement. Repair then gives them tie cells of their own
+# near their loads.
+set held_ties {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > $tie_fanout_held} {
+            $net setDoNotTouch 1
+            lappend held_ties $net
+        }
+    }
+}
+
 place_globally $place_density $place_seed
+
+foreach net $held_ties {
+    $net setDoNotTouch 0
+}
 
 report_design_area
 

@@ -8,13 +8,6 @@ open_stage scan_stitch
 
 set_dont_use $dont_use
 
-# Synthesis ties the reset pins of the flops without a reset to one tie
-# cell, which repair then buffered into a tree across the die with 2.6 ns of
-# slew at its leaves. Each load gets a tie cell of its own beside it instead.
-foreach tie_port $tie_ports {
-    repair_tie_fanout -separation $tie_separation $tie_port
-}
-
 estimate_parasitics -placement
 
 # scan_en is free in the flow's timing, so it gets a port buffer and its own
