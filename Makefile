@@ -7,6 +7,7 @@ BUILD ?= build
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco.mk
 
 LAYOUT := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
@@ -14,7 +15,8 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff clean FORCE
+        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
+        eco-functional eco-functional-unchanged eco-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -298,7 +300,115 @@ signoff: $(LAYOUT)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
+# ============================================================================
+# Functional ECO
+# ============================================================================
+
+# make eco-functional ECO_PATCH=eco/NAME.patch applies the patch to a copy of
+# the sources, synthesises the copy and carries the difference between the
+# two netlists into a copy of the routed database in $(BUILD)/eco/NAME. The
+# default patch is empty.
+ECO_PATCH   ?= eco/unchanged.patch
+ECO_NAME    := $(basename $(notdir $(ECO_PATCH)))
+ECO_DIR     := $(BUILD)/eco/$(ECO_NAME)
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_COPIED  := design.json rtl tb tests
+ECO_INPUTS  := design.json $(RTL_FILES) $(wildcard tb/* tests/*/*) $(ECO_PATCH)
+
+$(ECO_DIR)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The ECO's design file names the patched copy, for its own sign-off
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL)
+$(ECO_NETLIST): $(ECO_DIR)/design.json sdc/func.sdc tools/synth.tcl
+	$(call run_synthesis,$(ECO_DIR)/synth,0)
+
+# The routed netlist lets the comparison find the nets that repair and the
+# clock trees split and the gates that repair took apart
+$(BUILD)/routed/final.v: $(LAYOUT)/final.odb flow/write_netlist.tcl
+	$(call write_netlist,$(BUILD),final,$@)
+
+$(ECO_DIR)/points/report.json: $(NETLIST) $(ECO_NETLIST) tools/eqcheck_points.yaml
+	$(call run_eco_points,$(ECO_DIR),$(NETLIST),$(ECO_NETLIST))
+
+$(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v flow/eco_compare.py
+	python3 flow/eco_compare.py --frozen $(NETLIST) --new $(ECO_NETLIST) --routed $(BUILD)/routed/final.v \
+	    --points $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach lib,$(LIBERTY),--liberty $(lib)) --scan-port scan_out \
+	    --changes $@ --summary $(ECO_DIR)/changes.rpt
+
+$(ECO_DIR)/layout/final.odb: private export ECO_START = $(abspath $(LAYOUT)/final.odb)
+$(ECO_DIR)/layout/final.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
+$(ECO_DIR)/layout/final.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl
+	@echo "=== functional ECO $(ECO_NAME)"
+	@$(call run_stage,functional_eco,$(ECO_DIR),$(ECO_NETLIST))
+
+$(ECO_DIR)/layout/final.def: $(ECO_DIR)/layout/final.odb ;
+
+$(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.def flow/write_gds.py
+	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(LAYOUT_GDS),--cells $(gds)) --map $(PLATFORM)/sg13g2.map
+
+$(ECO_DIR)/netlist/final.v: $(ECO_DIR)/layout/final.odb flow/write_netlist.tcl
+	$(call write_netlist,$(ECO_DIR),final,$@)
+
+$(ECO_DIR)/routed/eqcheck.out: private RTL_FILES := $(ECO_RTL)
+$(ECO_DIR)/routed/eqcheck.out: $(ECO_DIR)/netlist/final.v
+	$(call run_equivalence_routed,$(ECO_DIR),$<)
+
+$(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_record.py
+	python3 flow/eco_record.py --changes $(ECO_DIR)/changes.rpt --nets $(ECO_DIR)/reports/eco_nets.txt \
+	    --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def > $@
+
+# The router and the antenna check run only where there are edits, and their
+# reports list violations alone
+eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/routed/eqcheck.out
+	@cat $(ECO_DIR)/record.rpt
+	@echo "equivalence: $$(tail -1 $(ECO_DIR)/routed/eqcheck.out)"
+	@if [ $$(grep -cv '^#' $(ECO_DIR)/changes.txt) -eq 0 ]; then echo "route: no edits, not rerouted"; exit 0; fi; \
+	for report in $(ECO_DIR)/reports/eco_route_drc.rpt $(ECO_DIR)/reports/eco_antenna.rpt; do \
+	    test -f $$report || { echo "ECO FAILED: no $$report"; exit 1; }; \
+	    echo "$$report: $$(wc -l < $$report) lines"; \
+	    test ! -s $$report || { echo "ECO FAILED: $$report"; exit 1; }; \
+	done
+
+# The ECO's own sign-off, on the layout of one ECO. ECO_SIGNOFF_ONLY names
+# groups or checks for a partial run, each into its own folder.
+ECO_SIGNOFF_ONLY ?=
+ECO_SIGNOFF_OUT  := $(ECO_DIR)/signoff/$(or $(ECO_SIGNOFF_ONLY),all)
+
+eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
+	signoff run signoff/sarabande_df_eco.toml -D build=$(BUILD) -D eco=$(ECO_NAME) \
+	    $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+
+# With the RTL unchanged the ECO must change nothing: no edit, the same DEF
+# but for comments, the same GDS but for its dates, and a proved netlist
+eco-functional-unchanged: eco-functional $(LAYOUT)/final.gds flow/compare_gds.py
+	@failed=""; \
+	edits=$$(grep -cv '^#' $(ECO_DIR)/changes.txt); \
+	echo "edits: $$edits"; \
+	test "$$edits" -eq 0 || failed="$$failed edits"; \
+	diff -I '^#' $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def > $(ECO_DIR)/def.diff; status=$$?; \
+	echo "DEF: $$(grep -c '^[<>]' $(ECO_DIR)/def.diff) lines differ (diff exit $$status)"; \
+	test $$status -eq 0 || failed="$$failed DEF"; \
+	python3 flow/compare_gds.py $(LAYOUT)/final.gds $(ECO_DIR)/layout/final.gds || failed="$$failed GDS"; \
+	if [ -n "$$failed" ]; then echo "ECO UNCHANGED FAILED:$$failed"; exit 1; fi; \
+	echo "ECO UNCHANGED PASSED"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \
 	       $(BUILD)/signoff/early $(BUILD)/signoff/extraction $(BUILD)/scan $(BUILD)/reset $(BUILD)/handoff \
-	       $(BUILD)/routed
+	       $(BUILD)/routed $(BUILD)/eco

@@ -92,7 +92,8 @@ It checks the model, runs the testbench and mutants through the sign-off
 command, synthesises, places, builds the clock trees, routes and writes the
 GDS at full size, checks the routing, floorplan, scan, clock and TopMetal2
 targets, runs the scan shift and reset simulations, proves the synthesised
-and routed netlists equal to the RTL, and runs the early sign-off on the
+and routed netlists equal to the RTL, checks that a functional ECO with an
+empty patch changes nothing, and runs the early sign-off on the
 placed layout and the sign-off timing checks on the routed one. `make gds`
 builds the layout into `build/`. `make signoff` writes the hand-off
 package (`make handoff`), runs the whole sign-off on the layout (`signoff
@@ -110,4 +111,5 @@ package's small views into `views/`.
 | `doc/interface.rst` | Ports, registers, collisions and resets |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
+| `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off |
 | `runs/runs.rst` | Table of runs and the records of each decision |
