@@ -6,6 +6,10 @@
 # Points that differ
 # ============================================================================
 
+# Job of the points that differ, and the log of a proof, for the Makefile
+ECO_POINTS_JOB := tools/eqcheck_points.yaml
+ECO_PROOF_LOG  := eqcheck.out
+
 # $(1): ECO folder, $(2): frozen netlist, $(3): new netlist. The checker
 # ends with 2 when points differ, which the comparison reads from the report;
 # any other end but 0 fails.
