@@ -342,7 +342,7 @@ $(ECO_NETLIST): $(ECO_DIR)/design.json sdc/func.sdc tools/synth.tcl
 $(BUILD)/routed/final.v: $(LAYOUT)/final.odb flow/write_netlist.tcl
 	$(call write_netlist,$(BUILD),final,$@)
 
-$(ECO_DIR)/points/report.json: $(NETLIST) $(ECO_NETLIST) tools/eqcheck_points.yaml
+$(ECO_DIR)/points/report.json: $(NETLIST) $(ECO_NETLIST) $(ECO_POINTS_JOB)
 	$(call run_eco_points,$(ECO_DIR),$(NETLIST),$(ECO_NETLIST))
 
 $(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v flow/eco_compare.py
@@ -365,8 +365,8 @@ $(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.def flow/write_gds.py
 $(ECO_DIR)/netlist/final.v: $(ECO_DIR)/layout/final.odb flow/write_netlist.tcl
 	$(call write_netlist,$(ECO_DIR),final,$@)
 
-$(ECO_DIR)/routed/eqcheck.out: private RTL_FILES := $(ECO_RTL)
-$(ECO_DIR)/routed/eqcheck.out: $(ECO_DIR)/netlist/final.v
+$(ECO_DIR)/routed/$(ECO_PROOF_LOG): private RTL_FILES := $(ECO_RTL)
+$(ECO_DIR)/routed/$(ECO_PROOF_LOG): $(ECO_DIR)/netlist/final.v
 	$(call run_equivalence_routed,$(ECO_DIR),$<)
 
 $(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_record.py
@@ -375,9 +375,9 @@ $(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/lay
 
 # The router and the antenna check run only where there are edits, and their
 # reports list violations alone
-eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/routed/eqcheck.out
+eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/routed/$(ECO_PROOF_LOG)
 	@cat $(ECO_DIR)/record.rpt
-	@echo "equivalence: $$(tail -1 $(ECO_DIR)/routed/eqcheck.out)"
+	@echo "equivalence: $$(tail -1 $(ECO_DIR)/routed/$(ECO_PROOF_LOG))"
 	@if [ $$(grep -cv '^#' $(ECO_DIR)/changes.txt) -eq 0 ]; then echo "route: no edits, not rerouted"; exit 0; fi; \
 	for report in $(ECO_DIR)/reports/eco_route_drc.rpt $(ECO_DIR)/reports/eco_antenna.rpt; do \
 	    test -f $$report || { echo "ECO FAILED: no $$report"; exit 1; }; \

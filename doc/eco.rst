@@ -37,11 +37,11 @@ they are missing.
    ====  ===========================  ===============================  ==========================================
    1     Makefile                     patch                            source/ (rtl, tb, tests), design.json
    2     tools/synth.tcl              synthesis                        synth/sarabande_df.v
-   3     tools/eqcheck_points.yaml    equivalence checker              points/report.json
+   3     points job in tools/         equivalence checker              points/report.json
    4     flow/eco_compare.py          Python                           changes.txt, changes.rpt
    5     flow/functional_eco.tcl      place and route                  layout/final.odb, final.def, reports/
    6     flow/write_gds.py            KLayout                          layout/final.gds
-   7     tools/eqcheck_routed.yaml    equivalence checker              routed/eqcheck.out
+   7     routed job in tools/         equivalence checker              routed/ (proof log)
    8     flow/eco_record.py           Python                           record.rpt
    ====  ===========================  ===============================  ==========================================
 
