@@ -129,10 +129,11 @@ set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_b
 
 # Hold into the SRAMs' data inputs is repaired with 0.15 ns in hand; 0.1 ns
 # left 18 ps short at the fast corner after extraction. Setup is repaired
-# with 0.3 ns in hand, because the worst paths after routing are long wires
-# whose buffers are set here, and a margin of 0.05 ns left the bearing
-# fitter 0.085 ns short after extraction (run R4).
-set post_cts_setup_margin    0.3
+# with 0.6 ns in hand, because the worst paths after routing are long wires
+# whose buffers are set here. A margin of 0.05 ns left the bearing fitter
+# 0.085 ns short after extraction (run R4), and 0.3 ns gave +0.318 ns
+# (run R6), below the +0.471 ns of run R3.
+set post_cts_setup_margin    0.6
 set post_cts_hold_margin     0.15
 
 # Extraction at sign-off gave more slew than the estimate of placed wires,
@@ -169,9 +170,10 @@ set fill_cells               {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # ============================================================================
 
 # The ECO mends what sign-off would fail on the routed wires. Sign-off's
-# extraction read hold 0.034 ns and setup about 0.1 ns worse than the
-# router's own in run R4, so the margins cover that gap.
-set eco_setup_margin         0.15
+# extraction read hold 0.034 ns and setup 0.07 to 0.1 ns worse than the
+# router's own in runs R4 and R6, so the margins cover that gap, and the
+# setup margin holds sign-off at the +0.471 ns of run R3.
+set eco_setup_margin         0.55
 set eco_hold_margin          0.1
 set eco_slew_margin          0
 set eco_cap_margin           0
