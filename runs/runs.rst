@@ -26,6 +26,10 @@ layout is routed. Area is the placed design area with the ten SRAMs
    R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  4,442     0      see signoff-1.rst
    R2    f278253  detailed routing     func          +0.471 (S)  0.000       +0.057 (S)  5,365     0      see signoff-1.rst
    R3    e6487cb  sign-off             func, shift   +0.471 (S)  0.000       +0.057 (S)  5,498     0      3,939,124 (74%)
+   R4    853be16  detailed routing     func, shift   -0.085 (S)  -           +0.016 (S)  -         0      -
+   R5    3c1b716  detailed routing     func, shift   -2.373 (S)  -           +0.069 (S)  -         0      3,957,887 (74%)
+   R6    8351308  detailed routing     func, shift   +0.318 (S)  0.000       +0.073 (S)  4,093     0      3,921,395 (73%)
+   R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)  3,898     0      3,925,512 (74%)
    ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -35,7 +39,9 @@ the slow corner on estimated (T1) or global-routing (T4) wires; overflow is
 global routing's, and DRC is the detailed router's count. Rows marked (S)
 come from the sign-off command's whole run on extracted parasitics: in R1
 setup met at every corner and hold missed at the fast corner, and from R2
-on both met in both modes. In R3 the DRC column also counts the sign-off
+on both met in both modes. From R4 on the (S) rows come from the sign-off
+command's slack and electrical checks alone on each routed layout, and the
+area is the flow's after global routing. In R3 the DRC column also counts the sign-off
 deck's markers, and the area is the sign-off figure of the routed cells and
 SRAMs without fill. runs/signoff.csv holds the figures of R3 as the
 sign-off command's --record option wrote them, and later whole runs are
@@ -53,4 +59,5 @@ compared with it.
    clock-tree-route.rst                 Tree built with fences lifted; hold chain; SRAM slot closed
    signoff-1.rst                        First whole sign-off run on the routed layout
    signoff-3.rst                        Whole sign-off runs on the layout of run R3
+   changed-design.rst                   Runs R4 to R7 of the changed RTL: reset bypass, tie cells, margins, ECO
    ===================================  ======================================================
