@@ -5,7 +5,7 @@ sarabande-df design review
 The plan was reviewed against the customer's requirements and the locked
 limits by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the area, timing, clock and power budgets. A
-second review of the plan added cases S1 to S4. Each row gives the failing
+second review of the plan added cases S1 to S6. Each row gives the failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
@@ -51,8 +51,8 @@ and the test or run that covers it.
    * - R7
      - minor
      - The outline was not 2.5:1 and four macros did not fit the row
-     - Die and core derived from the synthesised area at 63%, equal column gaps
-     - Floorplan check in CI (aspect, inset, utilisation, macro positions and orientation)
+     - Die and core derived from the synthesised area at 63% at RTL freeze, then fixed in the flow's settings; equal column gaps
+     - Floorplan check in CI (outline equal to the frozen one, aspect, inset, utilisation, macro positions and orientation); seen to fail on a die 10 um wider
    * - R8
      - minor
      - Band heights did not follow cell area
@@ -87,7 +87,7 @@ and the test or run that covers it.
      - minor
      - Electromigration was unchecked
      - A script holds every grid layer and via to the LEF's DC current limits
-     - make em-check in make signoff, from the sign-off run's current files (run R3: worst 0.207 of the limit, on Metal1); seen to fail on a via current raised over its limit
+     - make em-check in make signoff, from the sign-off run's current files, with the TopMetal1 straps rated between the chip's TopMetal2 feeds at 150 um (run R3: worst 0.207 of the limit, on Metal1; TopMetal1 0.0087); seen to fail on a via current raised over its limit and on TopVia1 currents of one strap scaled up
    * - S1
      - serious
      - Samples in flight at a pass end were processed with the previous task's code and NCO, then lost, and the phase passes got unequal NCO starts
@@ -108,3 +108,13 @@ and the test or run that covers it.
      - A freeze soon after resume or reset searched a snapshot that mixed old and new samples
      - Capture counts words since reset or resume; START is refused below 1,024 samples (NOT_READY)
      - Bench run surface (START refused after a short fill)
+   * - S5
+     - serious
+     - After an engine reset alone in the middle of a result message the receiver held part of it, and since words 2 and 3 filled all 64 bits nothing marked the next word 0, so every later message was misaligned. A register-file reset alone had to let a message already offered complete
+     - Bit 63 is one in word 0 and zero in every other word, so a receiver drops a partial message at the next start of message (interface document, section 3); the phases take three to a word and the search number seven bits to make room. A register-file reset does not touch the result stream once its first word is offered
+     - Bench run framing: the engine reset at each of the six word positions, the next search's message recognised whole by a receiver that follows the rule, and a plain six-word counter shown misaligned at positions 1 to 5; rst_cfg_n asserted with res_valid high and res_ready low at each word position, all six words once and in order
+   * - S6
+     - serious
+     - Each reset cleared its own domain straight from the port while the other domain learned of it through a synchroniser, so a RESULT, CYCLES, STATUS or SURFACE read captured just after rst_core_n fell answered OKAY with changing bits, and rst_cfg_n could cut a command pulse at a clk_core edge. Static timing cannot see it
+     - Each reset port is sampled only by a two-stage synchroniser in the other clock, which masks the crossing first; the reset then asserts in its own domain from that register on its own clock, a timed path (specification, section 4.5). Minimum reset length four clk_cfg cycles, latencies in the interface document, section 6
+     - Bench run crossing: each reset alone at every clk_core offset around the answer of a RESULT, CYCLES, STATUS, SURFACE read and a START, each answer SLVERR or the true value and no command cut or replayed; reset runs at the four-cycle minimum; assertions in the top that each domain's reset asserts only after the other side's mask; make reset-structure (no reset port reaches an asynchronous pin with test_mode low), seen to fail on the RTL before the change with 10 findings

@@ -444,6 +444,45 @@ none ending on a synchroniser's first stage. test_mode forces every clock gate
 open and selects the raw resets. The scan ports stand in the RTL with
 scan_out tied low, and the flow stitches the chains.
 
+4.7 Planned size
+----------------
+
+The planned size at GROUPS = 4 is the synthesised count of the frozen RTL
+(section 8): 123,105 cells in the flow's flat netlist, ten of them SRAMs,
+and 121,372 by unit in the synthesis that keeps every module. That is 18%
+over the requirements' estimate of 104,000 cells. Three groups would give
+about 99,000 cells but miss the 40,000-cycle bound (43 search passes), so
+the count is corrected, not the function. The table below compares each
+unit with the architecture's budget.
+
+.. table:: Cells by unit, budget and synthesis at GROUPS = 4
+
+   ==========================================  ========  ========  ==========================================
+   Units                                       Budget    Cells     Reason for the difference
+   ==========================================  ========  ========  ==========================================
+   64 lanes with their segment units           64,000    58,820    Four accumulators a lane for case S2 of
+                                                                   the review, offset by one squarer a group
+   4 groups without lanes (NCO, table,         24,000    23,220
+   rotator, code generator)
+   Capture and snapshot read                   3,500     2,009
+   Surface writer and peak finder              1,500     1,649
+   Phase estimator and CORDIC                  3,000     7,606     Eight complex element sums of the full
+                                                                   segment width, held decisions
+   Bearing fitter                              4,000     11,013    Residual of 56 bits and the 2 x 7
+                                                                   projection of each vector in full width
+   Register file with 64 ambiguity vectors     5,000     12,016    The vectors, projection and baselines
+                                                                   are registers (2,240 flops) with their
+                                                                   read multiplexers
+   Sequencer, result stream, engine, resets,   2,000     4,679     Result words held for the RESULT
+   clock gates                                                     registers, cycle count, regional resets
+   SRAM wrappers                               -         360       Tie cells of the BIST and delay inputs
+   Total                                       107,000   121,372
+   ==========================================  ========  ========  ==========================================
+
+The unit counts come from ``make synth`` (``build/units/units.rpt``) at the
+commit of the freeze. After scan, the clock trees and repair the routed
+layout holds about 5% more cells (the run table).
+
 5. Floorplan
 ============
 
@@ -699,8 +738,9 @@ of 35 um on every side (section 5.1). A later change to the RTL needs a
 reason from a report, a review finding or a failing test, and the run table
 records it.
 
-The RTL changed after that freeze for two review cases, and is frozen again
-at commit (this change). For the framing of the result stream after an
+The RTL changed after that freeze for two review cases (commit 853be16),
+and once more for a finding of the layout (commit c6d8876), at which it is
+frozen again. For the framing of the result stream after an
 engine reset, bit 63 now marks word 0 alone, because words 2 and 3 filled all
 64 bits and a receiver that held part of a message cut short by the reset
 could not find the next word 0 (section 3.10). For the assertion of a reset
@@ -708,5 +748,9 @@ across the synchronous crossing, each reset now asserts from a register of
 the other clock once that side has stopped reading, because a reset that
 cleared its domain straight from the port let a read captured just after
 ``rst_core_n`` fell answer OKAY with changing bits, and let ``rst_cfg_n`` cut
-a command pulse at a ``clk_core`` edge (section 4.5). The flat netlist grows
-by 0.3%, and the outline is kept.
+a command pulse at a ``clk_core`` edge (section 4.5). The test-mode select
+of each reset wrapper then became a kit mux cell, because synthesis had
+built the plain select with a consensus term through which ``rst_cfg_n``
+reached 1,961 register clears with test_mode low (run R5 of the run table).
+The flat netlist grows by 0.3%, and the outline is kept: it is fixed in the
+flow's settings, and the floorplan check fails on any other.
