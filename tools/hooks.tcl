@@ -31,11 +31,14 @@ proc leave_crosstalk_alone {} {
 # Clock tree
 # ============================================================================
 
+# The flow gives the long upper nets its own rule after the build, so the
+# builder's (double spacing at default width) is left off
 proc build_clock_trees {cluster_size cluster_diameter max_skew} {
     clock_tree_synthesis \
         -sink_clustering_size         $cluster_size \
         -sink_clustering_max_diameter $cluster_diameter \
-        -max_skew                     $max_skew
+        -max_skew                     $max_skew \
+        -apply_ndr                    none
 }
 
 # ============================================================================
