@@ -612,36 +612,52 @@ timing views of its own.
 ---------------
 
 The clock tree must keep skew below 0.6 ns and insertion delay below 3.0 ns.
-clk_core has about 17,700 register and SRAM clock pins behind 96 clock gates,
-and clk_cfg about 2,560. At IHP's fan-out limit of 8 a tree of 17,700 sinks
-needs five levels of clusters, and the port at the middle of the west edge
-lies up to 4.5 mm (Manhattan) from the farthest sink. The plan's estimate of
-about 2.4 ns of insertion is a trunk of about 1.9 mm to the die centre and
-an H-tree of about 1.1 mm to the quarters at roughly 0.3 ns a millimetre, and
-five cluster levels of about 0.2 ns.
+clk_core has 17,976 register and SRAM clock pins, 14,488 of them behind 100
+clock gates, and clk_cfg 2,562, 29 of them behind 6 gates. Both ports stand
+at the middle of the west edge, 4.1 mm (Manhattan) from the farthest group
+pins and 4.4 mm from the farthest control pins. Each group's 22 gates drive
+all but one of its 3,503 pins, up to 1,408 from one gate, so the latest
+sinks are those of the large gated trees in the east groups. At IHP's
+fan-out limit of 8 a tree of 18,000 sinks needs five levels of clusters.
 
-The tree builder, with its leaves bounded to clusters of 8 within 60 um and
-its skew bound to half the budget, gave 0.286 ns of skew and 2.552 ns of
-insertion for clk_core at the slow corner on the repaired layout (commit
-2a84ead, propagated clocks, estimated wires). It was judged before any
-trunk was built by hand, and it meets both limits, so the trunk
-stays the builder's own. clk_cfg gets delay cells at its root until its mean
+The trees are the tree builder's, with the leaves bounded to clusters of 8
+within 60 um and the skew to half the budget. A ``sg13g2_buf_16`` beside
+each clock pin drives the wire to the builder's root. The builder's upper
+levels form the trunk, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` cells 0.8 to
+1.1 mm apart that reach both halves of the die in about 0.9 ns. The builder
+balances every branch to the latest, so the insertion is that trunk and
+about 1.5 ns below it through the gates and their trees. Every clock net
+above the leaves routes on Metal3 to Metal5, and those that span 200 um or
+more (279 nets, the trunk and the long upper levels) route at twice the
+width and spacing. The leaf nets keep the default rule and reach the pins on
+Metal2. The fences are lifted while the trees are built.
+
+A hand-placed trunk of ``sg13g2_buf_16`` to nine taps, with the builder
+below the taps, was built and routed on the same placement and not kept. It
+reached the taps no sooner than the builder's upper levels do, and most of
+the insertion lies below it, in the gated group trees. Routed, it gave 0.645
+ns of skew and missed hold at the fast corner, with 57% more clock power.
+The comparison is in the run record *Clock structure: hand trunk and tree
+builder*.
+
+clk_cfg gets delay cells between its pin and its root buffer until its mean
 insertion matches clk_core's, so that paths between the two clocks keep
 their full clk_core period. The SRAM clock pins sit among the earliest
 sinks, which the read path can use.
 
-The table below gives the trees of the routed layout of run R3 with the
-sign-off run's extracted parasitics. The shift mode gives the same figures.
+The table below gives the trees of the routed layout of run C4 of that
+record with the sign-off command's extracted parasitics. The shift mode
+gives the same figures.
 
 .. table:: Clock trees of the routed layout, func mode
 
    ========  ======  ==================  ===========
    Clock     Corner  Insertion (ns)      Skew (ns)
    ========  ======  ==================  ===========
-   clk_core  slow    2.035 to 2.439      0.404
-   clk_cfg   slow    2.266 to 2.331      0.065
-   clk_core  fast    0.899 to 1.070      0.172
-   clk_cfg   fast    0.933 to 0.968      0.034
+   clk_core  slow    2.198 to 2.568      0.370
+   clk_cfg   slow    2.429 to 2.495      0.066
+   clk_core  fast    1.012 to 1.174      0.162
+   clk_cfg   fast    1.072 to 1.127      0.055
    ========  ======  ==================  ===========
 
 6.2 Power grid

@@ -123,6 +123,18 @@ set clock_cluster_diameter   60
 set clock_max_skew           0.3
 set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 
+# Root buffer beside each clock pin
+set clock_root_cell          sg13g2_buf_16
+
+# The nets above the leaves route on Metal3 to Metal5, and those that span
+# 200 um or more at twice the width and spacing. The leaf nets keep the
+# default rule and reach the pins on Metal2.
+set clock_layers             Metal3-Metal5
+set clock_rule               clock_double
+set clock_rule_layers        Metal3:Metal5
+set clock_rule_factor        *2
+set clock_rule_min_span      200.0
+
 # ============================================================================
 # Repair behind the tree
 # ============================================================================

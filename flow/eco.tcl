@@ -21,7 +21,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 bound_reset_bypass
 source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 leave_crosstalk_alone
 

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_timing_views
 read_constraints
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -45,11 +45,11 @@ proc bound_reset_bypass {} {
 }
 
 proc open_stage {stage} {
-    global layout_dir signal_layers
+    global layout_dir signal_layers clock_layers
     read_db $layout_dir/$stage.odb
     read_timing_views
     read_constraints
-    set_routing_layers -signal $signal_layers
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 proc save_stage {stage} {
