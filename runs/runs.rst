@@ -60,4 +60,5 @@ compared with it.
    signoff-1.rst                        First whole sign-off run on the routed layout
    signoff-3.rst                        Whole sign-off runs on the layout of run R3
    changed-design.rst                   Runs R4 to R7 of the changed RTL: reset bypass, tie cells, margins, ECO
+   clock-structure.rst                  Builder's trunk kept over a hand trunk; root buffers, clock layers, rule
    ===================================  ======================================================
