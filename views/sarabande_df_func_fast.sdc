@@ -46,48 +46,48 @@ set_timing_derate -late  1.05 -net_delay
 
 # The routed trees. Each clock's reference pin below is the register
 # clock pin nearest its mean insertion delay at this corner
-# (clk_core 0.968 ns, clk_cfg 0.903 ns).
+# (clk_core 0.899 ns, clk_cfg 0.890 ns).
 set_propagated_clock [all_clocks]
 
 # Samples
-set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -max 3.1 [get_ports {smp_valid smp_data[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -max 3.1 [get_ports {smp_valid smp_data[*]}]
 
 # Result stream
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -min 0.0 [get_ports res_ready]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -max 3.9 [get_ports res_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -max 3.9 [get_ports {res_valid res_data[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -min 0.0 [get_ports res_ready]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -max 3.9 [get_ports res_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -max 3.9 [get_ports {res_valid res_data[*]}]
 
 # The scan ports carry no data in this mode, and the shift mode times them.
 # Their delays stand only so that every port is constrained. The outputs
 # are cut. The inputs keep a bound of one clk_core period instead, because
 # the chains of clk_cfg flops start at ports timed on clk_core, and a cut
 # would leave that crossing unbounded.
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_out[*]}]
 set_max_delay 7.843 -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Register bus
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == input"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == output"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == input"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == output"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == output"]
 
 # Interrupt
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports irq]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK}] -max 3.9 [get_ports irq]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports irq]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK}] -max 3.9 [get_ports irq]
 
 # ============================================================================
 # Resets
 # ============================================================================
 
-# The resets are asynchronous, and in this mode each reaches only the clear
-# pins of its two synchronisers. Bound that to one clk_core period so that
-# both domains see an assertion within a cycle.
+# The resets are asynchronous, and in this mode each reaches only the first
+# stage of a level synchroniser in the other clock. Bound that to one clk_core
+# period so that the reset latencies counted in clock edges hold.
 set_max_delay 7.843 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 # Asynchronous input: no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
