@@ -287,12 +287,15 @@ drc-extra: $(LAYOUT)/final.gds
 # The whole sign-off run on the final layout, then the project's own checks
 # of the targets that it does not measure. The whole run compares the
 # committed views with the package, so the package comes first, on an
-# extraction of its own.
+# extraction of its own. SIGNOFF_FLAGS passes options to the whole run, for
+# example --release --record.
+SIGNOFF_FLAGS ?=
+
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
 	signoff run signoff/sarabande_df.toml --only parasitics --out $(BUILD)/signoff/extraction || failed="$$failed extraction"; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD)/signoff/extraction || failed="$$failed handoff"; \
-	signoff run signoff/sarabande_df.toml || failed="$$failed sign-off"; \
+	signoff run signoff/sarabande_df.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for check in route-check "clock-check CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check; do \

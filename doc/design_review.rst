@@ -67,7 +67,7 @@ and the test or run that covers it.
      - minor
      - Clock insertion near the 3.0 ns limit
      - The builder's tree, whose upper levels are a trunk of strong buffers about 1 mm apart, from a ``sg13g2_buf_16`` beside each clock pin; the clock nets above the leaves on Metal3 to Metal5, those of 200 um and more at twice the width and spacing. A hand-placed trunk to nine taps was routed on the same placement and not kept: no lower insertion, 0.645 ns of skew and a hold miss
-     - make clock-check at every corner and mode, in CI after the tree and in make signoff on the routed layout with the sign-off extraction (run C4 of the clock structure record: clk_core 0.370 ns skew and 2.568 ns insertion at the slow corner); seen to fail on a tightened limit
+     - make clock-check at every corner and mode, in CI after the tree and in make signoff on the routed layout with the sign-off extraction (final layout, run R8: clk_core 0.392 ns skew and 2.145 ns insertion at the slow corner; run C4 of the clock structure record: 0.370 ns and 2.568 ns); seen to fail on a tightened limit
    * - R11
      - minor
      - The cell ceiling of the limits is twice the estimate

@@ -645,19 +645,21 @@ insertion matches clk_core's, so that paths between the two clocks keep
 their full clk_core period. The SRAM clock pins sit among the earliest
 sinks, which the read path can use.
 
-The table below gives the trees of the routed layout of run C4 of that
-record with the sign-off command's extracted parasitics. The shift mode
-gives the same figures.
+The table below gives the trees of the final routed layout (run R8 of the
+run table) with the sign-off command's extracted parasitics, as ``make
+clock-check`` reads them. The shift mode gives the same figures. On the
+placement of the comparison in that record, the same structure gave
+clk_core 2.198 to 2.568 ns and 0.370 ns of skew at the slow corner.
 
-.. table:: Clock trees of the routed layout, func mode
+.. table:: Clock trees of the routed layout, func mode, run R8
 
    ========  ======  ==================  ===========
    Clock     Corner  Insertion (ns)      Skew (ns)
    ========  ======  ==================  ===========
-   clk_core  slow    2.198 to 2.568      0.370
-   clk_cfg   slow    2.429 to 2.495      0.066
-   clk_core  fast    1.012 to 1.174      0.162
-   clk_cfg   fast    1.072 to 1.127      0.055
+   clk_core  slow    1.753 to 2.145      0.392
+   clk_cfg   slow    2.024 to 2.126      0.102
+   clk_core  fast    0.829 to 0.998      0.169
+   clk_cfg   fast    0.901 to 0.992      0.091
    ========  ======  ==================  ===========
 
 6.2 Power grid
