@@ -1,15 +1,15 @@
 name,figure,value
 sarabande_df,bench_bearing_cycles,39361
-sarabande_df,cell_area_um2,2.57886e+06
+sarabande_df,cell_area_um2,2.56328e+06
 sarabande_df,core_area_um2,5.33673e+06
 sarabande_df,die_area_um2,5.70184e+06
-sarabande_df,excepted_endpoints,13631
+sarabande_df,excepted_endpoints,8614
 sarabande_df,exceptions,12
-sarabande_df,hold_slack_ns,0.057346
+sarabande_df,hold_slack_ns,0.059366
 sarabande_df,max_delays_ns,27.843
 sarabande_df,period_ns,7.843
-sarabande_df,power_mw,207.944
-sarabande_df,setup_slack_ns,0.470529
-sarabande_df,synth_cells,122676
-sarabande_df,timed_endpoints,91120
-sarabande_df,wire_length_um,9.88759e+06
+sarabande_df,power_mw,203.394
+sarabande_df,setup_slack_ns,0.520502
+sarabande_df,synth_cells,122372
+sarabande_df,timed_endpoints,91105
+sarabande_df,wire_length_um,9.30229e+06
