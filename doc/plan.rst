@@ -404,8 +404,10 @@ every path between them has one ``clk_core`` period.
    register file reset  clk_cfg   level, the register file's own reset
    ===================  ========  =====================================================
 
-The engine takes a command on the rising edge of its pulse. Answers held for
-two ``clk_core`` cycles are sampled by exactly one ``clk_cfg`` edge.
+The register file drives a command's pulse from the ``clk_cfg`` edge after
+the one that completes the CONTROL write, and the engine takes it on the
+rising edge of its pulse. Answers held for two ``clk_core`` cycles are
+sampled by exactly one ``clk_cfg`` edge.
 
 4.5 Resets
 ----------
@@ -676,7 +678,8 @@ is fed at every crossing of its TopMetal1 straps with the chip's TopMetal2
 straps, so the drop is that of the Metal5 straps and Metal1 rails between two
 TopMetal1 straps (37.8 um each way) and of the vias. The sign-off command's
 power and IR checks measure it on the routed layout with the workload's
-activity: 207.9 mW and 0.7 mV (0.06%) of drop in run R3.
+activity: 203.4 mW and 0.77 mV (0.064%) of drop on the final layout (run
+R8).
 
 The electromigration check holds every grid layer and via to the technology
 LEF's DC limits with the currents of that analysis. The analysis feeds each
@@ -687,17 +690,18 @@ vias and is fed only where the chip's TopMetal2 straps cross it. The block
 assumes one TopMetal2 strap of each net in every 150 um (sarabande-df
 integration notes, section 3). Since their positions are not known, eight
 offsets across one pitch are tried and the worst is kept. The table below
-gives the electromigration check on the layout of run R3.
+gives the electromigration check on the final layout (run R8), with the
+currents of the sign-off command's first whole run on it.
 
-.. table:: Electromigration check on the layout of run R3
+.. table:: Electromigration check on the layout of run R8
 
    ============  ============  ==================  ===========
    Layer         LEF limit     Worst current (mA)  Worst ratio
    ============  ============  ==================  ===========
-   Metal1        1 mA/um       0.071               0.207
-   Via1 to Via3  0.4 mA/cut    0.069               0.017
+   Metal1        1 mA/um       0.062               0.185
+   Via1 to Via3  0.4 mA/cut    0.060               0.015
    Metal4        2 mA/um       0.075               0.013
-   Via4          0.4 mA/cut    0.069               0.017
+   Via4          0.4 mA/cut    0.067               0.015
    Metal5        2 mA/um       0.091               0.023
    TopVia1       1.4 mA/cut    0.131               0.023
    TopMetal1     15 mA/um      0.520               0.009
@@ -709,12 +713,12 @@ first 150 um draw from the next one. It carries 0.52 mA of the 60 mA that a
 4 um strap may carry.
 
 The LEF's DC limits hold at 105 C, and the slow corner is at 125 C. The worst
-segment uses 0.207 of its limit, so the limits could be derated to 0.207 of
+segment uses 0.185 of its limit, so the limits could be derated to 0.185 of
 their LEF values before any segment fails. Black's equation, with an
 activation energy of 0.9 eV and a current exponent of 2 that are assumed and
 not given by the PDK, gives the lifetime at 125 C that the limits give at
 105 C for exp(-(0.9 eV / 2k) (1/378.15 K - 1/398.15 K)) = 0.50 of the
-current density. That derating leaves the worst segment at 0.41 of its limit.
+current density. That derating leaves the worst segment at 0.37 of its limit.
 
 7. Cycle budget
 ===============

@@ -140,3 +140,60 @@ bench, coverage and mutants passed, in 581 s (mutants 580 s, bench and
 coverage 60 s each). The top-level testbench already reached every line
 and branch of the group, so coverage does not move. Mutant 104 stays a survivor
 until the mutant check builds an extra testbench on the mutated RTL.
+
+Reset mask survivors
+====================
+
+The whole run at commit 79a5410 left two survivors in the masks that keep
+the engine away from the register file while rst_cfg_n asserts. They are
+listed in the following table.
+
+.. table:: Reset mask survivors
+
+   ======  ====================  ==================================================
+   Mutant  Place                 Change
+   ======  ====================  ==================================================
+   20      sarabande_df.sv:92    ``cfg_request_n`` stuck at 1 in ``cfg_reset``, so
+                                 the engine's mask rises only with the register
+                                 file's own reset
+   103     sequencer.sv:122      ``!cfg_reset`` stuck at 1 in ``freeze_edge``, so
+                                 FREEZE is taken under the mask
+   ======  ====================  ==================================================
+
+Both change only a command whose pulse reaches the engine after the
+synchronised rst_cfg_n level falls and before the register file's reset
+clears the pulse. The crossing run did cut such a START, at offset 1, but
+accepted either outcome, because a command handshaken before the port falls
+may take effect whole or not at all.
+
+The latency table (*sarabande-df interface*, section 6) has the engine
+ignore commands from the second clk_cfg edge after rst_cfg_n falls. The
+latencies hold with a synchroniser whose first stage goes metastable, which
+simulation cannot show. A fall just after a clk_cfg edge is therefore
+counted from just before that edge, which becomes edge 1. The register file
+passes a command to the engine on the clk_cfg edge after its handshake, so a
+CONTROL write handshaken at edge 1 or later must have no effect.
+
+The crossing run now ends with START and FREEZE writes, each offered for one
+clk_cfg edge, with rst_cfg_n falling from one clk_core cycle after the offer
+to four before it. The handshakes then fall on edges 1, 1, 2, 2 and 3, and
+the last offer is not taken. STATUS BUSY, ABORTED and FROZEN must read as
+before the write (sarabande_df_tb.sv, task ``commands_under_cfg_mask``, line
+2639). The run takes about 0.2 s longer, and the RTL passes all 11 runs.
+
+Each survivor was applied by hand to a copy of the RTL outside the
+repository, with assertions left out, and the testbench was built and run in
+Verilator as the mutant check does. test=crossing fails in the new check
+only, at offset 1, where rst_cfg_n falls half a clk_core cycle after the
+handshake::
+
+   mutant 20:
+   BENCH FAIL 2463078.464 ns cycle 314048: START with rst_cfg_n at offset 1, handshake at clk_cfg edge 1: STATUS 0x02e, was 0x026, although the engine ignores commands by then
+   BENCH FAIL 2474215.524 ns cycle 315468: FREEZE with rst_cfg_n at offset 1, handshake at clk_cfg edge 1: STATUS 0x022, was 0x020, although the engine ignores commands by then
+   mutant 103:
+   BENCH FAIL 2457086.412 ns cycle 313284: FREEZE with rst_cfg_n at offset 1, handshake at clk_cfg edge 1: STATUS 0x022, was 0x020, although the engine ignores commands by then
+
+Under mutant 20 the START is taken and then aborted, which sets ABORTED.
+Mutant 103 leaves START masked, so only its FREEZE fails. The same copy
+without a mutant passes. The mutant check itself has not been rerun with
+the new check.

@@ -55,8 +55,13 @@ module sarabande_df_tb;
   localparam int CORE_RESET_SEEN    = 3;
   localparam int CORE_RESET_CLEARED = 4;
   localparam int CORE_RESET_SERVED  = 8;
+  localparam int CFG_MASK_IN        = 2;
   localparam int CFG_RESET_IN       = 3;
   localparam int CFG_RESET_OUT      = 5;
+
+  // clk_cfg edges from a CONTROL handshake to the command pulse, which leaves
+  // the register file from a register of its own clock
+  localparam int COMMAND_STAGE      = 1;
 
   typedef enum int {
     KIND_NONE,
@@ -2547,6 +2552,99 @@ module sarabande_df_tb;
     end
   endtask
 
+  // One CONTROL write, offered for a single clk_cfg edge, with rst_cfg_n
+  // falling `offset` clk_core cycles after the offer. Gives the handshake's
+  // clk_cfg edge counted from the fall, or -1 where the slave did not take
+  // it. The synchronisers resolve at once in simulation, so a fall just after
+  // a clk_cfg edge also stands for one just before it whose first stage went
+  // metastable, and the edges are counted from that earlier fall.
+  task automatic command_near_cfg_reset(input logic [31:0] bits, input int offset, output int handshake);
+    longint offer_cycle;
+    longint fall_cycle;
+    longint fall_edge;
+    longint handshake_edge;
+    bit     accepted;
+    if (!at_step_point()) begin
+      cfg_step();
+    end
+    cfg_steps(2);
+    offer_cycle    = core_cycle + 2 * TRIAL_LEAD;
+    fall_cycle     = offer_cycle + offset;
+    fall_edge      = 0;
+    handshake_edge = 0;
+    accepted       = 1'b0;
+    s_axi_bready   = 1'b1;
+    fork
+      begin
+        while (core_cycle < fall_cycle) begin
+          @(negedge clk_core);
+        end
+        fall_edge = cfg_edges - (clk_cfg === 1'b1 ? 1 : 0);
+        apply_reset(1'b0, 1'b1);
+      end
+      begin
+        while (core_cycle < offer_cycle) begin
+          @(negedge clk_core);
+        end
+        #(0.001);
+        s_axi_awaddr  = ADDR_CONTROL;
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata   = bits;
+        s_axi_wstrb   = 4'hF;
+        s_axi_wvalid  = 1'b1;
+        accepted      = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+        @(negedge clk_core);
+        handshake_edge = cfg_edges;
+        s_axi_awvalid  = 1'b0;
+        s_axi_wvalid   = 1'b0;
+      end
+    join
+    handshake = accepted ? int'(handshake_edge - fall_edge) : -1;
+  endtask
+
+  // START and FREEZE with the handshake from one clk_core cycle after the
+  // fall of rst_cfg_n back to the last edge that the slave takes. Each
+  // command whose pulse reaches the engine from the mask's latency on must
+  // leave STATUS as it was.
+  task automatic commands_under_cfg_mask();
+    logic [31:0] commands [2] = '{CMD_START, CMD_FREEZE};
+    logic [31:0] watched;
+    logic [31:0] earlier;
+    logic [31:0] status;
+    int          handshake;
+    string       name;
+    string       label;
+    for (int c = 0; c < 2; c++) begin
+      name    = commands[c] == CMD_START ? "START" : "FREEZE";
+      watched = commands[c] == CMD_START ? ST_BUSY | ST_ABORTED | ST_FROZEN : ST_BUSY | ST_FROZEN;
+      for (int offset = 1; offset >= -2 * CFG_RESET_IN + 2; offset--) begin
+        if (commands[c] == CMD_START) begin
+          ready_for_start();
+        end else begin
+          read_status(earlier);
+          if ((earlier & (ST_BUSY | ST_FROZEN)) !== 32'h0) begin
+            command(CMD_RESUME, OKAY);
+          end
+        end
+        read_status(earlier);
+        command_near_cfg_reset(commands[c], offset, handshake);
+        label = handshake < 0 ? $sformatf("%s with rst_cfg_n at offset %0d, not taken", name, offset)
+                : $sformatf("%s with rst_cfg_n at offset %0d, handshake at clk_cfg edge %0d", name, offset, handshake);
+        $display("%s", label);
+        if (offset > 0 && handshake < 0) begin
+          fail($sformatf("%s: not accepted", label));
+        end
+        cfg_steps(8);
+        read_status(status);
+        if ((handshake < 0 || handshake + COMMAND_STAGE >= CFG_MASK_IN) && (status & watched) !== (earlier & watched)) begin
+          fail($sformatf("%s: STATUS 0x%03h, was 0x%03h, although the engine ignores commands by then",
+                         label, status, earlier));
+        end
+        sink_flush();
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Run: framing
   // ==========================================================================
@@ -2773,6 +2871,9 @@ module sarabande_df_tb;
     for (int offset = 1; offset <= command_delay + 3; offset++) begin
       start_trial(TRIAL_CFG, offset);
     end
+
+    // commands the engine must ignore
+    commands_under_cfg_mask();
   endtask
 
   // ==========================================================================
