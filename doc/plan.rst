@@ -482,8 +482,9 @@ unit with the architecture's budget.
    ==========================================  ========  ========  ==========================================
 
 The unit counts come from ``make synth`` (``build/units/units.rpt``) at the
-commit of the freeze. After scan, the clock trees and repair the routed
-layout holds about 5% more cells (the run table).
+commit of the freeze. After scan, the clock trees, repair and the tie cells
+of the reset pins the routed layout of run R8 holds 153,123 placed cells,
+25% more than the synthesised netlist.
 
 5. Floorplan
 ============
