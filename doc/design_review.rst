@@ -87,7 +87,7 @@ and the test or run that covers it.
      - minor
      - Electromigration was unchecked
      - A script holds every grid layer and via to the LEF's DC current limits
-     - make em-check in make signoff, from the sign-off run's current files, with the TopMetal1 straps rated between the chip's TopMetal2 feeds at 150 um (run R3: worst 0.207 of the limit, on Metal1; TopMetal1 0.0087); seen to fail on a via current raised over its limit and on TopVia1 currents of one strap scaled up
+     - make em-check in make signoff, from the sign-off run's current files, with the TopMetal1 straps rated between the chip's TopMetal2 feeds at 150 um (final layout, run R8: worst 0.185 of the limit, on Metal1; TopMetal1 0.0087); seen to fail on a via current raised over its limit and on TopVia1 currents of one strap scaled up
    * - S1
      - serious
      - Samples in flight at a pass end were processed with the previous task's code and NCO, then lost, and the phase passes got unequal NCO starts

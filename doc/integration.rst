@@ -15,9 +15,9 @@ programmed over AXI4-Lite on its north edge. It draws on Metal1 to TopMetal1
 and leaves TopMetal2 to the chip, which feeds the macro's TopMetal1 supply
 straps from above.
 
-The figures in these notes come from the routed layout of run R3 and the
-sign-off runs on it (*Sign-off runs on the layout of run R3*) unless a
-section says otherwise. ``make handoff`` renews every generated table and
+The figures in these notes come from the final routed layout (run R8) and
+the release run of the sign-off command on it (*Release run on the layout
+of run R8*) unless a section says otherwise. ``make handoff`` renews every generated table and
 file from the final layout.
 
 .. table:: Macro summary
@@ -31,8 +31,8 @@ file from the final layout.
    Clocks, func mode     clk_core 127.5 MHz, clk_cfg 63.75 MHz, edges aligned
    Clocks, shift mode    both 25 MHz
    Signal pins           436 (section 4)
-   Power, workload       207.9 mW, func mode, typical corner (section 6)
-   Sign-off              SIGNOFF PASS on the layout of run R3
+   Power, workload       203.4 mW, func mode, typical corner (section 6)
+   Sign-off              SIGNOFF PASS on the layout of run R8, release 1.0
    ====================  ==========================================================
 
 2. Hand-off package
@@ -106,18 +106,18 @@ therefore writes each mode's constraints once for each corner, with that
 pin written into plain ``set_input_delay`` and ``set_output_delay`` lines
 as ``-reference_pin``, the port groups written out in every line and
 ``set_propagated_clock`` set, as the procedure sets it. The reference pins
-of run R3 are listed below.
+of run R8 are listed below.
 
-.. table:: Reference pins, run R3
+.. table:: Reference pins, run R8
 
-   ========  ======  ===========  ============================================================
-   Clock     Corner  Mean (ns)    Reference pin
-   ========  ======  ===========  ============================================================
-   clk_core  slow    2.191        u_engine.g_group[0].u_group.gen_lane[8].u_lane.minus_q[2]$_DFF_P_/CLK
-   clk_cfg   slow    2.194        u_register_file.ambiguity[58][18]$_DFFE_PP0P_/CLK
-   clk_core  fast    0.968        u_engine.g_group[0].u_group.gen_lane[7].u_lane.plus_i_held[8]$_DFF_P_/CLK
-   clk_cfg   fast    0.903        u_register_file.ambiguity[18][1]$_DFFE_PP0P_/CLK
-   ========  ======  ===========  ============================================================
+   ========  ======  ============================================================
+   Clock     Corner  Reference pin
+   ========  ======  ============================================================
+   clk_core  slow    u_engine.u_phase_estimator.phases[120]$_DFFE_PN0P_/CLK
+   clk_cfg   slow    u_register_file.s_axi_rdata[17]$_DFFE_PN0P_/CLK
+   clk_core  fast    u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK
+   clk_cfg   fast    u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK
+   ========  ======  ============================================================
 
 Each file is read back in a fresh timing session with the routed netlist,
 the parasitics and the Liberty views of its corner, and its worst setup and
@@ -125,15 +125,15 @@ hold slack must equal those of the original constraints with the procedure
 in the same session setup, to the femtosecond. ``make handoff`` fails
 otherwise. The figures below equal those of the sign-off run.
 
-.. table:: Read-back of the constraints, run R3
+.. table:: Read-back of the constraints, run R8
 
    =====  ======  ===============  ===============  ==============  ==============
    Mode   Corner  Setup, original  Setup, package   Hold, original  Hold, package
    =====  ======  ===============  ===============  ==============  ==============
-   func   slow    0.470529         0.470529         0.153681        0.153681
-   func   fast    2.429307         2.429307         0.057357        0.057357
-   shift  slow    12.823545        12.823545        0.153664        0.153664
-   shift  fast    17.102571        17.102571        0.057346        0.057346
+   func   slow    0.520502         0.520502         0.264867        0.264867
+   func   fast    2.574001         2.574001         0.059366        0.059366
+   shift  slow    11.342119        11.342119        0.264865        0.264865
+   shift  fast    16.544443        16.544443        0.072092        0.072092
    =====  ======  ===============  ===============  ==============  ==============
 
 3.2 Timing views
@@ -231,11 +231,11 @@ macro's electromigration check assumes this pitch, and at it the TopMetal1
 straps carry under 1% of their limit wherever the chip's straps fall. Static
 IR drop inside
 the macro is held to 3% of the supply per rail (36 mV), and the sign-off IR
-check measured 0.7 mV (0.06%) fed at every TopMetal1 strap. The chip's own
+check measured 0.77 mV (0.064%) fed at every TopMetal1 strap. The chip's own
 drop adds to this.
 
-The power below is the sign-off command's power check in its fourth whole
-run on the layout of run R3, with the activity of the testbench's workload
+The power below is the sign-off command's power check in its first whole
+run on the layout of run R8, with the activity of the testbench's workload
 test (five searches, 1.58 ms), in func mode at the typical corner (1.20 V,
 25 C). The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -245,13 +245,13 @@ power is left out.
    ==========================  ===========
    Part                        Power (mW)
    ==========================  ===========
-   Internal                    165.0
-   Switching                   42.9
+   Internal                    157.9
+   Switching                   45.4
    Leakage                     0.04
-   Total                       207.9
-   Of it, clock network        35.2
-   Of it, registers            85.3
-   Of it, logic                31.4
+   Total                       203.4
+   Of it, clock network        32.1
+   Of it, registers            85.2
+   Of it, logic                30.1
    Of it, SRAMs                56.0
    ==========================  ===========
 
@@ -264,22 +264,22 @@ mode. The macro times them as synchronous clocks with one clk_core period
 on every path between them.
 
 The chip balances its clock tree against the insertion delays below, which
-``make clock-check`` measured on the routed layout of run R3 with the
+``make clock-check`` measured on the routed layout of run R8 with the
 sign-off extraction. Earliest and latest are the late arrivals at the
-register and SRAM clock pins. The mean is the mean of early and late
-arrival at the registers, from which the port budgets count (section 3.1).
-Shift mode gives the same figures.
+register and SRAM clock pins. The port budgets count from the register
+clock pin nearest the mean arrival (section 3.1). Shift mode gives the same
+figures.
 
-.. table:: Clock insertion delay, run R3
+.. table:: Clock insertion delay, run R8
 
-   ========  ======  =====  =============  ===========  =========  =========
-   Clock     Corner  Pins   Earliest (ns)  Latest (ns)  Skew (ns)  Mean (ns)
-   ========  ======  =====  =============  ===========  =========  =========
-   clk_core  slow    17976  2.035          2.439        0.404      2.191
-   clk_cfg   slow    2562   2.266          2.331        0.065      2.194
-   clk_core  fast    17976  0.899          1.070        0.172      0.968
-   clk_cfg   fast    2562   0.933          0.968        0.034      0.903
-   ========  ======  =====  =============  ===========  =========  =========
+   ========  ======  =====  =============  ===========  =========
+   Clock     Corner  Pins   Earliest (ns)  Latest (ns)  Skew (ns)
+   ========  ======  =====  =============  ===========  =========
+   clk_core  slow    17976  1.753          2.145        0.392
+   clk_cfg   slow    2562   2.024          2.126        0.102
+   clk_core  fast    17976  0.829          0.998        0.169
+   clk_cfg   fast    2562   0.901          0.992        0.091
+   ========  ======  =====  =============  ===========  =========
 
 8. Resets
 =========
@@ -309,9 +309,9 @@ Scan is full scan in 32 chains, chain n from scan_in[n] to scan_out[n]. In
 test mode every clock gate is open and the resets come from the ports, and
 scan_en at 1 shifts. Both clocks run at 25 MHz in shift mode with aligned
 rising edges, and a chain shifts on the clock of its registers. The chains
-of run R3 (``reports/scan_chains.rpt`` of its build) are listed below.
+of run R8 (``reports/scan_chains.rpt`` of its build) are listed below.
 
-.. table:: Scan chains, run R3
+.. table:: Scan chains, run R8
 
    ======  ========  ========  ======  ========  ========
    Chain   Clock     Flops     Chain   Clock     Flops
@@ -364,12 +364,10 @@ The package does not cover the items below.
    workload power. There is no view at the typical corner.
 4. The electromigration check uses the technology LEF's DC limits at
    105 C without derating to the slow corner's 125 C, for which the PDK
-   gives no figure. TopMetal1 carries no current in the sign-off IR
-   analysis, which feeds every strap, so that layer is not checked in
-   effect, and a TopMetal2 pitch over 150 um is not covered.
+   gives no figure; the worst ratio leaves room for a derating to 0.185 of
+   the limits (*sarabande-df design specification*, section 6.2). The
+   TopMetal1 straps are rated between feeds at the assumed TopMetal2 pitch,
+   from via currents of an IR analysis that fed every strap along its
+   length, and a TopMetal2 pitch over 150 um is not covered.
 5. The DRC deck's extra rules were not run on the layout, as the sign-off
    command's release run leaves them out for a block of this size.
-6. The reference pins, the read-back figures, the pin and strap tables, the
-   clock insertion delays and the scan chain lengths are those of run R3.
-   ``make handoff`` renews the generated files from the final layout, and
-   the tables of these notes follow them.

@@ -30,6 +30,7 @@ layout is routed. Area is the placed design area with the ten SRAMs
    R5    3c1b716  detailed routing     func, shift   -2.373 (S)  -           +0.069 (S)  -         0      3,957,887 (74%)
    R6    8351308  detailed routing     func, shift   +0.318 (S)  0.000       +0.073 (S)  4,093     0      3,921,395 (73%)
    R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)  3,898     0      3,925,512 (74%)
+   R8    1f220f6  sign-off, release    func, shift   +0.521 (S)  0.000       +0.059 (S)  4,768     0      3,923,536 (74%)
    ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -39,12 +40,12 @@ the slow corner on estimated (T1) or global-routing (T4) wires; overflow is
 global routing's, and DRC is the detailed router's count. Rows marked (S)
 come from the sign-off command's whole run on extracted parasitics: in R1
 setup met at every corner and hold missed at the fast corner, and from R2
-on both met in both modes. From R4 on the (S) rows come from the sign-off
-command's slack and electrical checks alone on each routed layout, and the
-area is the flow's after global routing. In R3 the DRC column also counts the sign-off
-deck's markers, and the area is the sign-off figure of the routed cells and
-SRAMs without fill. runs/signoff.csv holds the figures of R3 as the
-sign-off command's --record option wrote them, and later whole runs are
+on both met in both modes. In R4 to R7 the (S) figures come from the
+sign-off command's slack and electrical checks alone on each routed
+layout, and the area is the flow's after global routing. In R3 and R8 the
+DRC column also counts the sign-off deck's markers, and the area is the
+sign-off figure of the routed cells and SRAMs without fill. runs/signoff.csv holds the figures of
+R8 as the sign-off command's --record option wrote them, and later whole runs are
 compared with it.
 
 .. table:: Records
@@ -61,4 +62,6 @@ compared with it.
    signoff-3.rst                        Whole sign-off runs on the layout of run R3
    changed-design.rst                   Runs R4 to R7 of the changed RTL: reset bypass, tie cells, margins, ECO
    clock-structure.rst                  Builder's trunk kept over a hand trunk; root buffers, clock layers, rule
+   release-r8.rst                       Whole and release runs on the final layout (run R8): SIGNOFF PASS
+   drc-extra.rst                        The kit's extra DRC rules on the layouts of runs R3 and R8
    ===================================  ======================================================
