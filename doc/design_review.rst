@@ -117,4 +117,4 @@ and the test or run that covers it.
      - serious
      - Each reset cleared its own domain straight from the port while the other domain learned of it through a synchroniser, so a RESULT, CYCLES, STATUS or SURFACE read captured just after rst_core_n fell answered OKAY with changing bits, and rst_cfg_n could cut a command pulse at a clk_core edge. Static timing cannot see it
      - Each reset port is sampled only by a two-stage synchroniser in the other clock, which masks the crossing first; the reset then asserts in its own domain from that register on its own clock, a timed path (specification, section 4.5). Minimum reset length four clk_cfg cycles, latencies in the interface document, section 6
-     - Bench run crossing: each reset alone at every clk_core offset around the answer of a RESULT, CYCLES, STATUS, SURFACE read and a START, each answer SLVERR or the true value and no command cut or replayed; reset runs at the four-cycle minimum; assertions in the top that each domain's reset asserts only after the other side's mask; make reset-structure (no reset port reaches an asynchronous pin with test_mode low), seen to fail on the RTL before the change with 10 findings
+     - Bench run crossing: each reset alone at every clk_core offset around the answer of a RESULT, CYCLES, STATUS, SURFACE read and a START, each answer SLVERR or the true value and no command cut or replayed, and START and FREEZE written as rst_cfg_n falls held to the engine's mask latency; reset runs at the four-cycle minimum; assertions in the top that each domain's reset asserts only after the other side's mask; make reset-structure (no reset port reaches an asynchronous pin with test_mode low), seen to fail on the RTL before the change with 10 findings
