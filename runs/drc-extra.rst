@@ -1,0 +1,44 @@
+==========================================
+DRC with the kit's extra rules
+==========================================
+
+The whole sign-off run leaves the kit's extra DRC rules out
+(``[decks] extra_rules = false``), as the command's release run does for a
+block of over 10,000 cells. ``make drc-extra`` runs the DRC check alone
+with them on the final GDS, from a copy of the sign-off configuration with
+the extra rules on and the time-outs raised (``patience = 24``), on 4 cores
+and with an out folder of its own.
+
+1. Layout of run R3
+===================
+
+The first attempt ran on the signed-off layout of run R3 while the changed
+design was built. It passed with no marker::
+
+   PASS  drc          3 of 3 items passed, 9152 s
+         pass gds/wires: 0 shapes of the database are missing from the GDS
+         pass gds/cells: 0 cells differ between the GDS and the database
+         pass deck: ran 862 KLayout rules
+
+It took 2 hours 33 minutes. The main rules run in three tables (front end
+821 s, back end 873 s, wells 718 s) and the extra rules in six parts, one
+core each. The part with the 181 front-end rules (wells, active, gate,
+thick oxide) runs flat and took 8,705 s alone. The other five took 779 to
+2,575 s and found no marker either. The SRAMs are the kit's black boxes and
+are not checked inside, and density was not checked, as in every whole run.
+
+2. Final layout, run R8
+=======================
+
+The same run on the final layout, the GDS of run R8 built in the working
+repository from a DEF equal to the release clone's, passed with no marker
+as well::
+
+   PASS  drc          3 of 3 items passed, 9322 s
+         pass gds/wires: 0 shapes of the database are missing from the GDS
+         pass gds/cells: 0 cells differ between the GDS and the database
+         pass deck: ran 862 KLayout rules
+
+It took 2 hours 35 minutes, beside the whole sign-off runs. The front-end
+part of the extra rules again took longest (8,743 s), and every part of the
+extra rules reported 0 errors. No marker had to be fixed on either layout.
