@@ -5,9 +5,12 @@ sarabande-df design review
 The plan was reviewed against the customer's requirements and the locked
 limits by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the area, timing, clock and power budgets. A
-second review of the plan added cases S1 to S6. Each row gives the failing
-case, its severity, the fix now in the specification or the reason for none,
-and the test or run that covers it.
+second review of the plan added cases S1 to S6. Before the release 1.1
+change (STATUS[11] FILLED and IRQ_ENABLE[3]) was made, its reset, crossing
+and same-cycle cases were worked through the interface text, which added
+rows E1 to E18. Each row gives the failing case, its severity, the fix now in
+the specification or the reason for none, and the test or run that covers
+it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -118,3 +121,93 @@ and the test or run that covers it.
      - Each reset cleared its own domain straight from the port while the other domain learned of it through a synchroniser, so a RESULT, CYCLES, STATUS or SURFACE read captured just after rst_core_n fell answered OKAY with changing bits, and rst_cfg_n could cut a command pulse at a clk_core edge. Static timing cannot see it
      - Each reset port is sampled only by a two-stage synchroniser in the other clock, which masks the crossing first; the reset then asserts in its own domain from that register on its own clock, a timed path (specification, section 4.5). Minimum reset length four clk_cfg cycles, latencies in the interface document, section 6
      - Bench run crossing: each reset alone at every clk_core offset around the answer of a RESULT, CYCLES, STATUS, SURFACE read and a START, each answer SLVERR or the true value and no command cut or replayed, and START and FREEZE written as rst_cfg_n falls held to the engine's mask latency; reset runs at the four-cycle minimum; assertions in the top that each domain's reset asserts only after the other side's mask; make reset-structure (no reset port reaches an asynchronous pin with test_mode low), seen to fail on the RTL before the change with 10 findings
+   * - E1
+     - minor
+     - The copy of FULL taken at the edge where the register file starts or stops treating the engine as in reset was not defined
+     - The copy taken at an edge is FULL as it was just before that edge, or zero if the engine was treated as in reset just before it (interface document, section 4.2)
+     - Model check FULL rise at the end of the core mask; bench run filled, refill after rst_core_n sets FILLED again
+   * - E2
+     - minor
+     - FULL rising in the last clk_cfg cycle before the engine mask sets FILLED for one cycle, so irq can pulse with no sticky bit left set
+     - Stated in the table of requests that meet; DONE behaves the same in release 1.0
+     - Not covered by a run: no test places a rise at the mask edge
+   * - E3
+     - minor
+     - When FILLED and irq clear after rst_core_n was not given
+     - Latency row added: sticky bits cleared and irq low at most 4 clk_cfg edges after the port falls
+     - Bench run filled: FILLED clear and irq low after rst_core_n; the edge count itself is not checked
+   * - E4
+     - serious
+     - What the copy does during the register file's own reset, and so whether a capture full at the end of rst_cfg_n sets FILLED, was ambiguous
+     - The register file's reset leaves the copy set: a FULL set just before the edge that leaves reset sets nothing, a rise after it sets FILLED at the next edge
+     - Model check FULL at the edge that leaves rst_cfg_n; bench run filled: rst_cfg_n alone while capture is full and frozen, twice, FILLED and IRQ_ENABLE[3] zero after it and FILLED still clear 24 cycles later
+   * - E5
+     - minor
+     - The reset table said that rst_cfg_n returns the register file to its reset values, but STATUS bits 0 to 5 keep showing the engine's state (so also in release 1.0)
+     - Reset table reworded: the register file's own registers reset, STATUS bits 0 to 5 keep the engine's state
+     - Bench run filled checks the level bits 24 cycles after the reset; the first read after it is checked for the sticky and unused bits only
+   * - E6
+     - serious
+     - A fill that completes while the register file is in reset never sets FILLED, so a driver that waits for irq after a reset can wait for ever
+     - The interface document tells a driver to read FULL after either reset before it waits for FILLED
+     - Model check FULL rising in rst_cfg_n; no bench run fills capture during a register-file reset
+   * - E7
+     - serious
+     - Both resets, and power-up where rst_cfg_n ends long after rst_core_n, were not covered: the first fill may set no FILLED
+     - Section 6 states the outcome of both resets
+     - Bench run reset_both passes on the patched RTL; it has no FILLED check
+   * - E8
+     - minor
+     - The phrase 'the first edge at which FULL is seen set after RESUME or an engine reset' contradicted the copy rule (RESUME without a freeze changes nothing, and rst_cfg_n was left out)
+     - Phrase removed
+     - Text only
+   * - E9
+     - serious
+     - The advice to wait for irq after RESUME failed three ways: a FILLED left from an earlier fill keeps irq high, RESUME without a freeze does nothing, and a clear after RESUME can erase the rise
+     - The driver sequence is FREEZE if not frozen, clear FILLED, RESUME, wait for irq; FULL cannot rise while frozen
+     - Bench run filled follows it (FREEZE, RESUME, fill to 1,024 sample sets) and checks RESUME while FILLED is set
+   * - E10
+     - minor
+     - A write of one to FILLED at the edge where it is set
+     - Defined: the bit stays set, as for bits 8 to 10
+     - Bench run filled: the clear swept over five clk_cfg edges around the rise, one landing on it; model check of one edge; seen to fail on a clear that wins
+   * - E11
+     - minor
+     - The rule that a read accepted with a write returns the written value makes no sense for STATUS
+     - Reworded to the register's value after the write (sections 4.1 and 5)
+     - Bench run axi for configuration registers; not run for a STATUS clear with a read in the same cycle
+   * - E12
+     - minor
+     - A STATUS read at the edge of the rise, and 'the next read shows both', were not tied to the bus timing
+     - A read whose RDATA is registered at the edge where FILLED is set shows FULL set and FILLED clear; a later one shows FILLED until cleared or reset
+     - Bench run filled: one read with FULL set and FILLED clear is allowed, the next must show FILLED
+   * - E13
+     - minor
+     - An IRQ_ENABLE write at the edge of the rise
+     - Defined: irq follows the new enable and the new FILLED at the same edge, as in release 1.0
+     - Bench run filled masks and unmasks FILLED; not at the exact edge of the rise
+   * - E14
+     - minor
+     - Nothing says that an access after a command's response sees the command's effect, FILLED set by a FULL that rose with FREEZE included
+     - No change; release 1.0 behaves so, since the earliest B handshake follows the edge
+     - Not covered by a run
+   * - E15
+     - minor
+     - What the copy is, and its latency from FULL, were not stated
+     - One clk_cfg register on a timed synchronous path without a synchroniser; FILLED is set one or two clk_core cycles after FULL rises
+     - Sign-off slack and crossings of the ECO level; bench run filled measures the rise to irq
+   * - E16
+     - minor
+     - The latency from the sample pins to FULL is not given, which a testbench needs to place a clear at the rise
+     - No change, since release 1.0 is unchanged there
+     - Bench run filled measures the latency from irq before it places the clear
+   * - E17
+     - minor
+     - Software cannot tell release 1.0 from 1.1
+     - IRQ_ENABLE[3] reads back in release 1.1 and as zero in release 1.0
+     - Bench run filled: IRQ_ENABLE reads 0xF after a write of all ones; bench run axi of release 1.0 reads 0x7
+   * - E18
+     - minor
+     - The first AXI access after each reset ends
+     - Defined by the reset tables
+     - Bench run filled: a STATUS read and an IRQ_ENABLE write in the first clk_cfg cycle after each reset, both OKAY

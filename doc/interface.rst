@@ -86,7 +86,7 @@ reset, modulo 128, so that a receiver can also tell when a message was lost.
 The slave handles one write and one read at a time. A write is performed once
 both its address and its data have been accepted. When a read and a write are
 accepted in the same cycle, the write is performed first and the read returns
-the written value. Otherwise accesses are performed in the order of their
+the register's value after the write. Otherwise accesses are performed in the order of their
 address handshakes. A write of CONTROL answers only after the engine has taken
 or refused the command. Every other access answers within four clk_cfg cycles
 of its last handshake. BVALID and RVALID stay high, and their payload
@@ -117,7 +117,8 @@ are ignored on writes. Configuration registers read back what was written.
    ================  ================  ======  ========  ==========================================
    0x000             CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
    0x004             STATUS            R/W1C   0x20      See below
-   0x008             IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY
+   0x008             IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY,
+                                                         [3] FILLED (release 1.1)
    0x00C             REF_ELEMENT       RW cfg  0         [2:0] reference element
    0x010             VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
    0x014             CYCLES            R       0         Cycles of the last completed search
@@ -148,12 +149,41 @@ are ignored on writes. Configuration registers read back what was written.
    8     DONE        W1C     A search completed
    9     REFUSED     W1C     A command was refused because the engine was busy
    10    NOT_READY   W1C     A START was refused because capture was not frozen or not full
+   11    FILLED      W1C     Capture became full (release 1.1)
    ====  ==========  ======  =================================================================
 
-The irq output is high while any of STATUS[10:8] is set with its IRQ_ENABLE
+The irq output is high while any of STATUS[11:8] is set with its IRQ_ENABLE
 bit. A write of one clears a sticky bit; an event in the same cycle as its
 clear leaves the bit set. Bits 0 to 5 read zero, apart from CORE_RESET, while
-the engine is in reset.
+the engine is in reset. Bits 31 to 12 of STATUS and 31 to 4 of IRQ_ENABLE
+read zero.
+
+FILLED and IRQ_ENABLE[3] are new in release 1.1. Release 1.0 reads both
+bits as zero and ignores a write of IRQ_ENABLE[3], so software finds release
+1.1 by setting IRQ_ENABLE[3] and reading it back.
+
+FILLED follows a copy of FULL that the register file holds in one clk_cfg
+register, on a timed synchronous path without a synchroniser (*sarabande-df
+design specification*, section 4.4). The copy taken at an edge is FULL as it
+was just before that edge, or zero if the register file treated the engine
+as in reset just before that edge. FILLED is set at an edge where the copy
+taken is one and the copy taken at the previous edge was zero, one or two
+clk_core cycles after FULL rises. FULL stays set until RESUME or an engine
+reset, so it cannot rise and fall between two copies. A STATUS read whose
+RDATA is registered at the edge where FILLED is set shows FULL set and FILLED
+clear. A later read shows FILLED set until it is cleared or the engine is
+reset.
+
+The register file's own reset leaves the copy set. A FULL that is set just
+before the edge at which the register file leaves reset therefore sets
+nothing, and a FULL that rises after that edge sets FILLED at the next edge.
+A fill that completes while the register file is in reset sets no FILLED, so
+after either reset a driver reads FULL before it waits for FILLED.
+
+To wait for a fill, a driver issues FREEZE if capture is not frozen, clears
+FILLED, issues RESUME and waits for irq with IRQ_ENABLE[3] set. FULL cannot
+rise while capture is frozen, so only the fill that RESUME starts sets
+FILLED. FREEZE and START follow as before.
 
 4.3 Commands
 ------------
@@ -183,7 +213,7 @@ SLVERR.
    Case                                                Outcome
    ==================================================  =================================================
    AXI write and read of one register in one cycle     The write is performed first; the read returns
-                                                       the written value
+                                                       the register's value after the write
    START during a search                               SLVERR, REFUSED set, the search goes on unchanged
    FREEZE or RESUME during a search                    SLVERR, REFUSED set, capture unchanged
    Configuration write during a search                 SLVERR, no change; the search uses the values
@@ -198,6 +228,13 @@ SLVERR.
                                                        and the wait counts in the cycle figure
    Samples while frozen, busy or in engine reset       Dropped
    STATUS sticky bit set and cleared in one cycle      Stays set
+   STATUS read registered at the edge where FILLED     FULL set, FILLED clear
+   is set (release 1.1)
+   FULL rises in the last cycle before the register    FILLED is set and cleared one cycle later, so
+   file treats the engine as in reset (release 1.1)    irq can be high for one clk_cfg cycle with no
+                                                       bit left set. DONE behaves the same way
+   RESUME while FILLED is set (release 1.1)            FULL clears, FILLED stays set until written
+                                                       with one
    ==================================================  =================================================
 
 6. Resets
@@ -220,6 +257,8 @@ either edge. The latencies below count edges of clk_cfg from the port's edge.
                   after the port falls
    rst_core_n     Engine registers cleared after the port      4 at most
                   falls (one clk_core cycle after the above)
+   rst_core_n     Sticky STATUS bits cleared and irq low       4 at most
+                  after the port falls
    rst_core_n     Register file serves the engine again        8 at most
                   after the port rises
    rst_cfg_n      Engine ignores commands and configuration    2 at most
@@ -245,12 +284,17 @@ file's own reset asserts is lost.
    rst_core_n     Search stops; res_valid falls and no further word is sent, so
                   a message in progress ends early (section 3). Capture is not
                   frozen and its fill count is zero. STATUS bits 0 to 5 and the
-                  sticky bits, RESULT and CYCLES are cleared; bank 1 is readable.
+                  sticky bits (FILLED too), RESULT and CYCLES are cleared; bank 1
+                  is readable.
                   Configuration and IRQ_ENABLE are kept. While the register file
                   treats the engine as in reset, CONTROL writes and RESULT,
                   CYCLES and SURFACE reads answer SLVERR and STATUS reads
                   CORE_RESET set
-   rst_cfg_n      The register file returns to its reset values and irq falls.
+   rst_cfg_n      The register file's own registers return to their reset
+                  values, FILLED and IRQ_ENABLE[3] included, and irq falls.
+                  STATUS bits 0 to 5 keep showing the engine's state. A capture
+                  that is full when the register file leaves reset sets no
+                  FILLED.
                   AXI ready and response outputs are low during the reset, and a
                   transfer in progress is lost. A search whose first result word
                   has not been offered is aborted: BUSY falls, ABORTED is set, no
@@ -259,5 +303,25 @@ file's own reset asserts is lost.
                   are sent once and in order
    =============  ================================================================
 
+With both resets the outcome is that of rst_core_n alone, and a FULL that
+rose before the register file left reset sets no FILLED. This is the case at
+power-up when rst_cfg_n ends more than 1,024 clk_core cycles after rst_core_n.
+
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends is served normally.
+
+7. Revisions
+============
+
+The table below lists what each release changed in this interface.
+
+.. table:: Revisions
+
+   =======  ===============================================================
+   Release  Change
+   =======  ===============================================================
+   1.0      First release
+   1.1      STATUS[11] FILLED and IRQ_ENABLE[3] FILLED, set when capture
+            becomes full (section 4.2). Made as an ECO on the routed layout
+            of release 1.0 (*sarabande-df functional ECO*)
+   =======  ===============================================================
