@@ -16,7 +16,9 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
         tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
-        eco-functional eco-functional-unchanged eco-signoff clean FORCE
+        eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
+        eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
+        eco-em-check clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -248,20 +250,24 @@ views:
 
 # The power grid against the technology LEF's DC limits, with the currents
 # of the sign-off run's IR analysis on the layout that the run read
-EM_CURRENTS = $(wildcard $(SIGNOFF_OUT)/ir/*.current.csv)
 
 # Largest pitch (um) of the chip's TopMetal2 straps of each net, which feed
 # the TopMetal1 straps where they cross them
 EM_FEED_PITCH ?= 150
 
-em-check:
-	@test -n "$(EM_CURRENTS)" || { echo "EM CHECK FAILED: no current files in $(SIGNOFF_OUT)/ir"; exit 1; }
-	@mkdir -p $(BUILD)/reports
-	python3 flow/check_em.py --def $(SIGNOFF_OUT)/layout/final.def --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
+# $(1): sign-off run folder, $(2): report
+define run_em_check
+	@test -n "$(wildcard $(1)/ir/*.current.csv)" || { echo "EM CHECK FAILED: no current files in $(1)/ir"; exit 1; }
+	@mkdir -p $(dir $(2))
+	python3 flow/check_em.py --def $(1)/layout/final.def --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
 	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
-	    $(foreach file,$(EM_CURRENTS),--current $(file)) --strap-layer TopMetal1 --feed-pitch $(EM_FEED_PITCH) \
-	    --report $(BUILD)/reports/em_check.rpt
+	    $(foreach file,$(wildcard $(1)/ir/*.current.csv),--current $(file)) --strap-layer TopMetal1 --feed-pitch $(EM_FEED_PITCH) \
+	    --report $(2)
+endef
+
+em-check:
+	$(call run_em_check,$(SIGNOFF_OUT),$(BUILD)/reports/em_check.rpt)
 
 # ============================================================================
 # DRC with the kit's extra rules
@@ -285,7 +291,8 @@ drc-extra: $(LAYOUT)/final.gds
 # ============================================================================
 
 # The whole sign-off run on the final layout, then the project's own checks
-# of the targets that it does not measure. The whole run compares the
+# of the targets that it does not measure, and the same for each released
+# ECO on its own layout. The whole run compares the
 # committed views with the package, so the package comes first, on an
 # extraction of its own. SIGNOFF_FLAGS passes options to the whole run, for
 # example --release --record.
@@ -300,6 +307,9 @@ signoff: $(LAYOUT)/final.gds
 	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	for patch in $(RELEASE_ECOS); do \
+	    $(MAKE) eco-release ECO_PATCH=$$patch || failed="$$failed $$patch"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
@@ -317,8 +327,8 @@ ECO_DIR     := $(BUILD)/eco/$(ECO_NAME)
 ECO_SOURCE  := $(ECO_DIR)/source
 ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-ECO_COPIED  := design.json rtl tb tests
-ECO_INPUTS  := design.json $(RTL_FILES) $(wildcard tb/* tests/*/*) $(ECO_PATCH)
+ECO_COPIED  := design.json rtl tb tests model
+ECO_INPUTS  := design.json $(RTL_FILES) $(wildcard tb/* tests/*.py tests/*/* model/*.py) $(ECO_PATCH)
 
 $(ECO_DIR)/source.sha256: FORCE
 	@mkdir -p $(@D)
@@ -333,7 +343,8 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
 	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	    d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["model"] = p + d["model"]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	    $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 $(ECO_NETLIST): private RTL_FILES := $(ECO_RTL)
@@ -345,19 +356,51 @@ $(ECO_NETLIST): $(ECO_DIR)/design.json sdc/func.sdc tools/synth.tcl
 $(BUILD)/routed/final.v: $(LAYOUT)/final.odb flow/write_netlist.tcl
 	$(call write_netlist,$(BUILD),final,$@)
 
-$(ECO_DIR)/points/report.json: $(NETLIST) $(ECO_NETLIST) $(ECO_POINTS_JOB)
-	$(call run_eco_points,$(ECO_DIR),$(NETLIST),$(ECO_NETLIST))
+# The comparison walks sets of names, so its hash seed is fixed to make the
+# edits, and with them the layout, repeat from run to run.
+#
+# Synthesis decides each clock gate by its cost, so a small change of the
+# text can leave a set of registers behind an enable multiplexer that the
+# frozen netlist gates, and it numbers the gates anew. The gates are paired
+# by the registers that they drive, and a frozen gate without a partner is
+# turned into multiplexers in a copy of the frozen netlist, so that only the
+# change itself differs. The layout keeps its gates.
+$(ECO_DIR)/gates/new.v: $(NETLIST) $(ECO_NETLIST) flow/eco_gates.py
+	@mkdir -p $(@D)
+	python3 flow/eco_gates.py --frozen $(NETLIST) --new $(ECO_NETLIST) --frozen-out $(@D)/frozen.v \
+	    --points-out $(@D)/frozen_points.v --new-out $@ --report $(@D)/gates.rpt
+
+$(ECO_DIR)/gates/frozen.v $(ECO_DIR)/gates/frozen_points.v: $(ECO_DIR)/gates/new.v ;
+
+$(ECO_DIR)/points/report.json: $(ECO_DIR)/gates/frozen_points.v $(ECO_DIR)/gates/new.v $(ECO_POINTS_JOB)
+	$(call run_eco_points,$(ECO_DIR),$(ECO_DIR)/gates/frozen_points.v,$(ECO_DIR)/gates/new.v)
 
 $(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v flow/eco_compare.py
-	python3 flow/eco_compare.py --frozen $(NETLIST) --new $(ECO_NETLIST) --routed $(BUILD)/routed/final.v \
+	PYTHONHASHSEED=0 python3 flow/eco_compare.py --frozen $(ECO_DIR)/gates/frozen.v --new $(ECO_DIR)/gates/new.v --routed $(BUILD)/routed/final.v \
 	    --points $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach lib,$(LIBERTY),--liberty $(lib)) --scan-port scan_out \
 	    --changes $@ --summary $(ECO_DIR)/changes.rpt
 
-$(ECO_DIR)/layout/final.odb: private export ECO_START = $(abspath $(LAYOUT)/final.odb)
-$(ECO_DIR)/layout/final.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
-$(ECO_DIR)/layout/final.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl
+# The repairs of the ECO aim at margins below the frozen layout's worst
+# slack with the router's extraction (setup +0.512 ns, hold +0.094 ns), so
+# that only paths that the change made worse are repaired, and the hold
+# margin stays above the 0.035 ns by which that extraction reads hold better
+# than the sign-off one.
+ECO_LEVEL_SETUP_MARGIN ?= 0.45
+ECO_LEVEL_HOLD_MARGIN  ?= 0.08
+
+$(ECO_DIR)/layout/detail_route.odb: private export ECO_START = $(abspath $(LAYOUT)/final.odb)
+$(ECO_DIR)/layout/detail_route.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
+$(ECO_DIR)/layout/detail_route.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
+$(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl
 	@echo "=== functional ECO $(ECO_NAME)"
 	@$(call run_stage,functional_eco,$(ECO_DIR),$(ECO_NETLIST))
+
+# The flow's timing ECO then mends what the change missed.
+$(ECO_DIR)/layout/final.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
+$(ECO_DIR)/layout/final.odb: private export ECO_HOLD_MARGIN = $(ECO_LEVEL_HOLD_MARGIN)
+$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/layout/detail_route.odb flow/eco.tcl flow/corners.tcl
+	@echo "=== timing ECO $(ECO_NAME)"
+	@$(call run_stage,eco,$(ECO_DIR),$(ECO_NETLIST))
 
 $(ECO_DIR)/layout/final.def: $(ECO_DIR)/layout/final.odb ;
 
@@ -382,20 +425,100 @@ eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/rou
 	@cat $(ECO_DIR)/record.rpt
 	@echo "equivalence: $$(tail -1 $(ECO_DIR)/routed/$(ECO_PROOF_LOG))"
 	@if [ $$(grep -cv '^#' $(ECO_DIR)/changes.txt) -eq 0 ]; then echo "route: no edits, not rerouted"; exit 0; fi; \
-	for report in $(ECO_DIR)/reports/eco_route_drc.rpt $(ECO_DIR)/reports/eco_antenna.rpt; do \
+	for report in $(ECO_DIR)/reports/functional_route_drc.rpt $(ECO_DIR)/reports/functional_antenna.rpt \
+	              $(ECO_DIR)/reports/eco_drc.rpt $(ECO_DIR)/reports/eco_antenna.rpt; do \
 	    test -f $$report || { echo "ECO FAILED: no $$report"; exit 1; }; \
 	    echo "$$report: $$(wc -l < $$report) lines"; \
 	    test ! -s $$report || { echo "ECO FAILED: $$report"; exit 1; }; \
 	done
 
-# The ECO's own sign-off, on the layout of one ECO. ECO_SIGNOFF_ONLY names
-# groups or checks for a partial run, each into its own folder.
+# The ECO's own sign-off, on the layout of one ECO. An ECO with a
+# configuration of its own (signoff/sarabande_df_NAME.toml) is judged by it,
+# others by the template. ECO_SIGNOFF_ONLY names groups or checks for a
+# partial run, each into its own folder.
+ECO_CONFIG       := $(or $(wildcard signoff/$(TOP)_$(ECO_NAME).toml),signoff/$(TOP)_eco.toml)
 ECO_SIGNOFF_ONLY ?=
 ECO_SIGNOFF_OUT  := $(ECO_DIR)/signoff/$(or $(ECO_SIGNOFF_ONLY),all)
+ECO_EXTRACTION   := $(ECO_DIR)/signoff/extraction
+ECO_SIGNOFF      = signoff run $(ECO_CONFIG) -D build=$(BUILD) -D eco=$(ECO_NAME)
 
 eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
-	signoff run signoff/sarabande_df_eco.toml -D build=$(BUILD) -D eco=$(ECO_NAME) \
-	    $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	$(ECO_SIGNOFF) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+
+# The ECO's package, on an extraction of its own, and the committed copies of
+# its small views in views/NAME/
+eco-handoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
+	$(ECO_SIGNOFF) --only parasitics --out $(ECO_EXTRACTION)
+	$(call run_handoff,$(ECO_DIR)/layout,$(ECO_DIR),$(ECO_EXTRACTION)/parasitics)
+
+eco-views:
+	@for view in $(HANDOFF_SMALL) $(TOP)_manifest.txt; do \
+	    test -s $(ECO_DIR)/handoff/$$view || { echo "VIEWS FAILED: no $(ECO_DIR)/handoff/$$view, run make eco-handoff"; exit 1; }; \
+	done
+	mkdir -p views/$(ECO_NAME)
+	rm -f views/$(ECO_NAME)/*
+	cp $(foreach view,$(HANDOFF_SMALL) $(TOP)_manifest.txt,$(ECO_DIR)/handoff/$(view)) views/$(ECO_NAME)/
+	cmp $(ECO_DIR)/reports/pin_table.rst doc/pin_table.rst
+
+# The project's checks on the ECO's layout, as make signoff runs them on the
+# frozen one: clocks and the critical paths on the whole run's extraction,
+# TopMetal2, scan shift through the chains that the ECO stitched, the reset
+# checks on the patched RTL and electromigration. The router's and the
+# antenna reports and the routed equivalence are those of eco-functional.
+ECO_WHOLE_OUT := $(ECO_DIR)/signoff/all
+
+$(ECO_DIR)/scan/chain_lengths.hex: $(ECO_DIR)/layout/final.odb
+	@mkdir -p $(@D)
+	awk '$$1 ~ /^[0-9]+$$/ { printf "@%x %x\n", $$1, $$3 }' $(ECO_DIR)/reports/scan_chains.rpt > $@
+
+$(ECO_DIR)/scan/eco.v: $(ECO_DIR)/layout/final.odb flow/write_netlist.tcl
+	$(call write_netlist,$(ECO_DIR),eco,$@)
+
+ECO_CHECKS := eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check \
+              eco-reset-structure eco-em-check
+
+eco-checks: eco-functional
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $${check#eco-}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO CHECKS FAILED:$$failed"; exit 1; fi; echo "ECO CHECKS PASSED"
+
+eco-clock-check: private export CHECK_PARASITICS = $(ECO_WHOLE_OUT)/parasitics
+eco-clock-check:
+	$(call run_clock_check,$(ECO_DIR)/layout/eco.odb,$(ECO_DIR))
+
+eco-critical-report: private export CHECK_PARASITICS = $(ECO_WHOLE_OUT)/parasitics
+eco-critical-report:
+	$(call run_critical_report,$(ECO_DIR)/layout/eco.odb,$(ECO_DIR))
+
+eco-tm2-check: $(ECO_DIR)/layout/final.gds
+	$(call run_tm2_check,$<,$(ECO_DIR))
+
+eco-scan-check: $(ECO_DIR)/scan/eco.v $(ECO_DIR)/scan/chain_lengths.hex
+	$(call run_scan_shift,$<,$(ECO_DIR)/scan/chain_lengths.hex,$(ECO_DIR)/scan/scan_shift.log)
+
+eco-reset-check: $(ECO_DIR)/design.json
+	$(call run_reset_x,$(ECO_RTL),$(ECO_DIR)/reset/reset_x.log)
+
+eco-reset-structure: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_DIR)/reset
+	python3 tests/reset/reset_structure.py --hold test_mode=0 $(foreach lib,$(LIBERTY),--liberty $(lib)) \
+	    --out $(ECO_DIR)/reset $(ECO_RTL) 2>&1 | tee $(ECO_DIR)/reset/reset_structure.log; exit $${PIPESTATUS[0]}
+
+eco-em-check:
+	$(call run_em_check,$(ECO_WHOLE_OUT),$(ECO_DIR)/reports/em_check.rpt)
+
+# The released ECOs, which make signoff rebuilds and signs off after the
+# frozen layout
+RELEASE_ECOS := eco/filled.patch
+
+eco-release: $(ECO_DIR)/layout/final.gds
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-handoff || failed="$$failed handoff"; \
+	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_WHOLE_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "ECO $(ECO_NAME) FAILED:$$failed"; exit 1; fi
 
 # With the RTL unchanged the ECO must change nothing: no edit, the same DEF
 # but for comments, the same GDS but for its dates, and a proved netlist

@@ -9,18 +9,23 @@ The RTL of sarabande_df is frozen and its routed layout is signed off. A
 functional change after the freeze is made as an engineering change order
 (ECO) on the routed database, not by a new run of the flow. The frozen RTL and
 scripts stay as they are, so that make still rebuilds the frozen database. The
-change itself is a patch in ``eco/`` against the RTL and, where needed, the
-testbench and tests. Make applies it to a copy, synthesises the copy with the
-project's settings, finds the logic that differs from the frozen netlist and
-carries it into a copy of the routed database, which is then placed, routed,
-filled, written as DEF and GDS and proved equal to the patched RTL.
+change itself is a patch in ``eco/`` against the RTL, the model, the
+testbench and the tests. Make applies it to a copy, synthesises the copy with
+the project's settings, finds the logic that differs from the frozen netlist
+and carries it into a copy of the routed database, which is then placed,
+repaired, routed, filled, written as DEF and GDS and proved equal to the
+patched RTL.
 
 Synthesis rebuilds most gates after any change of the text, and numbers its
-gates and nets in order. A changed reset value in the register file left
-registers, macros and clock gates under their names but changed some 96,000
-of 123,000 cells in structure. The comparison therefore pairs registers,
-clock gates and macros by name, and rebuilds only the fan-in cones of the
+gates, nets and clock gates in order. A changed reset value in the register
+file left registers, macros and clock gates under their names but changed
+some 96,000 of 123,000 cells in structure. The comparison therefore pairs
+registers, clock gates and macros, and rebuilds only the fan-in cones of the
 points whose function has changed.
+
+The block carries no spare cells. Every functional ECO therefore places new
+cells and changes the base layers as well as the metal, so chip integration
+must plan any fix of this block as an all-layer change, not a metal-only one.
 
 2. Procedure
 ============
@@ -35,79 +40,143 @@ they are missing.
    ====  ===========================  ===============================  ==========================================
    Step  Script                       Tool                             Result in build/eco/NAME/
    ====  ===========================  ===============================  ==========================================
-   1     Makefile                     patch                            source/ (rtl, tb, tests), design.json
+   1     Makefile                     patch                            source/ (rtl, tb, tests, model), design.json
    2     tools/synth.tcl              synthesis                        synth/sarabande_df.v
-   3     points job in tools/         equivalence checker              points/report.json
-   4     flow/eco_compare.py          Python                           changes.txt, changes.rpt
-   5     flow/functional_eco.tcl      place and route                  layout/final.odb, final.def, reports/
-   6     flow/write_gds.py            KLayout                          layout/final.gds
-   7     routed job in tools/         equivalence checker              routed/ (proof log)
-   8     flow/eco_record.py           Python                           record.rpt
+   3     flow/eco_gates.py            Python                           gates/ (paired clock gates)
+   4     points job in tools/         equivalence checker              points/report.json
+   5     flow/eco_compare.py          Python                           changes.txt, changes.rpt
+   6     flow/functional_eco.tcl      place and route                  layout/detail_route.odb, reports/
+   7     flow/eco.tcl                 place and route                  layout/final.odb, final.def, reports/eco.rpt
+   8     flow/write_gds.py            KLayout                          layout/final.gds
+   9     routed job in tools/         equivalence checker              routed/ (proof log)
+   10    flow/eco_record.py           Python                           record.rpt
    ====  ===========================  ===============================  ==========================================
 
 2.1 Copy and synthesis
 ----------------------
 
-The RTL, testbench, tests and design file are copied and the patch is applied
-with ``patch -p1`` and no fuzz, so a patch that does not apply exactly stops
-the ECO. The copy's design file names the patched files, for the ECO's own
-sign-off. Synthesis runs the project's script with its settings unchanged on
-the patched files.
+The RTL, testbench, tests, model and design file are copied and the patch is
+applied with ``patch -p1`` and no fuzz, so a patch that does not apply
+exactly stops the ECO. The copy's design file names the patched files, for
+the ECO's own sign-off. Synthesis runs the project's script with its settings
+unchanged on the patched files.
 
-2.2 Points that differ
+2.2 Clock gates
+---------------
+
+Synthesis decides each clock gate by its cost over the whole design. After
+the FILLED change it left the 11 registers of the AXI read address behind an
+enable multiplexer, where the frozen netlist has three gates, and numbered
+the remaining gates from one. ``flow/eco_gates.py`` pairs the clock gates of
+the two netlists by the set of registers that each drives and gives each new
+gate the name of its frozen partner. A frozen gate whose registers the new
+netlist clocks without a gate is turned into an OR of its enables and a
+multiplexer at each register, in a copy of the frozen netlist that only the
+comparison reads. The layout keeps its gates. A new gate without a frozen
+partner stops the ECO. The checker's copy also gets a stand-in register, which
+holds its value, for each register that only the new netlist has, so that
+registers pair one to one.
+
+2.3 Points that differ
 ----------------------
 
-The equivalence checker compares the frozen netlist with the new one,
-register by register, with registers, clock gates and macros paired by name
-(``registers: paired``, ``search: points``). Its report lists every compare
-point that differs: register data, clear and clock pins, clock gate enables,
-macro pins and output ports. The equivalence checker proves every other point
-equal. Any other end of that job, or a point it leaves undecided, stops the
-ECO.
+The equivalence checker compares the two netlists register by register, with
+registers, clock gates and macros paired by name (``registers: paired``,
+``search: points``). Its report lists every compare point that differs and
+every point that it leaves open: register data, clear and clock pins, clock
+gate enables, macro pins and output ports. Any other end of that job stops
+the ECO.
 
-2.3 Comparison
+2.4 Comparison
 --------------
 
-``flow/eco_compare.py`` reads the frozen netlist, the new netlist and the
-netlist of the routed database. For each pin that differs it copies the fan-in
-cone of the new netlist, back to the first nets that the frozen netlist holds
-in the same structure, that is with the same cells (by function, not by
-drive) on the same inputs back to registers and ports. Such a net is found in the routed
+``flow/eco_compare.py`` reads the two netlists and the netlist of the routed
+database. A point that the checker leaves open, such as a multiplier that
+synthesis built anew, is taken as unchanged when the frozen and the new
+netlist agree on 2,048 random patterns at every pin of its register, and as
+changed otherwise. The proof of step 9 decides it.
+
+For each pin that differs the comparison copies the fan-in cone of the new
+netlist, back to the first nets that the frozen netlist holds in the same
+structure, that is with the same cells (by function, not by drive) on the
+same inputs back to registers and ports. Such a net is found in the routed
 netlist at the pin of its frozen cell, or through the buffers and inverters
-that placement, repair and the clock trees added. Repair also reuses inverters
-of the netlist in trees of its own, so a cell of the same name need not carry
-the same value. Every net found is therefore checked by simulating the frozen
-and the routed netlist on 2,048 random patterns, with ports and register
-outputs drawn alike in both. A register's clock, reset and other pins join the
-branch of the tree that serves the kept register with the nearest name.
+that placement, repair and the clock trees added. Every net found is checked
+by simulating the frozen and the routed netlist on 2,048 random patterns,
+with ports and register outputs drawn alike in both.
 
 Registers that only the new netlist has are created, and those that only the
 frozen one has are removed, with their scan chain closed behind them. A
 register whose type tag changed (``$_DFFE_PP0P_`` to ``$_DFFE_PP1P_`` for
 another reset value) keeps its frozen name. Gates and repeaters that the edits
 leave without a load are swept. The edits are written to ``changes.txt``, one
-a line, with each net named by a pin on it, since the routed netlist's net
-names can differ from the database's.
+a line, with each net named by a pin on it. The comparison walks sets of
+names, so make fixes its hash seed and the edits repeat from run to run.
 
-2.4 Layout
-----------
+2.5 Placement and repair
+------------------------
 
 ``flow/functional_eco.tcl`` reads a copy of the routed database and applies
-the edits with odb: nets are created, cells destroyed, created and replaced,
-and pins and ports disconnected and connected. Nets left without a pin are
-removed. Incremental global routing is opened before the edits and the fill
-is removed. A new cell starts at the middle of the cells it shares nets with
-and joins an exclusive fence that it lands in. Every other cell is locked for
-detailed placement, so only new and replaced cells move. The wires of every
-touched net are destroyed, the incremental global route is closed, and
-detailed routing, the antenna check and fill follow. The database is written
-as ``layout/final.odb`` and ``final.def``, and ``flow/write_gds.py`` merges
-the GDS as for the frozen layout.
+the edits with odb. Incremental global routing is opened before the edits and
+the fill is removed. A new cell starts at the middle of the cells it shares
+nets with. Then, for 40 passes, each new cell moves to the middle of the pins
+on its nets, with nets of more than 16 pins left out and a register drawn to
+the driver of its clock leaf. A new cell inside an exclusive fence joins the
+fence's group. Every other cell is locked, so legalisation moves only new and
+replaced cells.
 
-With no edit the script writes the database as it read it and runs no
-placement, routing or fill.
+The copied gates have the sizes that synthesis chose for a compact placement
+and no repeaters, and on the first run of the FILLED change they left the
+slowest new path 5.1 ns short. They are therefore sized and buffered against
+the placed wires before routing, by repair of slew, capacitance and setup
+with every other cell held (dont_touch and locked) and a trade of area for
+slack three times the flow's default, since the repair acts on a few hundred
+cells. Its setup margin is that of step 7.
 
-2.5 Proof and record
+2.6 New registers
+-----------------
+
+A new register joins the clock tree and, when it has a scan twin, a scan
+chain. Both are chosen from the layout after placement:
+
+- Clock: the comparison joins a new register to the leaf of the kept register
+  with the nearest name. The register then moves to the leaf of the same tree
+  (the same clock port and the same clock gate, if any) whose buffer is
+  nearest to its placed cell and drives fewer than 8 sinks, the Liberty's
+  fanout limit that binds the tree's leaves. ``reports/eco_clock.rpt`` lists
+  each choice. Skew and insertion delay are measured after the ECO by the
+  clock check on the sign-off extraction.
+- Scan: the register is created as its scan twin and joins the chain link of
+  its own clock domain that adds the least wire, between two flops of a
+  chain that is shorter than the longest one, so that the shift length stays
+  as it was. A link out of a synchroniser's first stage is never used.
+  ``reports/eco_scan.rpt`` lists each insertion, and
+  ``reports/scan_chains.rpt`` the chains after the ECO in the flow's own
+  form, which the scan shift simulation of the ECO reads.
+
+Stitching keeps the new registers testable by the chains at no cost in shift
+cycles, which outweighs the few nets that it reroutes. A register left out of
+scan would leave the stuck-at faults of its own pins and of the logic that
+only it observes untestable.
+
+2.7 Routing and timing
+----------------------
+
+The wires of every touched net are destroyed, the incremental global route is
+closed, and detailed routing, the antenna check and fill follow; the result
+is saved as ``layout/detail_route.odb``. The flow's timing ECO
+(``flow/eco.tcl``) then runs on it as on the frozen layout, with margins of
+0.45 ns setup and 0.08 ns hold. Both lie below the frozen layout's worst
+slack with the router's extraction (+0.512 ns and +0.094 ns), so only paths
+that the change made worse are repaired, and the hold margin stays above the
+0.035 ns by which that extraction reads hold better than the sign-off one.
+The stage writes ``layout/final.odb`` and ``final.def``, and
+``flow/write_gds.py`` merges the GDS as for the frozen layout.
+
+With no edit, the functional step writes the database as it read it, and the
+timing ECO finds nothing to mend and writes the same DEF.
+
+2.8 Proof and record
 --------------------
 
 The netlist of the ECO's routed database is proved equal to the patched RTL by
@@ -116,7 +185,8 @@ the job of ``make equivalence-routed``, with scan_en and test_mode held at 0.
 before and after the ECO: cells added, removed, replaced and moved, fill,
 nets added, removed and rerouted, and the route pieces that changed on each
 layer. ``eco-functional`` fails if the proof fails, or if the router or
-antenna report of a rerouted ECO lists a violation.
+antenna report of the functional step or of the timing ECO lists a
+violation.
 
 3. Layers
 =========
@@ -129,30 +199,36 @@ may change.
    ==========================================  =========================================================
    Object                                      ECO
    ==========================================  =========================================================
-   Cells (Activ to Metal1 inside each cell)    added, removed and replaced cells; fill in their rows
+   Cells (Activ to Metal1 inside each cell)    added, removed and replaced cells, repeaters of the
+                                               repair; fill in their rows
    Signal routing, Metal1 to Metal5, Via1-4    nets of changed pins rerouted; the router may move
                                                neighbouring wires
-   Existing cells                              not moved (locked during placement)
+   Existing cells                              not moved (locked during placement and repair)
    Supply grid, rails and straps               unchanged
    TopMetal1 and TopVia1                       unchanged
    TopMetal2 and TopVia2                       empty, unchanged
    Pins, die and core outline                  unchanged
-   Clock trees                                 unchanged; a new register joins a leaf net
+   Clock trees                                 unchanged but for new registers on existing leaves
    ==========================================  =========================================================
 
 4. Running
 ==========
 
-A patch is written against the repository root (``a/rtl/...``, ``b/rtl/...``)
-and kept in ``eco/``. The ECO then runs as follows:
+A patch is written against the repository root (``a/rtl/...``,
+``b/rtl/...``) and kept in ``eco/``. The ECO then runs as follows:
 
 .. code-block:: sh
 
-   make eco-functional ECO_PATCH=eco/NAME.patch
-   make eco-signoff ECO_PATCH=eco/NAME.patch ECO_SIGNOFF_ONLY=frozen
+   make eco-functional ECO_PATCH=eco/NAME.patch    # layout, proof and record
+   make eco-handoff ECO_PATCH=eco/NAME.patch       # extraction and package
+   make eco-views ECO_PATCH=eco/NAME.patch         # small views into views/NAME/
+   make eco-release ECO_PATCH=eco/NAME.patch       # package, whole sign-off run, checks
 
-``BUILD`` and ``THREADS`` act as for the rest of the flow. Without
-``ECO_PATCH`` the empty patch ``eco/unchanged.patch`` is applied.
+``make eco-signoff ECO_PATCH=eco/NAME.patch ECO_SIGNOFF_ONLY=frozen`` runs
+part of the sign-off into a folder of its own. ``BUILD`` and ``THREADS`` act
+as for the rest of the flow. Without ``ECO_PATCH`` the empty patch
+``eco/unchanged.patch`` is applied. ``make signoff`` runs ``eco-release`` for
+every patch in ``RELEASE_ECOS`` after the frozen layout.
 
 5. Test
 =======
@@ -170,38 +246,18 @@ unless all of the following hold:
 The test command of the repository runs this target after the routed
 equivalence. Given another patch, the same target shows that the patch is
 not empty. With a patch that changed the reset value of one IRQ_ENABLE bit
-it failed with ``ECO UNCHANGED FAILED: edits DEF GDS``. The same run carried
-the change through routing to a proved netlist.
-
-The trial patches below were run on the layout of run R3. They are not part
-of the design and are not committed.
-
-.. table:: Trial ECOs on the layout of run R3
-
-   =========================  ======  ======  =======  ======  ========  ==========  ===========
-   Patch                      Points  Copied  Removed  Moved   Rerouted  Violations  Equivalence
-   =========================  ======  ======  =======  ======  ========  ==========  ===========
-   none (unchanged)           0       0       0        0       0         not run     proved
-   IRQ_ENABLE bit 0 reset 1   3       358     127      0       661       0           proved
-   STATUS bit 5 inverted      1       354     107      0       618       0           proved
-   =========================  ======  ======  =======  ======  ========  ==========  ===========
-
-Points are the register pins that the equivalence checker found to differ.
-Copied and Removed count the gates of the ECO, Moved the existing cells that
-placement moved, and Rerouted the nets whose wires were removed. Each run
-took between 2 and 3 minutes on three threads, of which the layout
-script took 21 to 24 s. New cells were placed up to 100 um from their start
-in the dense rows (6 and 12 cells moved more than 12 rows).
+it failed with ``ECO UNCHANGED FAILED: edits DEF GDS``.
 
 6. Sign-off of an ECO
 =====================
 
-``signoff/sarabande_df_eco.toml`` is the ECO's sign-off configuration. It
-includes the locked limits of the macro, so every limit is the same, and
-names the ECO by the variables ``build`` and ``eco``, which ``make
-eco-signoff`` sets. Its design file is the patched copy's, and files.synth
-is the ECO's synthesised netlist. Its ``[frozen]`` table starts from the
-routed DEF before the ECO and keeps what an ECO must keep, as listed below.
+An ECO that is released has a sign-off configuration of its own,
+``signoff/sarabande_df_NAME.toml``, and ``signoff/sarabande_df_eco.toml`` is
+the template for others. Each includes the locked limits of the macro, so
+every limit is the same. Its design file is the patched copy's, files.synth
+is the ECO's synthesised netlist, and its ``[frozen]`` table starts from the
+routed DEF of the frozen layout and keeps what an ECO must keep, as listed
+below.
 
 .. table:: What the ECO's sign-off holds frozen
 
@@ -210,40 +266,56 @@ routed DEF before the ECO and keeps what an ECO must keep, as listed below.
    ==============================  =======================================================
    ports, pins, pin_order          the chip's view of the macro
    outline                         die and core fixed at RTL freeze
-   clock_tree                      the trees are signed off; an ECO joins their leaves
+   clock_tree                      the trees are signed off; the new registers are
+                                   listed under except, as new sinks of existing leaves
    TopVia1, TopMetal1              supply straps and the chip's connection to them
    TopVia2, TopMetal2              belong to the chip
    ==============================  =======================================================
 
 Logic, placement and the layers below TopMetal1 are not held, since an ECO
-adds and removes cells and reroutes signal nets there. An ECO that adds or
-removes registers lists them under ``except`` with a reason, because the
-clock_tree item counts them.
+adds and removes cells and reroutes signal nets there. The ECO's own targets
+are goals: cells moved, added and removed, nets rerouted, and setup and hold
+slack against release 1.0's. The ECO's whole run compares its own rows of
+``runs/signoff.csv``, and its ``[[rebuilt]]`` items compare the views in
+``views/NAME/`` with its package.
 
-The configuration is committed rather than only described, so that
-``signoff validate`` reads it, a change of the macro's own configuration
-can be carried into it in the same commit, and an ECO can be judged by a
-target of its own. Its frozen check (``make eco-signoff
-ECO_SIGNOFF_ONLY=frozen``) passed all nine items on both trial ECOs above.
-While the layout still took a register's new name, the IRQ_ENABLE trial
-failed clock_tree with that register removed and added, so a register now
-keeps its frozen name. On the empty patch the check refuses to run, because
-the final DEF is then the start DEF itself; the test above covers that case.
+7. Changes made
+===============
 
-7. Status
-=========
+7.1 FILLED (release 1.1)
+------------------------
 
-The procedure has not yet been run on a real change of the design, only on
-the trial patches above. The following are not done by it or have not been
-checked:
+``eco/filled.patch`` adds STATUS[11] FILLED and IRQ_ENABLE[3]
+(*sarabande-df interface*, section 4.2). It is the first change that this
+procedure carried into the released layout, and makes release 1.1. Its
+record is *Functional ECO FILLED on the layout of release 1.0*.
 
-- Timing after an ECO is not repaired or reported. The whole sign-off of an
-  ECO layout has not been run; its frozen check has.
-- New registers stay out of the scan chains, and a removed register shortens
-  its chain. The chain lengths of the scan shift simulation are then those of
-  the frozen layout.
+.. table:: The FILLED ECO
+
+   ==================================  ==========================================================
+   Figure                              Value
+   ==================================  ==========================================================
+   Points that differ                  9 (s_axi_rdata[3] and [11], irq, three new registers)
+   Open points, equal on patterns      23 (the phase estimator's product, built anew)
+   Clock gates                         100 paired by name, 6 renamed, 3 turned into enables
+   Registers added                     3 (FILLED, IRQ_ENABLE[3], the copy of FULL)
+   Gates copied, removed               839, 256
+   Repeaters and sizes of the repair   516
+   Cells added, removed, moved         1,183, 256, 0
+   Nets rerouted (sign-off frozen)     3,760
+   Clock leaves                        clk_cfg leaves of 7, 7 and 6 sinks after the ECO
+   Scan                                chain 3 from 640 to 642 flops, chain 2 from 641 to 642
+   Run time                            2 min 7 s on 8 threads, of which the layout steps 37 s
+   ==================================  ==========================================================
+
+7.2 Not done
+------------
+
 - The copied cones are larger than the logic that changed, since only nets
-  of the same structure are reused. One read-data bit copied about 350
-  gates.
-- New cells in dense rows land up to 100 um from their start, and the DRC
-  and LVS decks have not been run on an ECO GDS.
+  of the same structure are reused. The FILLED change, two read-data bits and
+  the irq term, copied 839 gates for logic that a hand patch would make with
+  a few gates.
+- An open point is settled by random patterns and then by the proof of the
+  whole routed netlist, not by a proof of its own.
+- The functional repair holds every existing cell, so a path of the change
+  that starts in existing logic can only be mended at its new end.

@@ -682,7 +682,10 @@ class Eco:
         ids = {}
         self.frozen_signatures = Signatures(frozen, ids)
         self.new_signatures = Signatures(new, ids)
-        self.points = points
+        self.points = [(name, kind) for name, kind, state in points if state == "differs"]
+        self.open_points = [(name, kind) for name, kind, state in points if state == "open"]
+        self.open_equal = []
+        self.new_values = Responses(new, functions, width)
         self.by_signature = {}
         self.frozen_values = Responses(frozen, functions, width)
         self.layout_values = Responses(routed, functions, width)
@@ -953,9 +956,28 @@ class Eco:
         differ, named as in the frozen netlist."""
         by_key = {register_key(frozen): new for new, frozen in self.pairs.items()}
         removed = {register_key(cell) for cell in self.old_registers}
+        added = {register_key(cell) for cell in self.new_registers}
         points = []
         ports = []
-        for name, kind in self.points:
+
+        # A point that the checker leaves open, such as a multiplier that
+        # synthesis built anew, is taken as unchanged when the frozen and the
+        # new netlist agree on every random pattern at all of its pins, and
+        # as changed otherwise. The proof of the routed netlist decides it.
+        listed = list(self.points)
+        for name, kind in self.open_points:
+            cell = by_key.get(register_key(database_name(name, True)))
+            if cell is None:
+                raise EcoError(f"the checker leaves open {name}, which is no paired register, gate or macro")
+            frozen_cell = self.pairs[cell]
+            differs = [pin for pin, net in self.new.inputs(cell)
+                       if self.new_values.of_net(net) != self.frozen_values.of_net(self.frozen.net(frozen_cell, pin))]
+            if differs:
+                listed.append((name, kind))
+            else:
+                self.open_equal.append(name)
+
+        for name, kind in listed:
             if self.new.ports.get(name) == "output":
                 if any(name.startswith(scan) for scan in self.scan_ports):
                     raise EcoError(f"{name} is driven by a scan chain in the layout and cannot change")
@@ -964,7 +986,7 @@ class Eco:
             key = register_key(database_name(name, True))
             cell = by_key.get(key)
             if cell is None:
-                if key in removed:
+                if key in removed or key in added:
                     continue
                 raise EcoError(f"the checker names {name}, which is no register, gate, macro or port")
             frozen_cell = self.pairs[cell]
@@ -1069,6 +1091,7 @@ class Eco:
             ("registers, gates and macros paired", len(self.pairs)),
             ("changed register and macro pins", sum(1 for _, pin in self.changed if pin)),
             ("changed output ports", sum(1 for _, pin in self.changed if not pin)),
+            ("open points equal on random patterns", len(self.open_equal)),
             ("registers added", len(self.new_registers)),
             ("registers removed", len(self.old_registers)),
             ("gates copied from the new netlist", len(self.copied)),
@@ -1099,18 +1122,16 @@ def read_points(path):
     if [reason.get("code") for reason in reasons] != ["points-left"]:
         raise EcoError(f"{path}: the check ended with {report.get('verdict')}: {report.get('why')}")
     reason = reasons[0]
-    if not re.search(r"\b0 are not decided", reason.get("detail", "")):
-        raise EcoError(f"{path}: some points are not decided: {reason.get('detail')}")
     objects = reason.get("objects", [])
     if len(objects) != reason.get("objects_count"):
         raise EcoError(f"{path}: {reason.get('objects_count')} points, of which {len(objects)} are listed")
     points = []
     for item in objects:
         state, _, point = item.partition(" ")
-        if state != "differs":
+        if state not in ("differs", "open"):
             raise EcoError(f"{path}: cannot read the point '{item}'")
         name, _, kind = point.rpartition(":") if ":" in point else (point, "", "")
-        points.append((name, kind))
+        points.append((name, kind, state))
     return points
 
 
@@ -1152,6 +1173,7 @@ def main():
         rows += [("replaced", f"{old} -> {master}", name) for name, old, master in eco.remastered]
         rows += [("named", name, old) for old, name in eco.renamed]
         rows += [("swept", "", name) for name in eco.swept]
+        rows += [("open", "equal on random patterns", name) for name in eco.open_equal]
         for kind, detail, name in rows:
             summary.write(f"{kind:10s} {detail:28s} {name}\n")
     with open(args.summary) as summary:
