@@ -18,7 +18,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
         tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
         eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
         eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
-        eco-em-check clean FORCE
+        eco-em-check eco-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -418,6 +418,14 @@ $(ECO_DIR)/routed/$(ECO_PROOF_LOG): $(ECO_DIR)/netlist/final.v
 $(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_record.py
 	python3 flow/eco_record.py --changes $(ECO_DIR)/changes.rpt --nets $(ECO_DIR)/reports/eco_nets.txt \
 	    --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def > $@
+
+# The cells that the ECO added (red) and removed (blue) over the layout, and
+# below them the part of the die that holds most of them
+$(ECO_DIR)/reports/eco.png: $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_picture.py
+	python3 flow/eco_picture.py --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def \
+	    $(foreach lef,$(filter-out %tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) $@
+
+eco-picture: $(ECO_DIR)/reports/eco.png
 
 # The router and the antenna check run only where there are edits, and their
 # reports list violations alone
