@@ -387,10 +387,12 @@ $(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v fl
 # than the sign-off one.
 ECO_LEVEL_SETUP_MARGIN ?= 0.45
 ECO_LEVEL_HOLD_MARGIN  ?= 0.08
+ECO_LEVEL_WIRE_ALLOWANCE ?= 0.7
 
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_START = $(abspath $(LAYOUT)/final.odb)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
+$(ECO_DIR)/layout/detail_route.odb: private export ECO_WIRE_ALLOWANCE = $(ECO_LEVEL_WIRE_ALLOWANCE)
 $(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl
 	@echo "=== functional ECO $(ECO_NAME)"
 	@$(call run_stage,functional_eco,$(ECO_DIR),$(ECO_NETLIST))

@@ -350,9 +350,17 @@ foreach inst [$block getInsts] {
     }
 }
 set_opt_config -area_per_period 30
+
+# The placed estimate reads the long new wires of the register file faster
+# than the sign-off extraction at the slow corner's maximum RC: 0.69 ns on
+# the slowest path of the FILLED change. Paths into clk_cfg, which clocks
+# every register that the register file adds, get that allowance on top of
+# the SDC's 0.235 ns of setup uncertainty while the new logic is repaired.
+set_clock_uncertainty -setup [expr {0.235 + $::env(ECO_WIRE_ALLOWANCE)}] [get_clocks clk_cfg]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_touch [get_cells $held_cells]
+set_clock_uncertainty -setup 0.235 [get_clocks clk_cfg]
 
 set repaired {}
 foreach inst [$block getInsts] {
