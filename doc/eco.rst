@@ -131,7 +131,15 @@ slowest new path 5.1 ns short. They are therefore sized and buffered against
 the placed wires before routing, by repair of slew, capacitance and setup
 with every other cell held (dont_touch and locked) and a trade of area for
 slack three times the flow's default, since the repair acts on a few hundred
-cells. Its setup margin is that of step 7.
+cells. Its setup margin is that of step 7. The placed estimate reads long
+new wires faster than the sign-off extraction at the slow corner's maximum
+RC: with the repair aimed at the margin alone, the slowest path of the
+FILLED change (clk_core to an AXI read-data register) came out at +0.49 ns
+with the router's extraction and -0.20 ns with the sign-off one. Paths into
+clk_cfg, which clocks every register of the register file, therefore get
+0.7 ns more setup uncertainty while the repair runs
+(``ECO_LEVEL_WIRE_ALLOWANCE``), and the path then reads +0.55 ns on the
+sign-off extraction.
 
 2.6 New registers
 -----------------
@@ -300,12 +308,12 @@ record is *Functional ECO FILLED on the layout of release 1.0*.
    Clock gates                         100 paired by name, 6 renamed, 3 turned into enables
    Registers added                     3 (FILLED, IRQ_ENABLE[3], the copy of FULL)
    Gates copied, removed               839, 256
-   Repeaters and sizes of the repair   516
-   Cells added, removed, moved         1,183, 256, 0
-   Nets rerouted (sign-off frozen)     3,760
+   Repeaters and sizes of the repair   495
+   Cells added, removed, moved         1,148, 256, 0
+   Nets whose wires the ECO removed    1,811
    Clock leaves                        clk_cfg leaves of 7, 7 and 6 sinks after the ECO
    Scan                                chain 3 from 640 to 642 flops, chain 2 from 641 to 642
-   Run time                            2 min 7 s on 8 threads, of which the layout steps 37 s
+   Run time                            1 min 57 s on 8 threads, of which the layout steps 44 s
    ==================================  ==========================================================
 
 7.2 Not done
