@@ -18,7 +18,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
         tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
         eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
         eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
-        eco-em-check eco-picture clean FORCE
+        eco-em-check eco-picture eco-drc-extra clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -469,6 +469,17 @@ eco-views:
 	rm -f views/$(ECO_NAME)/*
 	cp $(foreach view,$(HANDOFF_SMALL) $(TOP)_manifest.txt,$(ECO_DIR)/handoff/$(view)) views/$(ECO_NAME)/
 	cmp $(ECO_DIR)/reports/pin_table.rst doc/pin_table.rst
+
+# The kit's extra DRC rules on the ECO's GDS, as drc-extra runs them on the
+# frozen one
+eco-drc-extra: $(ECO_DIR)/layout/final.gds
+	@mkdir -p $(ECO_DIR)/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 4$$/patience = 24/' \
+	    $(ECO_CONFIG) > $(ECO_DIR)/drc_extra/$(notdir $(ECO_CONFIG))
+	grep -q '^extra_rules = true' $(ECO_DIR)/drc_extra/$(notdir $(ECO_CONFIG))
+	grep -q '^patience = 24' $(ECO_DIR)/drc_extra/$(notdir $(ECO_CONFIG))
+	signoff run $(ECO_DIR)/drc_extra/$(notdir $(ECO_CONFIG)) -D build=$(BUILD) -D eco=$(ECO_NAME) --only drc \
+	    --out $(ECO_DIR)/signoff/drc_extra -j $(THREADS)
 
 # The project's checks on the ECO's layout, as make signoff runs them on the
 # frozen one: clocks and the critical paths on the whole run's extraction,
