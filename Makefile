@@ -18,7 +18,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
         tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
         eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
         eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
-        eco-em-check eco-picture eco-drc-extra clean FORCE
+        eco-em-check eco-picture eco-drc-extra eco-netlist clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -393,7 +393,7 @@ $(ECO_DIR)/layout/detail_route.odb: private export ECO_START = $(abspath $(LAYOU
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_WIRE_ALLOWANCE = $(ECO_LEVEL_WIRE_ALLOWANCE)
-$(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl
+$(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl flow/eco_edits.tcl
 	@echo "=== functional ECO $(ECO_NAME)"
 	@$(call run_stage,functional_eco,$(ECO_DIR),$(ECO_NETLIST))
 
@@ -421,6 +421,30 @@ $(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/lay
 	python3 flow/eco_record.py --changes $(ECO_DIR)/changes.rpt --nets $(ECO_DIR)/reports/eco_nets.txt \
 	    --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def > $@
 
+# The ECO netlist: the frozen synthesis netlist with the same comparison's
+# edits, proved equal to the patched RTL. The ECO's sign-off compares the
+# layout with it, because the resynthesised netlist can build unchanged
+# operators anew (the FILLED change rebuilt a multiplier whose registers the
+# sign-off's equivalence check could not decide against the layout).
+$(ECO_DIR)/eco_netlist/changes.txt: $(ECO_DIR)/points/report.json $(NETLIST) flow/eco_compare.py
+	@mkdir -p $(@D)
+	PYTHONHASHSEED=0 python3 flow/eco_compare.py --frozen $(ECO_DIR)/gates/frozen.v --new $(ECO_DIR)/gates/new.v --routed $(NETLIST) \
+	    --points $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach lib,$(LIBERTY),--liberty $(lib)) --scan-port scan_out \
+	    --changes $@ --summary $(@D)/changes.rpt
+
+$(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_BASE_NETLIST = $(abspath $(NETLIST))
+$(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_CHANGES = $(abspath $(ECO_DIR)/eco_netlist/changes.txt)
+$(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_NETLIST_FILE = $(abspath $@)
+$(ECO_DIR)/eco_netlist/$(TOP).v: $(ECO_DIR)/eco_netlist/changes.txt flow/eco_netlist.tcl flow/eco_edits.tcl
+	$(LAYPNR) -exit flow/eco_netlist.tcl > $(@D)/eco_netlist.log 2>&1 || { tail -20 $(@D)/eco_netlist.log; exit 1; }
+
+$(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG): private RTL_FILES := $(ECO_RTL)
+$(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG): $(ECO_DIR)/eco_netlist/$(TOP).v
+	$(call run_equivalence_routed,$(ECO_DIR)/eco_netlist,$<)
+
+eco-netlist: $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG)
+	@echo "ECO netlist: $$(tail -1 $<)"
+
 # The cells that the ECO added (red) and removed (blue) over the layout, and
 # below them the part of the die that holds most of them
 $(ECO_DIR)/reports/eco.png: $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_picture.py
@@ -431,9 +455,11 @@ eco-picture: $(ECO_DIR)/reports/eco.png
 
 # The router and the antenna check run only where there are edits, and their
 # reports list violations alone
-eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/routed/$(ECO_PROOF_LOG)
+eco-functional: $(ECO_DIR)/record.rpt $(ECO_DIR)/layout/final.gds $(ECO_DIR)/routed/$(ECO_PROOF_LOG) \
+                $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG)
 	@cat $(ECO_DIR)/record.rpt
 	@echo "equivalence: $$(tail -1 $(ECO_DIR)/routed/$(ECO_PROOF_LOG))"
+	@echo "ECO netlist: $$(tail -1 $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG))"
 	@if [ $$(grep -cv '^#' $(ECO_DIR)/changes.txt) -eq 0 ]; then echo "route: no edits, not rerouted"; exit 0; fi; \
 	for report in $(ECO_DIR)/reports/functional_route_drc.rpt $(ECO_DIR)/reports/functional_antenna.rpt \
 	              $(ECO_DIR)/reports/eco_drc.rpt $(ECO_DIR)/reports/eco_antenna.rpt; do \
@@ -452,7 +478,7 @@ ECO_SIGNOFF_OUT  := $(ECO_DIR)/signoff/$(or $(ECO_SIGNOFF_ONLY),all)
 ECO_EXTRACTION   := $(ECO_DIR)/signoff/extraction
 ECO_SIGNOFF      = signoff run $(ECO_CONFIG) -D build=$(BUILD) -D eco=$(ECO_NAME)
 
-eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json
+eco-signoff: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/design.json $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG)
 	$(ECO_SIGNOFF) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # The ECO's package, on an extraction of its own, and the committed copies of
@@ -534,7 +560,7 @@ eco-em-check:
 # frozen layout
 RELEASE_ECOS := eco/filled.patch
 
-eco-release: $(ECO_DIR)/layout/final.gds
+eco-release: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed handoff"; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_WHOLE_OUT) || failed="$$failed sign-off"; \

@@ -13,8 +13,12 @@ patience = 4
 build = "build"
 eco   = "unchanged"
 
+# The ECO netlist (the frozen synthesis netlist with the ECO's edits), which
+# make proves equal to the patched RTL. Resynthesis of the patched RTL can
+# build unchanged operators anew, and the FILLED change's rebuilt multiplier
+# left 22 registers undecided against the layout.
 [files]
-synth = "$build/eco/$eco/synth/sarabande_df.v"
+synth = "$build/eco/$eco/eco_netlist/sarabande_df.v"
 def   = "$build/eco/$eco/layout/final.def"
 gds   = "$build/eco/$eco/layout/final.gds"
 
