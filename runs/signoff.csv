@@ -13,3 +13,17 @@ sarabande_df,setup_slack_ns,0.520502
 sarabande_df,synth_cells,122372
 sarabande_df,timed_endpoints,91105
 sarabande_df,wire_length_um,9.30229e+06
+sarabande_df-filled,bench_bearing_cycles,39361
+sarabande_df-filled,cell_area_um2,2.5719e+06
+sarabande_df-filled,core_area_um2,5.33673e+06
+sarabande_df-filled,die_area_um2,5.70184e+06
+sarabande_df-filled,excepted_endpoints,8620
+sarabande_df-filled,exceptions,12
+sarabande_df-filled,hold_slack_ns,0.05951
+sarabande_df-filled,max_delays_ns,27.843
+sarabande_df-filled,period_ns,7.843
+sarabande_df-filled,power_mw,203.493
+sarabande_df-filled,setup_slack_ns,0.506059
+sarabande_df-filled,synth_cells,123027
+sarabande_df-filled,timed_endpoints,91123
+sarabande_df-filled,wire_length_um,9.54298e+06
