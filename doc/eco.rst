@@ -50,6 +50,7 @@ they are missing.
    8     flow/write_gds.py            KLayout                          layout/final.gds
    9     routed job in tools/         equivalence checker              routed/ (proof log)
    10    flow/eco_record.py           Python                           record.rpt
+   11    flow/eco_netlist.tcl         place and route (netlist only)   eco_netlist/ (ECO netlist and its proof)
    ====  ===========================  ===============================  ==========================================
 
 2.1 Copy and synthesis
@@ -196,6 +197,13 @@ layer. ``eco-functional`` fails if the proof fails, or if the router or
 antenna report of the functional step or of the timing ECO lists a
 violation.
 
+The comparison runs a second time against the frozen synthesis netlist
+instead of the routed one, and ``flow/eco_netlist.tcl`` applies its edits to
+that netlist with the same script (``flow/eco_edits.tcl``) as the layout,
+without scan twins. The result, the ECO netlist, is proved equal to the
+patched RTL by the same job. It is the synthesis netlist of the ECO's
+sign-off (section 6).
+
 3. Layers
 =========
 
@@ -263,7 +271,7 @@ An ECO that is released has a sign-off configuration of its own,
 ``signoff/sarabande_df_NAME.toml``, and ``signoff/sarabande_df_eco.toml`` is
 the template for others. Each includes the locked limits of the macro, so
 every limit is the same. Its design file is the patched copy's, files.synth
-is the ECO's synthesised netlist, and its ``[frozen]`` table starts from the
+is the ECO netlist (section 2.8), and its ``[frozen]`` table starts from the
 routed DEF of the frozen layout and keeps what an ECO must keep, as listed
 below.
 
@@ -281,7 +289,12 @@ below.
    ==============================  =======================================================
 
 Logic, placement and the layers below TopMetal1 are not held, since an ECO
-adds and removes cells and reroutes signal nets there. The ECO's own targets
+adds and removes cells and reroutes signal nets there. files.synth is not
+the resynthesised netlist because resynthesis can build unchanged logic
+anew: for the FILLED change it rebuilt the phase estimator's multiplier, and
+the sign-off's equivalence check left 22 of its registers undecided against
+the layout, whose multiplier is the frozen one. Against the ECO netlist the
+check passed in 78 s. The ECO's own targets
 are goals: cells moved, added and removed, nets rerouted, and setup and hold
 slack against release 1.0's. The ECO's whole run compares its own rows of
 ``runs/signoff.csv``, and its ``[[rebuilt]]`` items compare the views in

@@ -54,7 +54,8 @@ before.
    ================================  ==============================================================
    Figure                            Value
    ================================  ==============================================================
-   Cells added, removed, moved       1,148, 256, 0
+   Cells added, removed, replaced,   1,148, 256, 0, 0
+   moved
    Fill cells added, removed         976, 1,621
    Nets with other pins or wires     2,248
    Nets whose wires the ECO removed  1,811

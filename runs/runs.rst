@@ -31,6 +31,7 @@ layout is routed. Area is the placed design area with the ten SRAMs
    R6    8351308  detailed routing     func, shift   +0.318 (S)  0.000       +0.073 (S)  4,093     0      3,921,395 (73%)
    R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)  3,898     0      3,925,512 (74%)
    R8    1f220f6  sign-off, release    func, shift   +0.521 (S)  0.000       +0.059 (S)  4,768     0      3,923,536 (74%)
+   E1    1e529c8  ECO on R8, sign-off  func, shift   +0.506 (S)  0.000       +0.0595 (S) -         0      3,932,162 (74%)
    ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -46,7 +47,9 @@ layout, and the area is the flow's after global routing. In R3 and R8 the
 DRC column also counts the sign-off deck's markers, and the area is the
 sign-off figure of the routed cells and SRAMs without fill. runs/signoff.csv holds the figures of
 R8 as the sign-off command's --record option wrote them, and later whole runs are
-compared with it.
+compared with it. Row E1 is release 1.1, the FILLED ECO on the layout of R8,
+made without a new run of the flow; its own rows in runs/signoff.csv
+(sarabande_df-filled) come from its whole run.
 
 .. table:: Records
 
@@ -64,4 +67,6 @@ compared with it.
    clock-structure.rst                  Builder's trunk kept over a hand trunk; root buffers, clock layers, rule
    release-r8.rst                       Whole and release runs on the final layout (run R8): SIGNOFF PASS
    drc-extra.rst                        The kit's extra DRC rules on the layouts of runs R3 and R8
+   eco-filled.rst                       The FILLED ECO on R8 (E1): points, cells, nets, timing
+   signoff-filled.rst                   Sign-off of release 1.1: equiv on the ECO netlist; PASS
    ===================================  ======================================================
