@@ -22,3 +22,13 @@ define run_eco_points
 	cd -P $(1) && $(EQCHECK) --config points/points.yaml > points/eqcheck.out 2>&1; status=$$?; \
 	tail -1 points/eqcheck.out; test $$status -eq 0 -o $$status -eq 2
 endef
+
+# ============================================================================
+# ECO netlist
+# ============================================================================
+
+# $(1): script in flow/, $(2): log. The script reads its files from the
+# environment, as a layout stage does.
+define run_eco_netlist
+	$(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
