@@ -436,7 +436,7 @@ $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_BASE_NETLIST = $(abspath $(N
 $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_CHANGES = $(abspath $(ECO_DIR)/eco_netlist/changes.txt)
 $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_NETLIST_FILE = $(abspath $@)
 $(ECO_DIR)/eco_netlist/$(TOP).v: $(ECO_DIR)/eco_netlist/changes.txt flow/eco_netlist.tcl flow/eco_edits.tcl
-	$(LAYPNR) -exit flow/eco_netlist.tcl > $(@D)/eco_netlist.log 2>&1 || { tail -20 $(@D)/eco_netlist.log; exit 1; }
+	$(call run_eco_netlist,flow/eco_netlist.tcl,$(@D)/eco_netlist.log)
 
 $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG): private RTL_FILES := $(ECO_RTL)
 $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG): $(ECO_DIR)/eco_netlist/$(TOP).v
