@@ -15,10 +15,14 @@ programmed over AXI4-Lite on its north edge. It draws on Metal1 to TopMetal1
 and leaves TopMetal2 to the chip, which feeds the macro's TopMetal1 supply
 straps from above.
 
-The figures in these notes come from the final routed layout (run R8) and
-the release run of the sign-off command on it (*Release run on the layout
-of run R8*) unless a section says otherwise. ``make handoff`` renews every generated table and
-file from the final layout.
+These notes describe release 1.1: the routed layout of run R8 with the
+FILLED ECO (row E1 of the run table, *Functional ECO FILLED on the layout of
+release 1.0*), which adds STATUS[11] FILLED and IRQ_ENABLE[3]. The figures
+come from the ECO level's whole sign-off run and project checks
+(*Sign-off of release 1.1*) unless a section says otherwise; those of
+release 1.0 stay in *Release run on the layout of run R8*.
+``make eco-handoff ECO_PATCH=eco/filled.patch`` renews every generated table
+and file of release 1.1, and ``make handoff`` those of release 1.0.
 
 .. table:: Macro summary
 
@@ -31,17 +35,46 @@ file from the final layout.
    Clocks, func mode     clk_core 127.5 MHz, clk_cfg 63.75 MHz, edges aligned
    Clocks, shift mode    both 25 MHz
    Signal pins           436 (section 4)
-   Power, workload       203.4 mW, func mode, typical corner (section 6)
-   Sign-off              SIGNOFF PASS on the layout of run R8, release 1.0
+   Power, workload       203.5 mW, func mode, typical corner (section 6)
+   Sign-off              SIGNOFF PASS on the ECO layout, release 1.1
    ====================  ==========================================================
+
+1.1 Changes from release 1.0
+----------------------------
+
+Release 1.1 was made as a functional ECO on the routed layout of release
+1.0. The table below lists what changed for the chip.
+
+.. table:: Release 1.1 against release 1.0
+
+   ==========================  ==============================================================
+   Item                        Release 1.1
+   ==========================  ==============================================================
+   Registers                   STATUS[11] FILLED (W1C) and IRQ_ENABLE[3] FILLED; every other
+                               register, command and answer as before
+   irq                         High while any of STATUS[11:8] is set with its IRQ_ENABLE bit
+   Pins, abstract, pin table   Unchanged
+   Layout                      1,148 cells added and 256 removed, in the base layers and on
+                               Metal1 to Metal5; supply straps, TopMetal1 and TopMetal2
+                               unchanged
+   Timing views, constraints   New files: the slack and the reference pins of the port
+                               budgets changed (section 3)
+   Scan                        Three new scan flops in chains 2 and 3; longest chain 642
+   ==========================  ==============================================================
+
+The macro carries no spare cells, so every functional ECO places new cells,
+as this one did, and changes the base layers. The chip must plan any later
+fix of this macro as an all-layer change, never as a metal-only one.
 
 2. Hand-off package
 ===================
 
-``make handoff`` writes the package to ``build/handoff/`` from the final
-layout and the sign-off extraction of it. ``make signoff`` builds it ahead
-of its whole run, whose rebuilt check then compares the committed views
-with it. The files are listed below.
+``make eco-handoff ECO_PATCH=eco/filled.patch`` writes the package of
+release 1.1 to ``build/eco/filled/handoff/`` from the ECO layout and a
+sign-off extraction of it, and ``make handoff`` that of release 1.0 to
+``build/handoff/``. ``make signoff`` builds each ahead of its level's whole
+run, whose rebuilt check then compares the committed views with it. The
+files, the same for both releases, are listed below.
 
 .. table:: Package files
 
@@ -64,8 +97,10 @@ with it. The files are listed below.
 MODE is ``func`` or ``shift`` and CORNER is ``slow`` or ``fast``. The
 manifest gives the commit that the package was built from and whether the
 work tree was clean. The abstract, the constraints, the timing views, the
-path report, the pin table and the manifest are also committed in
-``views/`` (``make views`` copies them there). Each of them but the CSV
+path report, the pin table and the manifest are also committed, those of
+release 1.1 in ``views/filled/`` (``make eco-views``) and those of release
+1.0 in ``views/`` (``make views``). The pins, the abstract and the pin table
+are the same in both, and the timing views and constraints differ. Each of them but the CSV
 file starts with a line saying that ``make handoff`` generated it. The GDS, the netlist and the
 parasitics are not committed, and the manifest holds their checksums.
 
@@ -106,17 +141,19 @@ therefore writes each mode's constraints once for each corner, with that
 pin written into plain ``set_input_delay`` and ``set_output_delay`` lines
 as ``-reference_pin``, the port groups written out in every line and
 ``set_propagated_clock`` set, as the procedure sets it. The reference pins
-of run R8 are listed below.
+of release 1.1 are listed below. The ECO moved the mean arrivals by a few
+picoseconds, so they differ from those of release 1.0 (in its package), and
+a chip that moves to release 1.1 must take the new files.
 
-.. table:: Reference pins, run R8
+.. table:: Reference pins, release 1.1
 
    ========  ======  ============================================================
    Clock     Corner  Reference pin
    ========  ======  ============================================================
-   clk_core  slow    u_engine.u_phase_estimator.phases[120]$_DFFE_PN0P_/CLK
-   clk_cfg   slow    u_register_file.s_axi_rdata[17]$_DFFE_PN0P_/CLK
-   clk_core  fast    u_engine.g_group[1].u_group.gen_lane[6].u_lane.minus_i[3]$_DFF_P_/CLK
-   clk_cfg   fast    u_register_file.ambiguity[59][19]$_DFFE_PN0P_/CLK
+   clk_core  slow    u_engine.u_peak_finder.best_bin[1]$_DFFE_PN0P_/CLK
+   clk_cfg   slow    u_register_file.ambiguity[25][25]$_DFFE_PN0P_/CLK
+   clk_core  fast    u_engine.u_bearing_fitter.projection[0][17]$_DFFE_PP_/CLK
+   clk_cfg   fast    u_register_file.ambiguity[35][23]$_DFFE_PN0P_/CLK
    ========  ======  ============================================================
 
 Each file is read back in a fresh timing session with the routed netlist,
@@ -125,15 +162,15 @@ hold slack must equal those of the original constraints with the procedure
 in the same session setup, to the femtosecond. ``make handoff`` fails
 otherwise. The figures below equal those of the sign-off run.
 
-.. table:: Read-back of the constraints, run R8
+.. table:: Read-back of the constraints, release 1.1
 
    =====  ======  ===============  ===============  ==============  ==============
    Mode   Corner  Setup, original  Setup, package   Hold, original  Hold, package
    =====  ======  ===============  ===============  ==============  ==============
-   func   slow    0.520502         0.520502         0.264867        0.264867
-   func   fast    2.574001         2.574001         0.059366        0.059366
-   shift  slow    11.342119        11.342119        0.264865        0.264865
-   shift  fast    16.544443        16.544443        0.072092        0.072092
+   func   slow    0.506059         0.506059         0.264792        0.264792
+   func   fast    2.569885         2.569885         0.059510        0.059510
+   shift  slow    11.170179        11.170179        0.264790        0.264790
+   shift  fast    16.519155        16.519155        0.073495        0.073495
    =====  ======  ===============  ===============  ==============  ==============
 
 3.2 Timing views
@@ -234,8 +271,8 @@ the macro is held to 3% of the supply per rail (36 mV), and the sign-off IR
 check measured 0.77 mV (0.064%) fed at every TopMetal1 strap. The chip's own
 drop adds to this.
 
-The power below is the sign-off command's power check in its first whole
-run on the layout of run R8, with the activity of the testbench's workload
+The power below is the sign-off command's power check in the whole run of
+release 1.1 (0.1 mW above release 1.0), with the activity of the testbench's workload
 test (five searches, 1.58 ms), in func mode at the typical corner (1.20 V,
 25 C). The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -245,11 +282,11 @@ power is left out.
    ==========================  ===========
    Part                        Power (mW)
    ==========================  ===========
-   Internal                    157.9
-   Switching                   45.4
+   Internal                    158.0
+   Switching                   45.5
    Leakage                     0.04
-   Total                       203.4
-   Of it, clock network        32.1
+   Total                       203.5
+   Of it, clock network        32.2
    Of it, registers            85.2
    Of it, logic                30.1
    Of it, SRAMs                56.0
@@ -264,21 +301,21 @@ mode. The macro times them as synchronous clocks with one clk_core period
 on every path between them.
 
 The chip balances its clock tree against the insertion delays below, which
-``make clock-check`` measured on the routed layout of run R8 with the
+``make eco-clock-check`` measured on the layout of release 1.1 with the
 sign-off extraction. Earliest and latest are the late arrivals at the
 register and SRAM clock pins. The port budgets count from the register
 clock pin nearest the mean arrival (section 3.1). Shift mode gives the same
 figures.
 
-.. table:: Clock insertion delay, run R8
+.. table:: Clock insertion delay, release 1.1
 
    ========  ======  =====  =============  ===========  =========
    Clock     Corner  Pins   Earliest (ns)  Latest (ns)  Skew (ns)
    ========  ======  =====  =============  ===========  =========
-   clk_core  slow    17976  1.753          2.145        0.392
-   clk_cfg   slow    2562   2.024          2.126        0.102
-   clk_core  fast    17976  0.829          0.998        0.169
-   clk_cfg   fast    2562   0.901          0.992        0.091
+   clk_core  slow    17976  1.753          2.162        0.410
+   clk_cfg   slow    2565   2.031          2.148        0.117
+   clk_core  fast    17976  0.829          1.005        0.176
+   clk_cfg   fast    2565   0.908          1.000        0.092
    ========  ======  =====  =============  ===========  =========
 
 8. Resets
@@ -309,17 +346,19 @@ Scan is full scan in 32 chains, chain n from scan_in[n] to scan_out[n]. In
 test mode every clock gate is open and the resets come from the ports, and
 scan_en at 1 shifts. Both clocks run at 25 MHz in shift mode with aligned
 rising edges, and a chain shifts on the clock of its registers. The chains
-of run R8 (``reports/scan_chains.rpt`` of its build) are listed below.
+of release 1.1 (``reports/scan_chains.rpt`` of the ECO's build) are listed
+below. The ECO stitched its three new registers into chains 2 and 3, which
+had the room, so the longest chain is as long as in release 1.0.
 
-.. table:: Scan chains, run R8
+.. table:: Scan chains, release 1.1
 
    ======  ========  ========  ======  ========  ========
    Chain   Clock     Flops     Chain   Clock     Flops
    ======  ========  ========  ======  ========  ========
    0       clk_cfg   641       16      clk_core  641
    1       clk_cfg   640       17      clk_core  642
-   2       clk_cfg   641       18      clk_core  642
-   3       clk_cfg   640       19      clk_core  641
+   2       clk_cfg   642       18      clk_core  642
+   3       clk_cfg   642       19      clk_core  641
    4       clk_core  642       20      clk_core  642
    5       clk_core  641       21      clk_core  642
    6       clk_core  642       22      clk_core  641
@@ -349,6 +388,14 @@ and PROJ = round(16384 x pinv(B)). The direction cosines d_0 and d_1 then read
 to a turn. The ambiguity vectors list the integer turns that each difference
 may have wrapped by, for the directions that the array can see.
 
+From release 1.1 the driver can wait for capture to fill instead of polling
+STATUS.FULL (*sarabande-df interface*, section 4.2). It issues FREEZE if
+capture is not frozen, clears FILLED by writing one to STATUS[11], issues
+RESUME and waits for irq with IRQ_ENABLE[3] set, then issues FREEZE and
+START. A fill that completes while the register file is in reset sets no
+FILLED, so after either reset the driver reads FULL before it waits. Release
+1.0 reads IRQ_ENABLE[3] as zero, which lets software tell the releases apart.
+
 11. Left out and unmet
 ======================
 
@@ -364,12 +411,13 @@ The package does not cover the items below.
    workload power. There is no view at the typical corner.
 4. The electromigration check uses the technology LEF's DC limits at
    105 C without derating to the slow corner's 125 C, for which the PDK
-   gives no figure; the worst ratio leaves room for a derating to 0.185 of
-   the limits (*sarabande-df design specification*, section 6.2). The
+   gives no figure; the worst ratio (0.1845 in release 1.1) leaves room for
+   a derating to 0.185 of the limits (*sarabande-df design specification*, section 6.2). The
    TopMetal1 straps are rated between feeds at the assumed TopMetal2 pitch,
    from via currents of an IR analysis that fed every strap along its
    length, and a TopMetal2 pitch over 150 um is not covered.
 5. The whole sign-off runs leave the DRC deck's extra rules out, as the
    command's release run does for a block of this size. They were run on
-   the final layout on their own (862 rules with the main ones, 0 markers,
-   2 hours 35 minutes).
+   the layout of release 1.0 on their own (862 rules with the main ones, 0
+   markers, 2 hours 35 minutes), but not to the end on that of release 1.1,
+   whose 1,148 new cells and rerouted nets they have not seen.

@@ -1,6 +1,144 @@
 ==========================================
-sarabande-df release 1.0
+sarabande-df releases
 ==========================================
+
+Release 1.1 is the current release of the flat macro ``sarabande_df``. It is
+release 1.0 with one functional change, STATUS[11] FILLED and IRQ_ENABLE[3],
+made as an ECO on the routed layout of release 1.0. Release 1.0 stays
+buildable from the same commit: ``make gds`` rebuilds its routed DEF byte
+for byte, and ``make eco-functional ECO_PATCH=eco/filled.patch`` builds
+release 1.1 from it.
+
+1. Release 1.1
+==============
+
+Release 1.1 is the layout of run R8 with the FILLED ECO (row E1 of the run
+table), at commit 3d97ada and later commits that change documents only. The
+sign-off command's release run of the ECO level on a clean clone of commit
+3d97ada ended with **SIGNOFF PASS**: 31 checks passed, the record's 16 items
+equal, and lock, levels and faults not applicable (*Sign-off of release
+1.1*). The project's own checks passed on the same layout.
+
+1.1 Contents
+------------
+
+Release 1.1 holds everything of release 1.0 (section 2.1) and the items
+below.
+
+.. table:: Release 1.1 additions
+
+   ======================  ==================================================================
+   Item                    Where
+   ======================  ==================================================================
+   Change                  eco/filled.patch: RTL (register file), model, bench run filled,
+                           model checks, existing runs following release 1.1
+   Specification           doc/interface.rst (marked release 1.1), doc/design_review.rst
+                           rows E1 to E18
+   ECO procedure           doc/eco.rst, flow/functional_eco.tcl, flow/eco_edits.tcl,
+                           flow/eco_gates.py, flow/eco_compare.py, flow/eco_netlist.tcl
+   Sign-off                signoff/sarabande_df_filled.toml, runs/signoff.csv rows
+                           sarabande_df-filled, runs/signoff-filled.rst
+   Record                  runs/eco-filled.rst, runs/eco-filled.png
+   Hand-off views          views/filled/ (built by make eco-handoff)
+   Integration notes       doc/integration.rst, for release 1.1
+   ======================  ==================================================================
+
+1.2 Figures
+-----------
+
+The figures below come from the ECO level's whole run with --record and its
+project checks (*Sign-off of release 1.1*), unless the source says
+otherwise.
+
+.. table:: Targets and release 1.1 figures
+
+   ======================================  =====================  ========================================  ==========================
+   Target                                  Limit                  Measured                                  Source
+   ======================================  =====================  ========================================  ==========================
+   Start to last result word               40,000 cycles          39,361 cycles                             bench workload run
+   Results bit-exact against the model     all runs               12 of 12 runs on RTL and both netlists    bench, gatesim
+   Setup, func, slow corner                0 ns                   +0.506 ns                                 slack
+   Setup, shift, slow corner               0 ns                   +11.170 ns                                slack
+   Hold, func, fast corner                 0 ns                   +0.0595 ns                                slack
+   Hold, shift, fast corner                0 ns                   +0.0735 ns                                slack
+   Slew, capacitance, fanout               Liberty's limits       19 of 19 items met                        electrical
+   Clock skew, clk_core, slow              0.6 ns                 0.410 ns                                  make eco-clock-check
+   Insertion delay, clk_core, slow         3.0 ns                 2.162 ns                                  make eco-clock-check
+   Cells added, removed, moved             1%, 1%, 0              1,148, 256, 0 of 153,123                  frozen, goals
+   Nets rerouted                           3%                     3,636 of 153,995                          frozen, goals
+   Setup against release 1.0               within 0.157 ns        0.015 ns lower                            goals
+   Die                                     2.5:1, 5,702,000 um2   3,775.60 x 1,510.18 um, 5,701,836 um2     goals, frozen
+   IR drop                                 3% per rail            0.064% (0.77 mV)                          ir
+   Electromigration                        LEF DC limits          0.1845 of the limit (Metal1)              make eco-em-check
+   LVS                                     clean                  278,482 instances, 0 faults               lvs
+   DRC, main rules                         no marker              590 rules, 0 markers                      drc
+   Routing and antennas                    no violation           0 and 0                                   routing, antenna
+   Mutants, all and control                26 of 30, 14 of 20     29 of 30, 18 of 20                        mutants
+   Coverage, lines and branches            90%                    99.2%, 98.7%                              coverage
+   Workload power, func, typical           -                      203.5 mW                                  power
+   ======================================  =====================  ========================================  ==========================
+
+1.3 Skipped, waived and unmet
+-----------------------------
+
+Nothing is waived and signoff/pending is empty. The items of release 1.0
+(section 2.3) still hold, but for item 7, since the ECO procedure has now
+run on a real change. The items below are new.
+
+1. The ECO's sign-off compares the layout with the ECO netlist, not with a
+   resynthesis of the patched RTL, whose rebuilt multiplier left 22
+   registers undecided. The ECO netlist and the routed netlist are each
+   proved equal to the patched RTL, and the rtl check passed.
+2. 23 compare points that the checker left open were taken as unchanged on
+   random patterns; the routed proof decided them.
+3. The ECO copied 839 gates and added 495 repair cells for a change of a few
+   gates, since frozen nets are reused only where their structure matches.
+4. Review rows E2, E6, E7, E11, E13 and E14 have no bench run for the FILLED
+   bit, and the bench's irq monitor takes a rise while IRQ_ENABLE[3] is set
+   as caused.
+5. The kit's extra DRC rules have not been run to the end on the release
+   1.1 layout. ``make eco-drc-extra`` was stopped after 1 hour 46 minutes,
+   before they finished (its three main-rule tables had no marker), to free
+   memory for the release run, after the kernel's out-of-memory killer had
+   ended a first release run that shared the machine with CI and this run.
+   The whole runs' 590 main rules found no marker.
+
+1.4 Manifest
+------------
+
+The package of release 1.1 carries the checksums below
+(``views/filled/sarabande_df_manifest.txt``), from ``make eco-handoff`` in a
+clean clone of commit 946832a. Later commits changed no input of the layout
+or the package. The GDS and SPEF checksums change with the dates in their
+headers from build to build.
+
+.. code-block:: text
+
+   Commit      946832a4e271a3bb1eccb7899c43bf2c47720973 (clean work tree)
+   Layout      build/eco/filled/layout/final.odb
+   Parasitics  build/eco/filled/signoff/extraction/parasitics
+   
+   File                               Bytes  SHA-256
+   ---------------------------  -----------  ----------------------------------------------------------------
+   sarabande_df.gds               181449242  b9d2db2f001cfba66f98b176f6797bc8516263c601cf436808ab698f972fb329
+   sarabande_df.lef                  298142  29b7362e372a3001a6f5eabe28480b085abef461bd548b96458f57bf1adc7c5b
+   sarabande_df.v                  22311476  071fa643cc6e1a8c0a4ed660729e89172961227ee5a36ed592254cffc0a15361
+   sarabande_df_fast.spef         181848253  d9409f2be5fa274c533ac76de11ac9973e9f0fbbc9c124fd4ec4be2b32e7ddf5
+   sarabande_df_func_fast.lib       1424089  c90abfbc871b72c84ea1f71b33dea44ec0964f979151f30ca4b5968623e8d2c1
+   sarabande_df_func_fast.sdc          5831  5c84fb1e36181a7c4f548f7c3aa2578bea280941ea3201bd9ec21fb8d6c42875
+   sarabande_df_func_slow.lib       1426279  1ad789bbcd084463b4506451de51d220f736949e69329a28e38e961d8b511463
+   sarabande_df_func_slow.sdc          5761  13b6bff126b8e7243ba5b38c32c8ebb79ceca1e02e64f2f0f781a8edacfa8770
+   sarabande_df_paths.rpt              3407  43c16d0261b780feaab31b128b1a69267ceb06e7b695fef9f9893b3d5739c0f7
+   sarabande_df_pins.csv              24247  a74b57d6abe1109b455465e1efaa9d471d852f42936fd6bd0a7bbad1f60de5e6
+   sarabande_df_sdc_check.rpt           801  54ef03eb1be070fe3756d7da97dfe1b23af9a91fd74cf2fc74a186f637346235
+   sarabande_df_shift_fast.lib       341808  839aabb9a59c024a8e2f4ff44fdc37a8bf3d44fa91bb7150d588a821864a8039
+   sarabande_df_shift_fast.sdc         5423  71310c2457ea3e2840383d22c7088c85ba9e6c910d188ab6d9bd69a96448f5e9
+   sarabande_df_shift_slow.lib       339774  bb26e93d8509280b7f90de0f831593ecfcc9cd06512f59a2e99548d39ff61fec
+   sarabande_df_shift_slow.sdc         5367  001d35d20703b919b69ba22e0c5c1bfbd9530ac4d4f2734dd1c64782c416633c
+   sarabande_df_slow.spef         181848253  a15c99a1170c51230dc7a2c972cd544b5be30b8059b648d8077bfb0ab359b2c7
+
+2. Release 1.0
+==============
 
 Release 1.0 is the signed-off flat macro ``sarabande_df`` of commit
 79a5410, with the RTL frozen at commit c6d8876 and the layout of run R8
@@ -8,8 +146,8 @@ of the run table. The sign-off command's release run on a clean clone of
 that commit ended with **SIGNOFF PASS** (*Release run on the layout of run
 R8*).
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release holds the design, its verification and its implementation, as
 the repository keeps them at that commit. The hand-off package is built by
@@ -35,8 +173,8 @@ the repository keeps them at that commit. The hand-off package is built by
    Sign-off                signoff/, runs/
    ======================  ==================================================================
 
-2. Figures
-==========
+2.2 Figures
+-----------
 
 The figures below come from the sign-off command's whole runs on the
 layout of run R8 (*Release run on the layout of run R8*), unless the source
@@ -70,8 +208,8 @@ compared with.
    Workload power, func, typical           -                      203.4 mW                                  power
    ======================================  =====================  ========================================  ==========================
 
-3. Skipped, waived and unmet
-============================
+2.3 Skipped, waived and unmet
+-----------------------------
 
 Nothing is waived and signoff/pending is empty. The items below are left
 out or were not met, each with its reason.
@@ -112,8 +250,8 @@ out or were not met, each with its reason.
    delay; the builder's own upper levels are the trunk, and the record gives
    the comparison (``runs/clock-structure.rst``).
 
-4. Manifest
-===========
+2.4 Manifest
+------------
 
 The package of the release carries the checksums below
 (``sarabande_df_manifest.txt``). It was built by ``make handoff`` in the

@@ -127,3 +127,34 @@ corner rose from 0.102 to 0.117 ns and its latest arrival from 2.126 to
 2.148 ns. clk_core's tree has no new cell or sink, and reads 0.410 ns of
 skew and 2.162 ns of insertion on the new extraction, against 0.392 and
 2.145 ns in release 1.0. All are within the limits of 0.6 and 3.0 ns.
+
+3. Release run
+==============
+
+``signoff run signoff/sarabande_df_filled.toml --release`` ran in a clean
+clone of commit 3d97ada, with ``build`` a fresh link. The clone had built
+release 1.0's layout with ``make gds`` (routed DEF SHA-256 62e6044c..., equal
+to the release), the ECO with ``make eco-functional`` (DEF e9b1e4ec..., equal
+to the working build's) and the package with ``make eco-handoff``, whose
+views equal the committed ones in ``views/filled/``. The run took 38 minutes
+35 seconds on 8 cores:
+
+.. code-block:: text
+
+   PASS  rebuilt, design, size, bench, placement, structure, grid, antenna,
+         crossings, equiv, parasitics, electrical, slack, corners, macros,
+         frozen, coverage, exceptions, constrained, clocks, sdc, power, lvs,
+         drc, routing, rtl, ir, gatesim, mutants, goals
+   PASS  record       16 of 16 items passed, 0 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   levels, faults
+   SIGNOFF PASS sarabande_df-filled: 31 passed; not applicable: lock, levels, faults
+
+The lock had nothing to compare in the clone, which stands outside the
+folder that holds the locked limits; ``signoff lock`` in the working
+repository passed. A first release run was ended after 17 minutes by the
+kernel's out-of-memory killer, while CI and the extra DRC rules ran beside
+it. The extra rules (``make eco-drc-extra``) were then stopped after 1 hour
+46 minutes, before they had finished, to leave the memory to the release
+run; their three main-rule tables had no marker, and the extra rules have
+not been run to the end on this layout.

@@ -10,38 +10,53 @@ result words. The host programs it over AXI4-Lite.
 
 ![Routed layout, run R8](runs/routed.png)
 
-This is **release 1.0**, commit 79a5410. The routed layout of run R8
-(flow of commit 1f220f6, RTL frozen at commit c6d8876) is signed off: the
-sign-off command's release run on a clean clone ended with **SIGNOFF
-PASS** (`runs/release-r8.rst`), and the project's own checks passed on the
-same layout. The release notes are `doc/release.rst`.
+This is **release 1.1**: the routed layout of release 1.0 (run R8) with the
+functional ECO FILLED (`eco/filled.patch`), which adds STATUS[11] FILLED and
+IRQ_ENABLE[3] so that the driver can wait for capture to fill by interrupt
+(*sarabande-df interface*, section 4.2). The ECO was carried into the
+routed database by `make eco-functional ECO_PATCH=eco/filled.patch` with the
+frozen RTL, testbench and flow untouched, and its level `sarabande_df-filled`
+is signed off: the sign-off command's release run of that level
+(`signoff run signoff/sarabande_df_filled.toml --release`) on a clean clone
+of commit 3d97ada ended with **SIGNOFF PASS** (31 passed, record 16 of 16
+equal), and the project's checks passed on the same layout. The ECO's record is
+`runs/eco-filled.rst`, its sign-off `runs/signoff-filled.rst`, and the
+release notes are `doc/release.rst`.
+
+Release 1.0 (commit 79a5410, layout of run R8) stays named and buildable:
+`make gds` on this commit rebuilds its routed DEF byte for byte
+(`runs/release-1.0.sha256`, which CI checks), and `make signoff` signs off
+both levels.
+
+![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
 ## Targets and results
 
-The figures come from the sign-off command's whole runs on the layout of
-run R8 (`runs/release-r8.rst`, record in `runs/signoff.csv`), unless the
-source says otherwise.
+The figures come from the sign-off command's whole run with `--record` on
+the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
+in `runs/signoff.csv`) and the project's checks on it, unless the source
+says otherwise. Release 1.0's figures are in `runs/release-r8.rst`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Start to last result word | 40,000 cycles | 39,361 cycles | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 11 of 11 runs pass on RTL, 11 on both netlists | sign-off bench and gatesim |
-| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | met, +0.521 ns (func), +11.342 ns (shift) | sign-off slack |
-| Hold | 0 ns, all corners | met, +0.059 ns | sign-off slack |
-| Slew, capacitance, fanout | Liberty's limits | met, 19 of 19 | sign-off electrical |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.392 ns, 2.145 ns (clk_core, slow corner) | make clock-check on the sign-off extraction |
-| Cells | about 104,000 | 122,372 synthesised (121,372 by unit) at GROUPS = 4, 153,123 placed | sign-off size and placement; the specification, section 4.7 |
-| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | floorplan check; sign-off goals |
-| Starting utilisation | 63% | 62.68% of the core | floorplan report |
-| Routing | no violation | 0 router violations, 0 antenna violations | route check; sign-off routing and antenna |
-| IR drop | 3% per rail | 0.064% (0.77 mV), fed at every TopMetal1 strap | sign-off ir |
-| Electromigration | technology LEF DC limits | worst 0.185 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | make em-check |
-| LVS | clean | clean, 278,235 instances compared | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; with the extra rules, 862 rules and 0 markers in a run of their own | sign-off drc; make drc-extra |
-| Routed netlist against RTL | equal | proved equal (scan_en, test_mode at 0) | make equivalence-routed |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 in the release run; 29 of 30, 18 of 20 with the crossing check added after it | sign-off mutants; CI at commit bac701e |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | sign-off coverage |
-| Workload power | - | 203.4 mW (func, typical corner) | sign-off power |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | bench workload run (`FIGURE bearing_cycles`) |
+| Results bit-exact against the model | all runs | 12 of 12 runs on RTL and on both netlists | 11 of 11 | sign-off bench and gatesim |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | sign-off slack |
+| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | sign-off slack |
+| Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | sign-off electrical |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | make eco-clock-check on the sign-off extraction |
+| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | sign-off size and placement |
+| ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | sign-off frozen and goals |
+| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | sign-off goals and frozen |
+| Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
+| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | make eco-em-check |
+| LVS | clean | clean, 278,482 instances | 278,235 | sign-off lvs |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; the extra rules not run to the end on this layout (see below) | 0; 862 rules, 0 markers | sign-off drc; make eco-drc-extra |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | make eco-functional |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | sign-off coverage |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | sign-off power |
 
 ## Status
 
@@ -51,13 +66,20 @@ outline, power grid, scan in 32 chains with its shift simulation, the
 four-state and structural reset checks, placement, the planned clock
 structure, routing without violations, the timing ECO stage, GDS,
 equivalence of the synthesised and routed netlists with the RTL, the
-electromigration check, the functional ECO procedure and the hand-off
-package (`make handoff`, `doc/integration.rst`). `signoff/pending` is
-empty.
+electromigration check, the hand-off package (`make handoff`,
+`doc/integration.rst`), and the functional ECO procedure, which has now
+carried the FILLED change into the released layout (`doc/eco.rst`) with its
+own sign-off configuration (`signoff/sarabande_df_filled.toml`), checks and
+package (`make eco-handoff`, `views/filled/`). `signoff/pending` is empty.
 
 The RTL changed after its first freeze (commit d5796ad) for review cases S5
 and S6 and for a finding of the layout, and is frozen at commit c6d8876 (the
 specification, section 8). The outline is fixed in the flow's settings.
+Release 1.1 changes the design only through `eco/filled.patch`, which make
+applies to a copy; its specification is in the interface document (marked
+release 1.1), its review rows are E1 to E18 in `doc/design_review.rst`, and
+the model, the bench run `filled` and the changed checks of existing runs
+are part of the patch.
 
 Left out or unmet, with the reason:
 
@@ -66,6 +88,10 @@ Left out or unmet, with the reason:
   over 10,000 cells. `make drc-extra` runs them alone: on the layout of run
   R3 they passed with no marker in 2 hours 33 minutes (862 rules), and on
   the final layout of run R8 in 2 hours 35 minutes, again with no marker (`runs/drc-extra.rst`).
+  On the release 1.1 layout `make eco-drc-extra` was stopped after 1 hour 46
+  minutes, before its extra rules had finished (its three main-rule tables
+  had no marker), to free memory for the release run; the extra rules have
+  not been run to the end on release 1.1.
 - Mutant survivors. Survivor 107 (group 3's total enable without the stall
   term) is caught by the frequency group testbench with a hand-applied
   mutant, but the mutant check builds that extra testbench on the
@@ -91,8 +117,23 @@ Left out or unmet, with the reason:
   chip's constraints must add.
 - The workload power is at the typical corner, from an activity without
   cell delays, so glitch power is left out.
-- The functional ECO procedure has been run on trial patches and on an
-  empty one, but not on a real change of the design (`doc/eco.rst`).
+- The FILLED ECO copied 839 gates for a change that a hand patch would make
+  with a few, because the comparison reuses frozen nets only where their
+  structure matches; reuse by simulated values was tried and dropped, since
+  its routed netlists could not be proved (`runs/eco-filled.rst`). Its 23
+  open compare points (a multiplier that resynthesis built anew) were taken
+  as unchanged on random patterns, and the routed proof against the patched
+  RTL then decided them.
+- The ECO's sign-off compares the layout with the ECO netlist (the frozen
+  synthesis netlist with the ECO's edits), not with the resynthesised
+  netlist: against that one the equivalence check left 22 multiplier
+  registers undecided in the first whole run, which failed on that check
+  alone. The ECO netlist and the routed netlist are each proved equal to the
+  patched RTL (`runs/signoff-filled.rst`).
+- Review rows E2, E6, E7, E11, E13 and E14 are not covered by a bench run
+  for the FILLED bit, as `doc/design_review.rst` says row by row. The
+  bench's irq monitor takes a rise of irq while IRQ_ENABLE[3] is set as
+  caused, since it does not follow when capture fills.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
@@ -117,7 +158,13 @@ floorplan, scan, clock and TopMetal2 targets, runs the scan shift, reset
 and reset-structure checks, proves the synthesised and routed netlists
 equal to the RTL, checks that an empty functional ECO changes nothing, and
 runs the early sign-off on the placed layout and the sign-off timing checks
-on the routed one.
+on the routed one. For release 1.1 it checks that the routed DEF of release
+1.0 rebuilds byte for byte, builds the FILLED ECO with its proofs, checks the
+patched model, runs the patched testbenches through the sign-off command,
+and runs the scan shift and the reset checks of the ECO. The ECO's whole
+sign-off run, its package and its clock, path and electromigration checks
+need the whole run's extraction and are left to `make signoff`, which takes
+about two hours for both levels.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -127,18 +174,22 @@ pin table and a manifest), and `make views` copies its small views into
 runs the whole sign-off, which compares the committed views with the
 package, and then the project's own checks; `make signoff
 SIGNOFF_FLAGS=--release` applies the release bars. `make drc-extra` runs
-the kit's extra DRC rules alone, and `make eco-functional
+the kit's extra DRC rules alone. `make eco-functional
 ECO_PATCH=eco/NAME.patch` carries an RTL patch into the routed layout
-(`doc/eco.rst`).
+(`doc/eco.rst`); for release 1.1, `make eco-functional eco-handoff
+ECO_PATCH=eco/filled.patch` builds its layout and package, `make eco-views`
+copies the small views into `views/filled/`, and `make eco-release` runs its
+whole sign-off and checks, as `make signoff` does after release 1.0's.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/plan.rst` | Specification: arithmetic, units, pipeline, planned size, floorplan, clocks, cycle budget, freeze |
-| `doc/interface.rst` | Ports, registers, result framing, collisions and resets |
+| `doc/interface.rst` | Ports, registers, result framing, collisions and resets; release 1.1 marked |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
 | `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off |
-| `doc/release.rst` | Release 1.0: contents, figures, open items, checksums |
+| `doc/release.rst` | Releases 1.1 and 1.0: contents, figures, open items, checksums |
 | `runs/runs.rst` | Table of runs and the records of each decision |
+| `runs/eco-filled.rst`, `runs/signoff-filled.rst` | The FILLED ECO and its sign-off |
