@@ -130,12 +130,12 @@ it.
      - minor
      - FULL rising in the last clk_cfg cycle before the engine mask sets FILLED for one cycle, so irq can pulse with no sticky bit left set
      - Stated in the table of requests that meet; DONE behaves the same in release 1.0
-     - Not covered by a run: no test places a rise at the mask edge
+     - Bench run meeting: rst_core_n swept over seven clk_core offsets before the FILLED edge, irq high for 0, 1, 2 or 3 clk_cfg cycles and the one-cycle pulse placed; the FILLED monitor of every run accepts the mask at the second or third clk_cfg edge after the fall and nothing else
    * - E3
      - minor
      - When FILLED and irq clear after rst_core_n was not given
      - Latency row added: sticky bits cleared and irq low at most 4 clk_cfg edges after the port falls
-     - Bench run filled: FILLED clear and irq low after rst_core_n; the edge count itself is not checked
+     - The FILLED monitor of every run: FILLED and its irq clear by the fourth clk_cfg edge after rst_core_n falls (bench runs filled and meeting reset the engine with FILLED set and enabled)
    * - E4
      - serious
      - What the copy does during the register file's own reset, and so whether a capture full at the end of rst_cfg_n sets FILLED, was ambiguous
@@ -150,12 +150,12 @@ it.
      - serious
      - A fill that completes while the register file is in reset never sets FILLED, so a driver that waits for irq after a reset can wait for ever
      - The interface document tells a driver to read FULL after either reset before it waits for FILLED
-     - Model check FULL rising in rst_cfg_n; no bench run fills capture during a register-file reset
+     - Model check FULL rising in rst_cfg_n; bench run fill_in_cfg_reset: 1,024 sample sets fed while rst_cfg_n is held low for 1,200 clk_core cycles, then FULL set, FILLED clear, irq low for 60 clk_cfg cycles, and the driver's sequence from a read of FULL raises irq; and a reset of minimum length ending from 6 clk_core cycles after to 14 cycles before the rise of FULL
    * - E7
      - serious
      - Both resets, and power-up where rst_cfg_n ends long after rst_core_n, were not covered: the first fill may set no FILLED
      - Section 6 states the outcome of both resets
-     - Bench run reset_both passes on the patched RTL; it has no FILLED check
+     - Bench run power_up: power-up with rst_cfg_n ending 1,100 clk_core cycles after rst_core_n while samples flow (no FILLED, FULL read, driver's sequence, one rise), then both resets at their minimum length, after which the first fill raises irq once; bench run reset_both under the FILLED monitor
    * - E8
      - minor
      - The phrase 'the first edge at which FULL is seen set after RESUME or an engine reset' contradicted the copy rule (RESUME without a freeze changes nothing, and rst_cfg_n was left out)
@@ -175,22 +175,22 @@ it.
      - minor
      - The rule that a read accepted with a write returns the written value makes no sense for STATUS
      - Reworded to the register's value after the write (sections 4.1 and 5)
-     - Bench run axi for configuration registers; not run for a STATUS clear with a read in the same cycle
+     - Bench run axi for configuration registers; bench run meeting: a clear of NOT_READY and one of FILLED, each with a STATUS read accepted in the same cycle, the read showing STATUS after the write
    * - E12
      - minor
      - A STATUS read at the edge of the rise, and 'the next read shows both', were not tied to the bus timing
      - A read whose RDATA is registered at the edge where FILLED is set shows FULL set and FILLED clear; a later one shows FILLED until cleared or reset
-     - Bench run filled: one read with FULL set and FILLED clear is allowed, the next must show FILLED
+     - The FILLED monitor of every run: each STATUS read shows FILLED as predicted before the edge that registers it; bench run filled: one read with FULL set and FILLED clear is allowed, the next must show FILLED
    * - E13
      - minor
      - An IRQ_ENABLE write at the edge of the rise
      - Defined: irq follows the new enable and the new FILLED at the same edge, as in release 1.0
-     - Bench run filled masks and unmasks FILLED; not at the exact edge of the rise
+     - Bench run meeting: IRQ_ENABLE written one clk_cfg edge before, at and after the FILLED edge, irq rising at the later of the two, and a write of zero at the edge leaving irq low
    * - E14
      - minor
      - Nothing says that an access after a command's response sees the command's effect, FILLED set by a FULL that rose with FREEZE included
      - No change; release 1.0 behaves so, since the earliest B handshake follows the edge
-     - Not covered by a run
+     - Bench run meeting: FREEZE offered over 12 clk_core cycles around the rise of FULL, the STATUS read after its answer showing FROZEN and FILLED equal to FULL, unchanged 30 clk_cfg cycles later; the engine's own take of the command is not visible at the ports
    * - E15
      - minor
      - What the copy is, and its latency from FULL, were not stated
