@@ -190,7 +190,7 @@ it.
      - minor
      - Nothing says that an access after a command's response sees the command's effect, FILLED set by a FULL that rose with FREEZE included
      - No change; release 1.0 behaves so, since the earliest B handshake follows the edge
-     - Bench run meeting: FREEZE offered over 12 clk_core cycles around the rise of FULL, the STATUS read after its answer showing FROZEN and FILLED equal to FULL, unchanged 30 clk_cfg cycles later; the engine's own take of the command is not visible at the ports
+     - Bench run meeting: FREEZE offered over 12 clk_core cycles around the rise of FULL at both alignments of FULL against clk_cfg, the STATUS read after its answer showing FROZEN and FILLED equal to FULL, unchanged 30 clk_cfg cycles later; the engine's own take of the command is not visible at the ports
    * - E15
      - minor
      - What the copy is, and its latency from FULL, were not stated
