@@ -69,4 +69,5 @@ made without a new run of the flow; its own rows in runs/signoff.csv
    drc-extra.rst                        The kit's extra DRC rules on the layouts of runs R3 and R8
    eco-filled.rst                       The FILLED ECO on R8 (E1): points, cells, nets, timing
    signoff-filled.rst                   Sign-off of release 1.1: equiv on the ECO netlist; PASS
+   eco-filled-bench.rst                 FILLED monitor in every run; runs for six review rows
    ===================================  ======================================================

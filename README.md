@@ -130,10 +130,12 @@ Left out or unmet, with the reason:
   registers undecided in the first whole run, which failed on that check
   alone. The ECO netlist and the routed netlist are each proved equal to the
   patched RTL (`runs/signoff-filled.rst`).
-- Review rows E2, E6, E7, E11, E13 and E14 are not covered by a bench run
-  for the FILLED bit, as `doc/design_review.rst` says row by row. The
-  bench's irq monitor takes a rise of irq while IRQ_ENABLE[3] is set as
-  caused, since it does not follow when capture fills.
+- The bench predicts FILLED from its ports in every run, but it does not
+  charge a rise of irq to FILLED while IRQ_ENABLE[2:0] may be set, and it
+  takes FULL's delay from the sample pins, which the interface does not
+  state (`runs/eco-filled-bench.rst`). Runs power_up, filled,
+  fill_in_cfg_reset and meeting share the twelfth entry of the run list,
+  since the sign-off takes twelve runs at most.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
