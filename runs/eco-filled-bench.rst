@@ -159,9 +159,9 @@ monitor now compares FULL, and run meeting offers FREEZE at both alignments.
 The bench was run through the sign-off command on 2026-12-26, after
 ``make build/eco/filled/design.json ECO_PATCH=eco/filled.patch``::
 
-    signoff run signoff/sarabande_df_filled.toml --only design,bench --out build/so-bench-5 -j 4
+    signoff run signoff/sarabande_df_filled.toml --only design,bench --out build/so-bench-6 -j 4
     PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        16 of 16 items passed, 37 s
+    PASS  bench        16 of 16 items passed, 41 s
 
 All twelve entries of the run list ended in BENCH PASS, the chained entry
 included, and the model check of the patched copy passed 21 of 21.
@@ -174,11 +174,12 @@ included, and the model check of the patched copy passed 21 of 21.
    Entries in the run list      12           12
    Runs                         12           15
    Bench items passed           16 of 16     16 of 16
-   Bench simulation time (s)    21.6         34.7
+   Bench simulation time (s)    21.6         37.2
    ===========================  ===========  ==========
 
 The sign-off asks that all runs stay under 40 s together, which leaves
-5.3 s.
+2.8 s. The same bench took 34.7 s in the run before (build/so-bench-5) on
+the shared machine, so the margin is within the spread between runs.
 
 5. Left open
 ============
