@@ -50,6 +50,14 @@ $(STAMPS)/%.sha256: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Rules that read a script or constraint file directly depend on its own stamp
+stamp = $(patsubst %,$(STAMPS)/source/%.sha256,$(1))
+
+$(STAMPS)/source/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -59,7 +67,7 @@ synth: $(NETLIST) $(BUILD)/units/units.rpt
 $(NETLIST): $(STAMPS)/synth.sha256
 	$(call run_synthesis,$(BUILD)/synth,0)
 
-$(BUILD)/units/units.rpt: $(STAMPS)/synth.sha256 tools/unit_counts.py
+$(BUILD)/units/units.rpt: $(STAMPS)/synth.sha256 $(call stamp,tools/unit_counts.py)
 	$(call run_synthesis,$(BUILD)/units,1)
 	python3 tools/unit_counts.py $(BUILD)/units/cells_by_module.rpt > $@
 	cat $@
@@ -114,7 +122,7 @@ LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 # The ECO stage writes the final database and DEF beside its own
 $(LAYOUT)/final.def: $(LAYOUT)/eco.odb ;
 
-$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/write_gds.py
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def $(call stamp,flow/write_gds.py)
 	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--cells $(gds)) --map $(PLATFORM)/sg13g2.map
 
@@ -136,19 +144,19 @@ route-check: $(LAYOUT)/eco.odb
 
 timing: $(BUILD)/reports/timing_func.rpt $(BUILD)/reports/timing_shift.rpt
 
-$(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb sdc/%.sdc flow/timing.tcl
+$(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb $(call stamp,sdc/%.sdc flow/timing.tcl)
 	@echo "=== $* timing"
 	@$(call run_timing,$*,$(BUILD))
 
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png $(BUILD)/reports/routed.png
 
-$(BUILD)/reports/routed.png: $(LAYOUT)/eco.odb flow/picture.tcl
+$(BUILD)/reports/routed.png: $(LAYOUT)/eco.odb $(call stamp,flow/picture.tcl)
 	$(call run_picture,$(LAYOUT)/final.def,$@,false)
 
-$(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb flow/picture.tcl
+$(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb $(call stamp,flow/picture.tcl)
 	$(call run_picture,$(LAYOUT)/detail_place.def,$@,false)
 
-$(BUILD)/reports/floorplan.png: $(LAYOUT)/grid.odb flow/picture.tcl
+$(BUILD)/reports/floorplan.png: $(LAYOUT)/grid.odb $(call stamp,flow/picture.tcl)
 	$(call run_picture,$(LAYOUT)/grid.def,$@,true)
 
 check-floorplan: $(LAYOUT)/detail_place.odb
@@ -168,7 +176,7 @@ SCAN_STAGE   ?= detail_place
 SCAN_NETLIST ?= $(BUILD)/scan/$(SCAN_STAGE).v
 RESET_RTL    ?= $(RTL_FILES)
 
-$(BUILD)/scan/$(SCAN_STAGE).v: $(LAYOUT)/$(SCAN_STAGE).odb flow/write_netlist.tcl
+$(BUILD)/scan/$(SCAN_STAGE).v: $(LAYOUT)/$(SCAN_STAGE).odb $(call stamp,flow/write_netlist.tcl)
 	$(call write_netlist,$(BUILD),$(SCAN_STAGE),$@)
 
 $(BUILD)/scan/chain_lengths.hex: $(LAYOUT)/scan_stitch.odb
@@ -214,7 +222,7 @@ tm2-check: $(TM2_LAYOUT)
 # Equivalence of the routed netlist
 # ============================================================================
 
-$(BUILD)/routed/eco.v: $(LAYOUT)/eco.odb flow/write_netlist.tcl
+$(BUILD)/routed/eco.v: $(LAYOUT)/eco.odb $(call stamp,flow/write_netlist.tcl)
 	$(call write_netlist,$(BUILD),eco,$@)
 
 equivalence-routed: $(BUILD)/routed/eco.v
@@ -348,12 +356,12 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
 	    $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 $(ECO_NETLIST): private RTL_FILES := $(ECO_RTL)
-$(ECO_NETLIST): $(ECO_DIR)/design.json sdc/func.sdc tools/synth.tcl
+$(ECO_NETLIST): $(ECO_DIR)/design.json $(call stamp,sdc/func.sdc tools/synth.tcl)
 	$(call run_synthesis,$(ECO_DIR)/synth,0)
 
 # The routed netlist lets the comparison find the nets that repair and the
 # clock trees split and the gates that repair took apart
-$(BUILD)/routed/final.v: $(LAYOUT)/final.odb flow/write_netlist.tcl
+$(BUILD)/routed/final.v: $(LAYOUT)/final.odb $(call stamp,flow/write_netlist.tcl)
 	$(call write_netlist,$(BUILD),final,$@)
 
 # The comparison walks sets of names, so its hash seed is fixed to make the
@@ -365,17 +373,17 @@ $(BUILD)/routed/final.v: $(LAYOUT)/final.odb flow/write_netlist.tcl
 # by the registers that they drive, and a frozen gate without a partner is
 # turned into multiplexers in a copy of the frozen netlist, so that only the
 # change itself differs. The layout keeps its gates.
-$(ECO_DIR)/gates/new.v: $(NETLIST) $(ECO_NETLIST) flow/eco_gates.py
+$(ECO_DIR)/gates/new.v: $(NETLIST) $(ECO_NETLIST) $(call stamp,flow/eco_gates.py)
 	@mkdir -p $(@D)
 	python3 flow/eco_gates.py --frozen $(NETLIST) --new $(ECO_NETLIST) --frozen-out $(@D)/frozen.v \
 	    --points-out $(@D)/frozen_points.v --new-out $@ --report $(@D)/gates.rpt
 
 $(ECO_DIR)/gates/frozen.v $(ECO_DIR)/gates/frozen_points.v: $(ECO_DIR)/gates/new.v ;
 
-$(ECO_DIR)/points/report.json: $(ECO_DIR)/gates/frozen_points.v $(ECO_DIR)/gates/new.v $(ECO_POINTS_JOB)
+$(ECO_DIR)/points/report.json: $(ECO_DIR)/gates/frozen_points.v $(ECO_DIR)/gates/new.v $(call stamp,$(ECO_POINTS_JOB))
 	$(call run_eco_points,$(ECO_DIR),$(ECO_DIR)/gates/frozen_points.v,$(ECO_DIR)/gates/new.v)
 
-$(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v flow/eco_compare.py
+$(ECO_DIR)/changes.txt: $(ECO_DIR)/points/report.json $(BUILD)/routed/final.v $(call stamp,flow/eco_compare.py)
 	PYTHONHASHSEED=0 python3 flow/eco_compare.py --frozen $(ECO_DIR)/gates/frozen.v --new $(ECO_DIR)/gates/new.v --routed $(BUILD)/routed/final.v \
 	    --points $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach lib,$(LIBERTY),--liberty $(lib)) --scan-port scan_out \
 	    --changes $@ --summary $(ECO_DIR)/changes.rpt
@@ -393,31 +401,31 @@ $(ECO_DIR)/layout/detail_route.odb: private export ECO_START = $(abspath $(LAYOU
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_CHANGES = $(abspath $(ECO_DIR)/changes.txt)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
 $(ECO_DIR)/layout/detail_route.odb: private export ECO_WIRE_ALLOWANCE = $(ECO_LEVEL_WIRE_ALLOWANCE)
-$(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(SHARED) flow/functional_eco.tcl flow/eco_edits.tcl
+$(ECO_DIR)/layout/detail_route.odb: $(LAYOUT)/final.odb $(ECO_DIR)/changes.txt $(call stamp,$(SHARED) flow/functional_eco.tcl flow/eco_edits.tcl)
 	@echo "=== functional ECO $(ECO_NAME)"
 	@$(call run_stage,functional_eco,$(ECO_DIR),$(ECO_NETLIST))
 
 # The flow's timing ECO then mends what the change missed.
 $(ECO_DIR)/layout/final.odb: private export ECO_SETUP_MARGIN = $(ECO_LEVEL_SETUP_MARGIN)
 $(ECO_DIR)/layout/final.odb: private export ECO_HOLD_MARGIN = $(ECO_LEVEL_HOLD_MARGIN)
-$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/layout/detail_route.odb flow/eco.tcl flow/corners.tcl
+$(ECO_DIR)/layout/final.odb: $(ECO_DIR)/layout/detail_route.odb $(call stamp,flow/eco.tcl flow/corners.tcl)
 	@echo "=== timing ECO $(ECO_NAME)"
 	@$(call run_stage,eco,$(ECO_DIR),$(ECO_NETLIST))
 
 $(ECO_DIR)/layout/final.def: $(ECO_DIR)/layout/final.odb ;
 
-$(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.def flow/write_gds.py
+$(ECO_DIR)/layout/final.gds: $(ECO_DIR)/layout/final.def $(call stamp,flow/write_gds.py)
 	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(LAYOUT_GDS),--cells $(gds)) --map $(PLATFORM)/sg13g2.map
 
-$(ECO_DIR)/netlist/final.v: $(ECO_DIR)/layout/final.odb flow/write_netlist.tcl
+$(ECO_DIR)/netlist/final.v: $(ECO_DIR)/layout/final.odb $(call stamp,flow/write_netlist.tcl)
 	$(call write_netlist,$(ECO_DIR),final,$@)
 
 $(ECO_DIR)/routed/$(ECO_PROOF_LOG): private RTL_FILES := $(ECO_RTL)
 $(ECO_DIR)/routed/$(ECO_PROOF_LOG): $(ECO_DIR)/netlist/final.v
 	$(call run_equivalence_routed,$(ECO_DIR),$<)
 
-$(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_record.py
+$(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def $(call stamp,flow/eco_record.py)
 	python3 flow/eco_record.py --changes $(ECO_DIR)/changes.rpt --nets $(ECO_DIR)/reports/eco_nets.txt \
 	    --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def > $@
 
@@ -426,7 +434,7 @@ $(ECO_DIR)/record.rpt: $(ECO_DIR)/changes.txt $(LAYOUT)/final.def $(ECO_DIR)/lay
 # layout with it, because the resynthesised netlist can build unchanged
 # operators anew (the FILLED change rebuilt a multiplier whose registers the
 # sign-off's equivalence check could not decide against the layout).
-$(ECO_DIR)/eco_netlist/changes.txt: $(ECO_DIR)/points/report.json $(NETLIST) flow/eco_compare.py
+$(ECO_DIR)/eco_netlist/changes.txt: $(ECO_DIR)/points/report.json $(NETLIST) $(call stamp,flow/eco_compare.py)
 	@mkdir -p $(@D)
 	PYTHONHASHSEED=0 python3 flow/eco_compare.py --frozen $(ECO_DIR)/gates/frozen.v --new $(ECO_DIR)/gates/new.v --routed $(NETLIST) \
 	    --points $< $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach lib,$(LIBERTY),--liberty $(lib)) --scan-port scan_out \
@@ -435,7 +443,7 @@ $(ECO_DIR)/eco_netlist/changes.txt: $(ECO_DIR)/points/report.json $(NETLIST) flo
 $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_BASE_NETLIST = $(abspath $(NETLIST))
 $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_CHANGES = $(abspath $(ECO_DIR)/eco_netlist/changes.txt)
 $(ECO_DIR)/eco_netlist/$(TOP).v: private export ECO_NETLIST_FILE = $(abspath $@)
-$(ECO_DIR)/eco_netlist/$(TOP).v: $(ECO_DIR)/eco_netlist/changes.txt flow/eco_netlist.tcl flow/eco_edits.tcl
+$(ECO_DIR)/eco_netlist/$(TOP).v: $(ECO_DIR)/eco_netlist/changes.txt $(call stamp,flow/eco_netlist.tcl flow/eco_edits.tcl)
 	$(call run_eco_netlist,flow/eco_netlist.tcl,$(@D)/eco_netlist.log)
 
 $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG): private RTL_FILES := $(ECO_RTL)
@@ -447,7 +455,7 @@ eco-netlist: $(ECO_DIR)/eco_netlist/routed/$(ECO_PROOF_LOG)
 
 # The cells that the ECO added (red) and removed (blue) over the layout, and
 # below them the part of the die that holds most of them
-$(ECO_DIR)/reports/eco.png: $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def flow/eco_picture.py
+$(ECO_DIR)/reports/eco.png: $(LAYOUT)/final.def $(ECO_DIR)/layout/final.def $(call stamp,flow/eco_picture.py)
 	python3 flow/eco_picture.py --before $(LAYOUT)/final.def --after $(ECO_DIR)/layout/final.def \
 	    $(foreach lef,$(filter-out %tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) $@
 
@@ -518,7 +526,7 @@ $(ECO_DIR)/scan/chain_lengths.hex: $(ECO_DIR)/layout/final.odb
 	@mkdir -p $(@D)
 	awk '$$1 ~ /^[0-9]+$$/ { printf "@%x %x\n", $$1, $$3 }' $(ECO_DIR)/reports/scan_chains.rpt > $@
 
-$(ECO_DIR)/scan/eco.v: $(ECO_DIR)/layout/final.odb flow/write_netlist.tcl
+$(ECO_DIR)/scan/eco.v: $(ECO_DIR)/layout/final.odb $(call stamp,flow/write_netlist.tcl)
 	$(call write_netlist,$(ECO_DIR),eco,$@)
 
 ECO_CHECKS := eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check \
