@@ -13,11 +13,15 @@ release 1.1 from it.
 ==============
 
 Release 1.1 is the layout of run R8 with the FILLED ECO (row E1 of the run
-table), at commit 3d97ada and later commits that change documents only. The
-sign-off command's release run of the ECO level on a clean clone of commit
-3d97ada ended with **SIGNOFF PASS**: 31 checks passed, the record's 16 items
-equal, and lock, levels and faults not applicable (*Sign-off of release
-1.1*). The project's own checks passed on the same layout.
+table). Its layout has not changed since commit 3d97ada, whose release run
+of the ECO level ended with **SIGNOFF PASS** (*Sign-off of release 1.1*).
+``make signoff SIGNOFF_FLAGS=--release`` was then run as one command on a
+clean clone of commit 84f3de6, with the locked limits compared: it rebuilt
+both layouts byte-equal and ended with **SIGNOFF PASS** on release 1.0 (31
+passed) and on release 1.1 (32 passed, record 16 of 16 equal, frozen 10 of
+10, goals 8 of 8), with every project check passed (*make signoff over both
+levels*). Later commits change documents only. The kit's extra DRC rules
+found no marker on its GDS (*DRC with the kit's extra rules*, section 3).
 
 1.1 Contents
 ------------
@@ -56,7 +60,7 @@ otherwise.
    Target                                  Limit                  Measured                                  Source
    ======================================  =====================  ========================================  ==========================
    Start to last result word               40,000 cycles          39,361 cycles                             bench workload run
-   Results bit-exact against the model     all runs               12 of 12 runs on RTL and both netlists    bench, gatesim
+   Results bit-exact against the model     all runs               12 of 12 entries on RTL, both netlists    bench, gatesim
    Setup, func, slow corner                0 ns                   +0.506 ns                                 slack
    Setup, shift, slow corner               0 ns                   +11.170 ns                                slack
    Hold, func, fast corner                 0 ns                   +0.0595 ns                                slack
@@ -72,6 +76,7 @@ otherwise.
    Electromigration                        LEF DC limits          0.1845 of the limit (Metal1)              make eco-em-check
    LVS                                     clean                  278,482 instances, 0 faults               lvs
    DRC, main rules                         no marker              590 rules, 0 markers                      drc
+   DRC, main and extra rules               no marker              862 rules, 0 markers                      make eco-drc-extra
    Routing and antennas                    no violation           0 and 0                                   routing, antenna
    Mutants, all and control                26 of 30, 14 of 20     29 of 30, 18 of 20                        mutants
    Coverage, lines and branches            90%                    99.2%, 98.7%                              coverage
@@ -93,15 +98,17 @@ run on a real change. The items below are new.
    random patterns; the routed proof decided them.
 3. The ECO copied 839 gates and added 495 repair cells for a change of a few
    gates, since frozen nets are reused only where their structure matches.
-4. Review rows E2, E6, E7, E11, E13 and E14 have no bench run for the FILLED
-   bit, and the bench's irq monitor takes a rise while IRQ_ENABLE[3] is set
-   as caused.
-5. The kit's extra DRC rules have not been run to the end on the release
-   1.1 layout. ``make eco-drc-extra`` was stopped after 1 hour 46 minutes,
-   before they finished (its three main-rule tables had no marker), to free
-   memory for the release run, after the kernel's out-of-memory killer had
-   ended a first release run that shared the machine with CI and this run.
-   The whole runs' 590 main rules found no marker.
+4. The bench predicts FILLED from its ports in every run, but it does not
+   charge a rise of irq to FILLED while IRQ_ENABLE[2:0] may be set, since
+   it does not predict DONE, REFUSED and NOT_READY, and it takes FULL to
+   rise two clk_core edges after the 1,024th sample set, a delay that the
+   interface document does not state (*FILLED monitor and runs of the ECO
+   bench*, section 5).
+5. Runs power_up, filled, fill_in_cfg_reset and meeting share the twelfth
+   entry of the run list, since the sign-off command takes twelve runs at
+   most, so run filled starts after run power_up. The bench's runs took
+   37.2 s to 39.0 s together, close to the 40 s that the sign-off command
+   asks for.
 
 1.4 Manifest
 ------------
@@ -202,6 +209,7 @@ compared with.
    Electromigration                        LEF DC limits          0.185 of the limit (Metal1)               make em-check
    LVS                                     clean                  278,235 instances, 0 faults               lvs
    DRC, main rules                         no marker              590 rules, 0 markers                      drc
+   DRC, main and extra rules               no marker              862 rules, 0 markers                      make eco-drc-extra
    Routing and antennas                    no violation           0 and 0                                   routing, antenna
    Mutants, all and control                26 of 30, 14 of 20     28 of 30, 17 of 20                        mutants
    Coverage, lines and branches            90%                    99.2%, 98.7%                              coverage

@@ -42,3 +42,40 @@ as well::
 It took 2 hours 35 minutes, beside the whole sign-off runs. The front-end
 part of the extra rules again took longest (8,743 s), and every part of the
 extra rules reported 0 errors. No marker had to be fixed on either layout.
+
+3. Release 1.1 layout
+=====================
+
+The layout of release 1.1 is the routed DEF of run R8 with the FILLED ECO.
+``make eco-drc-extra ECO_PATCH=eco/filled.patch THREADS=8`` ran the same
+check on its GDS, from a copy of the ECO level's configuration with the
+extra rules on and ``patience = 24``. Only bench simulations and one
+rebuild of the ECO ran beside it, with no whole sign-off run and no CI. It
+passed with no marker::
+
+   PASS  drc          3 of 3 items passed, 9118 s
+         pass gds/wires: 0 shapes of the database are missing from the GDS
+         pass gds/cells: 0 cells differ between the GDS and the database
+         pass deck: ran 862 KLayout rules
+
+The GDS was streamed in the working repository from a DEF byte-equal to
+the released one (SHA-256 e9b1e4ec...), so it differs from the package's
+GDS only in the dates of its header. The whole command took 2 hours 34
+minutes on 8 cores and peaked at 8.0 GB. Its parts took the times below.
+
+.. table:: Parts of the DRC run on the release 1.1 GDS
+
+   =====================================  ============  =======
+   Part                                   Time (s)      Markers
+   =====================================  ============  =======
+   Main rules, back end                   820           0
+   Main rules, front end                  889           0
+   Main rules, wells                      717           0
+   Extra rules, front end (flat)          8,717         0
+   Extra rules, other five parts          639 to 2,161  0
+   =====================================  ============  =======
+
+An earlier attempt on the same layout was stopped after 1 hour 46 minutes
+to free memory for the release run, before the extra rules had finished.
+As on the layouts of runs R3 and R8, the SRAMs are the kit's black boxes and
+density was not checked. No marker had to be fixed.

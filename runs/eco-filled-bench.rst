@@ -181,6 +181,30 @@ The sign-off asks that all runs stay under 40 s together, which leaves
 2.8 s. The same bench took 34.7 s in the run before (build/so-bench-5) on
 the shared machine, so the margin is within the spread between runs.
 
+4.1 Coverage, mutants and netlists
+----------------------------------
+
+The ECO level's coverage and mutants were run again on this bench, with
+``--record``, and its gate-level runs on their own::
+
+    signoff run signoff/sarabande_df_filled.toml --only bench,coverage,mutants --record \
+        --out build/eco/filled/signoff/bench-record -j 6
+    PASS  coverage     3 of 3 items passed, 62 s
+    PASS  bench        16 of 16 items passed, 70 s
+    PASS  mutants      2 of 2 items passed, 493 s
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+
+    signoff run signoff/sarabande_df_filled.toml --only gatesim --out build/eco/filled/signoff/gatesim-new -j 4
+    PASS  gatesim      24 of 24 items passed, 1913 s
+
+Coverage stayed at 99.2% of lines and 98.7% of branches, and the mutants
+at 29 of 30 and 18 of 20, with the same survivors 5, 93 and 107 as release
+1.1. The record's one figure, bench_bearing_cycles, was written with its
+value unchanged (39,361), so runs/signoff.csv did not change. The
+gate-level runs passed on the ECO netlist and the routed netlist; they took
+1,913 s alone on 4 cores, against 2,378 s in release 1.1's whole run, where
+other checks ran beside them.
+
 5. Left open
 ============
 

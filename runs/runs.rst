@@ -11,28 +11,28 @@ layout is routed. Area is the placed design area with the ten SRAMs
 
 .. table:: Runs
 
-   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
-   Run   Commit   Stage reached        Mode          WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC    Area (um2)
-   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
-   P1    8731bc6  detailed placement   func          -4.241      -245.608    -0.709      0.099     -      3,880,317 (70%)
-   P2    4fff669  detailed placement   func          -0.204      -0.361      -0.680      0.100     -      3,942,871 (71%)
-   P3    b5d4eb0  detailed placement   func          -0.445      -1.088      -0.654      0.096     -      3,786,594 (71%)
-   P4    f958809  detailed placement   func          +0.337      0.000       -0.654      0.096     -      3,828,235 (72%)
-   P4    f958809  detailed placement   shift         met         0.000       -0.654      0.096     -      3,828,235 (72%)
-   T1    2a84ead  global routing       func          0.000       0.000       +0.165      193,243   -      3,951,649 (74%)
-   T2    df5575f  global routing       func          -           -           -           85,171    -      -
-   T3    d5796ad  global routing       func          -           -           -           53,235    -      -
-   T4    f5bd678  global routing       func          0.000       0.000       -0.001      4,442     -      -
-   R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)  4,442     0      see signoff-1.rst
-   R2    f278253  detailed routing     func          +0.471 (S)  0.000       +0.057 (S)  5,365     0      see signoff-1.rst
-   R3    e6487cb  sign-off             func, shift   +0.471 (S)  0.000       +0.057 (S)  5,498     0      3,939,124 (74%)
-   R4    853be16  detailed routing     func, shift   -0.085 (S)  -           +0.016 (S)  -         0      -
-   R5    3c1b716  detailed routing     func, shift   -2.373 (S)  -           +0.069 (S)  -         0      3,957,887 (74%)
-   R6    8351308  detailed routing     func, shift   +0.318 (S)  0.000       +0.073 (S)  4,093     0      3,921,395 (73%)
-   R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)  3,898     0      3,925,512 (74%)
-   R8    1f220f6  sign-off, release    func, shift   +0.521 (S)  0.000       +0.059 (S)  4,768     0      3,923,536 (74%)
-   E1    1e529c8  ECO on R8, sign-off  func, shift   +0.506 (S)  0.000       +0.0595 (S) -         0      3,932,162 (74%)
-   ====  =======  ===================  ============  ==========  ==========  ==========  ========  =====  ====================
+   ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
+   Run   Commit   Stage reached        Mode          WNS (ns)    TNS (ns)    Hold (ns)    Overflow  DRC    Area (um2)
+   ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
+   P1    8731bc6  detailed placement   func          -4.241      -245.608    -0.709       0.099     -      3,880,317 (70%)
+   P2    4fff669  detailed placement   func          -0.204      -0.361      -0.680       0.100     -      3,942,871 (71%)
+   P3    b5d4eb0  detailed placement   func          -0.445      -1.088      -0.654       0.096     -      3,786,594 (71%)
+   P4    f958809  detailed placement   func          +0.337      0.000       -0.654       0.096     -      3,828,235 (72%)
+   P4    f958809  detailed placement   shift         met         0.000       -0.654       0.096     -      3,828,235 (72%)
+   T1    2a84ead  global routing       func          0.000       0.000       +0.165       193,243   -      3,951,649 (74%)
+   T2    df5575f  global routing       func          -           -           -            85,171    -      -
+   T3    d5796ad  global routing       func          -           -           -            53,235    -      -
+   T4    f5bd678  global routing       func          0.000       0.000       -0.001       4,442     -      -
+   R1    4b172ef  detailed routing     func          met (S)     0.000       -0.018 (S)   4,442     0      see signoff-1.rst
+   R2    f278253  detailed routing     func          +0.471 (S)  0.000       +0.057 (S)   5,365     0      see signoff-1.rst
+   R3    e6487cb  sign-off             func, shift   +0.471 (S)  0.000       +0.057 (S)   5,498     0      3,939,124 (74%)
+   R4    853be16  detailed routing     func, shift   -0.085 (S)  -           +0.016 (S)   -         0      -
+   R5    3c1b716  detailed routing     func, shift   -2.373 (S)  -           +0.069 (S)   -         0      3,957,887 (74%)
+   R6    8351308  detailed routing     func, shift   +0.318 (S)  0.000       +0.073 (S)   4,093     0      3,921,395 (73%)
+   R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)   3,898     0      3,925,512 (74%)
+   R8    1f220f6  sign-off, release    func, shift   +0.521 (S)  0.000       +0.059 (S)   4,768     0      3,923,536 (74%)
+   E1    1e529c8  ECO on R8, sign-off  func, shift   +0.506 (S)  0.000       +0.0595 (S)  -         0      3,932,162 (74%)
+   ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
 at the slow corner) against ideal clocks; hold repair follows the clock tree.
@@ -49,7 +49,9 @@ sign-off figure of the routed cells and SRAMs without fill. runs/signoff.csv hol
 R8 as the sign-off command's --record option wrote them, and later whole runs are
 compared with it. Row E1 is release 1.1, the FILLED ECO on the layout of R8,
 made without a new run of the flow; its own rows in runs/signoff.csv
-(sarabande_df-filled) come from its whole run.
+(sarabande_df-filled) come from its whole run. ``make signoff`` at commit
+84f3de6 rebuilt both layouts byte-equal and repeated the figures of rows R8
+and E1 in its release runs (signoff-both.rst).
 
 .. table:: Records
 
@@ -66,8 +68,9 @@ made without a new run of the flow; its own rows in runs/signoff.csv
    changed-design.rst                   Runs R4 to R7 of the changed RTL: reset bypass, tie cells, margins, ECO
    clock-structure.rst                  Builder's trunk kept over a hand trunk; root buffers, clock layers, rule
    release-r8.rst                       Whole and release runs on the final layout (run R8): SIGNOFF PASS
-   drc-extra.rst                        The kit's extra DRC rules on the layouts of runs R3 and R8
+   drc-extra.rst                        The kit's extra DRC rules on runs R3, R8 and release 1.1
    eco-filled.rst                       The FILLED ECO on R8 (E1): points, cells, nets, timing
    signoff-filled.rst                   Sign-off of release 1.1: equiv on the ECO netlist; PASS
    eco-filled-bench.rst                 FILLED monitor in every run; runs for six review rows
+   signoff-both.rst                     make signoff over both levels, clean clone: SIGNOFF PASS on both
    ===================================  ======================================================

@@ -25,8 +25,13 @@ release notes are `doc/release.rst`.
 
 Release 1.0 (commit 79a5410, layout of run R8) stays named and buildable:
 `make gds` on this commit rebuilds its routed DEF byte for byte
-(`runs/release-1.0.sha256`, which CI checks), and `make signoff` signs off
-both levels.
+(`runs/release-1.0.sha256`, which CI checks). `make signoff
+SIGNOFF_FLAGS=--release`, run once as one command on a clean clone of
+commit 84f3de6 with the locked limits compared, rebuilt both layouts
+byte-equal and ended **SIGNOFF PASS** on both levels (31 and 32 checks
+passed), with every project check passed, in 2 hours 0 minutes
+(`runs/signoff-both.rst`). The kit's extra DRC rules found no marker on the
+release 1.1 GDS (`runs/drc-extra.rst`).
 
 ![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
@@ -40,7 +45,7 @@ says otherwise. Release 1.0's figures are in `runs/release-r8.rst`.
 | Target | Limit | Release 1.1 | Release 1.0 | Source |
 |---|---|---|---|---|
 | Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 runs on RTL and on both netlists | 11 of 11 | sign-off bench and gatesim |
+| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | sign-off bench and gatesim |
 | Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | sign-off slack |
 | Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | sign-off electrical |
@@ -52,7 +57,7 @@ says otherwise. Release 1.0's figures are in `runs/release-r8.rst`.
 | IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | sign-off ir |
 | Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | make eco-em-check |
 | LVS | clean | clean, 278,482 instances | 278,235 | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; the extra rules not run to the end on this layout (see below) | 0; 862 rules, 0 markers | sign-off drc; make eco-drc-extra |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
 | Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | sign-off coverage |
@@ -79,19 +84,21 @@ Release 1.1 changes the design only through `eco/filled.patch`, which make
 applies to a copy; its specification is in the interface document (marked
 release 1.1), its review rows are E1 to E18 in `doc/design_review.rst`, and
 the model, the bench run `filled` and the changed checks of existing runs
-are part of the patch.
+are part of the patch. The patched bench predicts FILLED from its ports in
+every run, and runs power_up, fill_in_cfg_reset and meeting place the cases
+of review rows E2, E6, E7, E11, E13 and E14. It failed on seven hand-made
+mutations of the register file, three of which the first release 1.1 bench
+passed, and with it the ECO level's coverage stayed at 99.2% and 98.7% and
+its mutants at 29 of 30 and 18 of 20 (`runs/eco-filled-bench.rst`).
 
 Left out or unmet, with the reason:
 
 - The whole sign-off runs leave the DRC deck's extra rules out (`[decks]
   extra_rules = false`), as the command's release run does for a block of
-  over 10,000 cells. `make drc-extra` runs them alone: on the layout of run
-  R3 they passed with no marker in 2 hours 33 minutes (862 rules), and on
-  the final layout of run R8 in 2 hours 35 minutes, again with no marker (`runs/drc-extra.rst`).
-  On the release 1.1 layout `make eco-drc-extra` was stopped after 1 hour 46
-  minutes, before its extra rules had finished (its three main-rule tables
-  had no marker), to free memory for the release run; the extra rules have
-  not been run to the end on release 1.1.
+  over 10,000 cells. `make drc-extra` and `make eco-drc-extra` run them
+  alone, in about 2 hours 35 minutes: on the layouts of runs R3 and R8 and
+  on the release 1.1 layout, 862 rules found no marker each time
+  (`runs/drc-extra.rst`).
 - Mutant survivors. Survivor 107 (group 3's total enable without the stall
   term) is caught by the frequency group testbench with a hand-applied
   mutant, but the mutant check builds that extra testbench on the
@@ -117,8 +124,10 @@ Left out or unmet, with the reason:
   chip's constraints must add.
 - The workload power is at the typical corner, from an activity without
   cell delays, so glitch power is left out.
-- The FILLED ECO copied 839 gates for a change that a hand patch would make
-  with a few, because the comparison reuses frozen nets only where their
+- The FILLED ECO is large for three registers and their gates: 1,148 cells
+  added, 256 removed and 3,636 nets rerouted, within its goals of 1% and
+  3%. It copied 839 gates for a change that a hand patch would make with a
+  few, because the comparison reuses frozen nets only where their
   structure matches; reuse by simulated values was tried and dropped, since
   its routed netlists could not be proved (`runs/eco-filled.rst`). Its 23
   open compare points (a multiplier that resynthesis built anew) were taken
@@ -135,7 +144,9 @@ Left out or unmet, with the reason:
   takes FULL's delay from the sample pins, which the interface does not
   state (`runs/eco-filled-bench.rst`). Runs power_up, filled,
   fill_in_cfg_reset and meeting share the twelfth entry of the run list,
-  since the sign-off takes twelve runs at most.
+  since the sign-off takes twelve runs at most. The bench's runs took 37.2 s
+  to 39.0 s of simulation together, close to the 40 s that the sign-off
+  command asks for.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
@@ -153,20 +164,25 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It checks the model, runs the testbenches and mutants through the sign-off
-command, synthesises, places, builds the clock trees, routes, runs the
-timing ECO stage and writes the GDS at full size, checks the routing,
+It checks the model, runs the testbenches, coverage and mutants through the
+sign-off command, synthesises, places, builds the clock trees, routes, runs
+the timing ECO stage and writes the GDS at full size, checks the routing,
 floorplan, scan, clock and TopMetal2 targets, runs the scan shift, reset
 and reset-structure checks, proves the synthesised and routed netlists
 equal to the RTL, checks that an empty functional ECO changes nothing, and
 runs the early sign-off on the placed layout and the sign-off timing checks
 on the routed one. For release 1.1 it checks that the routed DEF of release
 1.0 rebuilds byte for byte, builds the FILLED ECO with its proofs, checks the
-patched model, runs the patched testbenches through the sign-off command,
-and runs the scan shift and the reset checks of the ECO. The ECO's whole
-sign-off run, its package and its clock, path and electromigration checks
-need the whole run's extraction and are left to `make signoff`, which takes
-about two hours for both levels.
+patched model, runs the patched testbenches and their coverage through the
+sign-off command, runs the scan shift and the reset checks of the ECO, and
+runs the early sign-off on the ECO's routed DEF, which holds its three new
+registers to the same constraints. The testbenches, coverage and mutants
+run beside the layout, and the routed sign-off checks beside the make
+steps. The ECO's whole sign-off run, its package and its clock, path and
+electromigration checks need the whole run's extraction and are left to
+`make signoff`, which took 2 hours for both levels. On a clean clone of commit 84f3de6, with an empty HOME and
+no other job on the machine, CI passed its 23 steps in 23 minutes 39
+seconds.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
