@@ -48,6 +48,15 @@ define run_reset_x
 	grep -E "FAIL|PASS|FATAL|rror" $(2); exit $$status
 endef
 
+# $(1): RTL files, $(2): log. A log without a PASS line fails.
+define run_read_latency
+	mkdir -p $(dir $(2))
+	$(POPPY) sim $(SIM_MODELS) $(1) tests/read_latency/read_latency_tb.sv --top read_latency_tb --timescale 1ns/1ps \
+	    --seed 1 --threads $(SIM_THREADS) > $(2) 2>&1; status=$$?; \
+	grep -q "^PASS" $(2) || status=1; \
+	grep -E "READ LATENCY|FAIL|PASS|FATAL|rror" $(2); exit $$status
+endef
+
 # ============================================================================
 # Equivalence of the routed netlist
 # ============================================================================
