@@ -13,9 +13,18 @@ LAYOUT := $(BUILD)/layout
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth/$(TOP).v
 
+# A speed grade's build (make grade-TARGET) sets these for its own design
+# file, SDC, flow settings, sign-off configuration and views
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_VARS   ?=
+GRADE_SETTINGS ?=
+PIN_TABLE      ?=
+VIEWS_DIR      ?= views
+export GRADE_SETTINGS
+
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check reset-structure equivalence-routed handoff views em-check drc-extra signoff \
+        tm2-check early scan-check reset-check reset-structure read-latency equivalence-routed handoff views em-check drc-extra signoff \
         eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
         eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
         eco-em-check eco-picture eco-drc-extra eco-netlist clean FORCE
@@ -29,11 +38,11 @@ all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns for an edit and not for a new file date, as after a checkout
-SHARED := flow/config.tcl flow/stages.tcl sdc/func.sdc tools/hooks.tcl
-INPUTS_synth        := design.json $(RTL_FILES) sdc/func.sdc tools/synth.tcl tools/tools.mk
+SHARED := flow/config.tcl flow/stages.tcl $(SDC_DIR)/func.sdc tools/hooks.tcl $(GRADE_SETTINGS)
+INPUTS_synth        := $(DESIGN_JSON) $(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl tools/tools.mk
 INPUTS_floorplan    := $(SHARED) flow/floorplan.tcl
 INPUTS_scan_swap    := $(SHARED) flow/scan_swap.tcl
-INPUTS_pins         := $(SHARED) flow/pins.tcl
+INPUTS_pins         := $(SHARED) flow/pins.tcl $(PIN_TABLE)
 INPUTS_grid         := $(SHARED) flow/grid.tcl
 INPUTS_global_place := $(SHARED) flow/global_place.tcl
 INPUTS_scan_stitch  := $(SHARED) flow/scan_stitch.tcl
@@ -44,6 +53,7 @@ INPUTS_post_cts     := $(SHARED) flow/post_cts.tcl
 INPUTS_global_route := $(SHARED) flow/global_route.tcl
 INPUTS_detail_route := $(SHARED) flow/detail_route.tcl
 INPUTS_eco          := $(SHARED) flow/eco.tcl flow/corners.tcl
+INPUTS_eco_extracted := $(INPUTS_eco) flow/eco_extracted.tcl
 
 $(STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -93,23 +103,28 @@ $(LAYOUT)/global_route.odb: $(STAMPS)/global_route.sha256 $(LAYOUT)/post_cts.odb
 $(LAYOUT)/detail_route.odb: $(STAMPS)/detail_route.sha256 $(LAYOUT)/global_route.odb
 $(LAYOUT)/eco.odb:          $(STAMPS)/eco.sha256 $(LAYOUT)/detail_route.odb
 
-$(LAYOUT)/%.odb:
-	@echo "=== $*"
-	@$(call run_stage,$*,$(BUILD),$(NETLIST))
+# A speed grade can end with timing ECO rounds on the sign-off command's
+# extraction of the round before, whose long wires the router's own
+# extraction reads up to 0.45 ns faster at 7.142 ns. Each round reads the
+# extraction of the DEF of the stage before.
+FINAL_STAGE ?= eco
 
-floorplan:    $(LAYOUT)/floorplan.odb
-scan-swap:    $(LAYOUT)/scan_swap.odb
-pins:         $(LAYOUT)/pins.odb
-grid:         $(LAYOUT)/grid.odb
-global-place: $(LAYOUT)/global_place.odb
-scan-stitch:  $(LAYOUT)/scan_stitch.odb
-repair:       $(LAYOUT)/repair.odb
-place:        $(LAYOUT)/detail_place.odb
-clock-tree:   $(LAYOUT)/clock_tree.odb
-post-cts:     $(LAYOUT)/post_cts.odb
-global-route: $(LAYOUT)/global_route.odb
-route:        $(LAYOUT)/detail_route.odb
-eco:          $(LAYOUT)/eco.odb
+# $(1): round, $(2): stage before
+define extracted_round
+$(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef: $(LAYOUT)/$(2).odb
+	signoff run $$(SIGNOFF_CONFIG) $$(SIGNOFF_VARS) -D layout=$(2) --only parasitics --out $(BUILD)/signoff/$(1)
+
+$(LAYOUT)/$(1).odb: private export ECO_STAGE = $(2) $(1)
+$(LAYOUT)/$(1).odb: private export ECO_PARASITICS = $(abspath $(BUILD)/signoff/$(1)/parasitics)
+$(LAYOUT)/$(1).odb: $(STAMPS)/eco_extracted.sha256 $(LAYOUT)/$(2).odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+	@echo "=== $(1)"
+	@$$(call run_stage,eco_extracted,$(BUILD),$(NETLIST))
+endef
+
+$(eval $(call extracted_round,eco_extracted,eco))
+$(eval $(call extracted_round,eco_extracted_2,eco_extracted))
+
+final:        $(LAYOUT)/$(FINAL_STAGE).odb
 
 # ============================================================================
 # GDS
@@ -119,8 +134,8 @@ eco:          $(LAYOUT)/eco.odb
 LAYOUT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
               $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
-# The ECO stage writes the final database and DEF beside its own
-$(LAYOUT)/final.def: $(LAYOUT)/eco.odb ;
+# The last ECO stage writes the final database and DEF beside its own
+$(LAYOUT)/final.def: $(LAYOUT)/$(FINAL_STAGE).odb ;
 
 $(LAYOUT)/final.gds: $(LAYOUT)/final.def $(call stamp,flow/write_gds.py)
 	python3 flow/write_gds.py $< $@ $(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) \
@@ -130,9 +145,9 @@ gds: $(LAYOUT)/final.gds
 
 # The router's and the antenna check's reports list violations only, so
 # either one with a line in it fails
-route-check: $(LAYOUT)/eco.odb
+route-check: $(LAYOUT)/$(FINAL_STAGE).odb
 	@for report in $(BUILD)/reports/detail_route_drc.rpt $(BUILD)/reports/antenna.rpt \
-	              $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/eco_antenna.rpt; do \
+	              $(sort $(foreach stage,eco $(FINAL_STAGE),$(BUILD)/reports/$(stage)_drc.rpt $(BUILD)/reports/$(stage)_antenna.rpt)); do \
 	    test -f $$report || { echo "ROUTE CHECK FAILED: no $$report"; exit 1; }; \
 	    echo "$$report: $$(grep -c 'violation type' $$report) router violations, $$(wc -l < $$report) lines"; \
 	    test ! -s $$report || { echo "ROUTE CHECK FAILED: $$report"; exit 1; }; \
@@ -144,13 +159,13 @@ route-check: $(LAYOUT)/eco.odb
 
 timing: $(BUILD)/reports/timing_func.rpt $(BUILD)/reports/timing_shift.rpt
 
-$(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb $(call stamp,sdc/%.sdc flow/timing.tcl)
+$(BUILD)/reports/timing_%.rpt: $(LAYOUT)/detail_place.odb $(call stamp,$(SDC_DIR)/%.sdc flow/timing.tcl)
 	@echo "=== $* timing"
 	@$(call run_timing,$*,$(BUILD))
 
 picture: $(BUILD)/reports/placed.png $(BUILD)/reports/floorplan.png $(BUILD)/reports/routed.png
 
-$(BUILD)/reports/routed.png: $(LAYOUT)/eco.odb $(call stamp,flow/picture.tcl)
+$(BUILD)/reports/routed.png: $(LAYOUT)/$(FINAL_STAGE).odb $(call stamp,flow/picture.tcl)
 	$(call run_picture,$(LAYOUT)/final.def,$@,false)
 
 $(BUILD)/reports/placed.png: $(LAYOUT)/detail_place.odb $(call stamp,flow/picture.tcl)
@@ -164,7 +179,7 @@ check-floorplan: $(LAYOUT)/detail_place.odb
 
 # Constraints and taps of the placed layout, judged by sign-off
 early: $(LAYOUT)/detail_place.odb
-	signoff run signoff/sarabande_df.toml --early $(LAYOUT)/detail_place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(LAYOUT)/detail_place.def --out $(BUILD)/signoff/early
 
 # ============================================================================
 # Scan and reset checks
@@ -188,6 +203,11 @@ scan-check: $(SCAN_NETLIST) $(BUILD)/scan/chain_lengths.hex
 
 reset-check:
 	$(call run_reset_x,$(RESET_RTL),$(BUILD)/reset/reset_x.log)
+
+# Snapshot read, from the address at the SRAM to the lane accumulators, on
+# the RTL: at most 9 cycles
+read-latency:
+	$(call run_read_latency,$(RTL_FILES),$(BUILD)/read_latency/read_latency.log)
 
 # With test_mode low, the reset ports may drive only synchroniser inputs
 reset-structure:
@@ -222,10 +242,10 @@ tm2-check: $(TM2_LAYOUT)
 # Equivalence of the routed netlist
 # ============================================================================
 
-$(BUILD)/routed/eco.v: $(LAYOUT)/eco.odb $(call stamp,flow/write_netlist.tcl)
-	$(call write_netlist,$(BUILD),eco,$@)
+$(BUILD)/routed/$(FINAL_STAGE).v: $(LAYOUT)/$(FINAL_STAGE).odb $(call stamp,flow/write_netlist.tcl)
+	$(call write_netlist,$(BUILD),$(FINAL_STAGE),$@)
 
-equivalence-routed: $(BUILD)/routed/eco.v
+equivalence-routed: $(BUILD)/routed/$(FINAL_STAGE).v
 	$(call run_equivalence_routed,$(BUILD),$<)
 
 # ============================================================================
@@ -235,22 +255,24 @@ equivalence-routed: $(BUILD)/routed/eco.v
 # The package reads the sign-off run's extracted parasitics, so it follows it
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
-$(LAYOUT)/final.odb: $(LAYOUT)/eco.odb ;
+$(LAYOUT)/final.odb: $(LAYOUT)/$(FINAL_STAGE).odb ;
 
 handoff: $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.gds
 	$(call run_handoff,$(LAYOUT),$(BUILD),$(SIGNOFF_OUT)/parasitics)
 
 # Committed copies of the package's small views and of the pin table, which
 # sign-off's rebuilt check compares with every new package
+# A speed grade keeps the pins, so its pin table is compared with the one
+# in doc/ instead.
 views:
 	@for view in $(HANDOFF_SMALL) $(TOP)_manifest.txt; do \
 	    test -s $(BUILD)/handoff/$$view || { echo "VIEWS FAILED: no $(BUILD)/handoff/$$view, run make handoff"; exit 1; }; \
 	done
 	@test -s $(BUILD)/reports/pin_table.rst || { echo "VIEWS FAILED: no $(BUILD)/reports/pin_table.rst"; exit 1; }
-	mkdir -p views
-	rm -f views/*
-	cp $(foreach view,$(HANDOFF_SMALL) $(TOP)_manifest.txt,$(BUILD)/handoff/$(view)) views/
-	cp $(BUILD)/reports/pin_table.rst doc/pin_table.rst
+	mkdir -p $(VIEWS_DIR)
+	find $(VIEWS_DIR) -maxdepth 1 -type f -delete
+	cp $(foreach view,$(HANDOFF_SMALL) $(TOP)_manifest.txt,$(BUILD)/handoff/$(view)) $(VIEWS_DIR)/
+	$(if $(filter views,$(VIEWS_DIR)),cp,cmp) $(BUILD)/reports/pin_table.rst doc/pin_table.rst
 
 # ============================================================================
 # Electromigration
@@ -289,10 +311,10 @@ DRC_EXTRA_OUT ?= $(BUILD)/signoff/drc_extra
 drc-extra: $(LAYOUT)/final.gds
 	@mkdir -p $(BUILD)/drc_extra
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 4$$/patience = 24/' \
-	    signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
-	grep -q '^extra_rules = true' $(BUILD)/drc_extra/$(TOP).toml
-	grep -q '^patience = 24' $(BUILD)/drc_extra/$(TOP).toml
-	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
+	    $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^patience = 24' $(BUILD)/drc_extra/$(notdir $(SIGNOFF_CONFIG))
+	signoff run $(BUILD)/drc_extra/$(notdir $(SIGNOFF_CONFIG)) $(SIGNOFF_VARS) --only drc --out $(DRC_EXTRA_OUT) -j $(THREADS)
 
 # ============================================================================
 # Sign-off
@@ -300,24 +322,27 @@ drc-extra: $(LAYOUT)/final.gds
 
 # The whole sign-off run on the final layout, then the project's own checks
 # of the targets that it does not measure, and the same for each released
-# ECO on its own layout. The whole run compares the
-# committed views with the package, so the package comes first, on an
-# extraction of its own. SIGNOFF_FLAGS passes options to the whole run, for
-# example --release --record.
+# ECO on its own layout, then each released speed grade in its own build.
+# The whole run compares the committed views with the package, so the
+# package comes first, on an extraction of its own. SIGNOFF_FLAGS passes
+# options to the whole run, for example --release --record.
 SIGNOFF_FLAGS ?=
 
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
-	signoff run signoff/sarabande_df.toml --only parasitics --out $(BUILD)/signoff/extraction || failed="$$failed extraction"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only parasitics --out $(BUILD)/signoff/extraction || failed="$$failed extraction"; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD)/signoff/extraction || failed="$$failed handoff"; \
-	signoff run signoff/sarabande_df.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for check in route-check "clock-check CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             tm2-check "critical-report CHECK_STAGE=eco CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=eco" reset-check reset-structure equivalence-routed em-check; do \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in route-check "clock-check CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             tm2-check "critical-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             "scan-check SCAN_STAGE=$(FINAL_STAGE)" reset-check reset-structure read-latency equivalence-routed em-check; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	for patch in $(RELEASE_ECOS); do \
 	    $(MAKE) eco-release ECO_PATCH=$$patch || failed="$$failed $$patch"; \
+	done; \
+	for grade in $(RELEASE_GRADES); do \
+	    $(MAKE) grade-signoff GRADE=$$grade || failed="$$failed grade $$grade"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
@@ -343,17 +368,18 @@ $(ECO_DIR)/source.sha256: FORCE
 	@sha256sum $(ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# $(1): folder of the copy, $(2): patch
+define copy_patched
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPIED) $(1)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2)
+endef
+
 # The ECO's design file names the patched copy, for its own sign-off
-$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
-	    d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["model"] = p + d["model"]; \
-	    json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	    $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+$(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256 $(call stamp,flow/patched_design.py)
+	$(call copy_patched,$(ECO_SOURCE),$(ECO_PATCH))
+	python3 flow/patched_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 $(ECO_NETLIST): private RTL_FILES := $(ECO_RTL)
 $(ECO_NETLIST): $(ECO_DIR)/design.json $(call stamp,sdc/func.sdc tools/synth.tcl)
@@ -588,6 +614,63 @@ eco-functional-unchanged: eco-functional $(LAYOUT)/final.gds flow/compare_gds.py
 	python3 flow/compare_gds.py $(LAYOUT)/final.gds $(ECO_DIR)/layout/final.gds || failed="$$failed GDS"; \
 	if [ -n "$$failed" ]; then echo "ECO UNCHANGED FAILED:$$failed"; exit 1; fi; \
 	echo "ECO UNCHANGED PASSED"
+
+# ============================================================================
+# Speed grades
+# ============================================================================
+
+# make grade-TARGET makes TARGET for a speed grade in $(BUILD)/grade_NAME:
+# release 1.1's function (the sources with eco/filled.patch) built anew at
+# the periods of flow/grade_NAME.tcl, which its design file, SDC and flow
+# settings take from there. For example make grade-route, make grade-signoff.
+GRADE          ?= 140
+GRADE_PATCH    := eco/filled.patch
+GRADE_FILE     := flow/grade_$(GRADE).tcl
+GRADE_DIR      := $(BUILD)/grade_$(GRADE)
+GRADE_SOURCE   := $(GRADE_DIR)/source
+GRADE_INPUTS   := $(ECO_INPUTS:$(ECO_PATCH)=) $(GRADE_PATCH) $(GRADE_FILE)
+RELEASE_GRADES := 140
+
+grade_setting = $(shell echo 'source $(GRADE_FILE); puts $$$(1)' | tclsh)
+
+# The grade keeps its content stamps in its own folder, which its own make
+# writes too, so that a grade's build can run beside the others
+grade_stamp = $(patsubst %,$(GRADE_DIR)/stamps/source/%.sha256,$(1))
+
+$(GRADE_DIR)/stamps/source/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DIR)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sha256 $(call grade_stamp,flow/patched_design.py)
+	$(call copy_patched,$(GRADE_SOURCE),$(GRADE_PATCH))
+	python3 flow/patched_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) $@ \
+	    --period clk_core=$(call grade_setting,core_period) --period clk_cfg=$(call grade_setting,cfg_period)
+
+# The grade's SDC is the 127.5 MHz one with the grade's periods
+$(GRADE_DIR)/sdc/func.sdc: $(call grade_stamp,sdc/func.sdc $(GRADE_FILE))
+	@mkdir -p $(@D)
+	{ echo "# Generated by make from sdc/func.sdc and $(GRADE_FILE). Do not edit."; \
+	  sed -e 's/^set core_period .*/set core_period $(call grade_setting,core_period)/' \
+	      -e 's/^set cfg_period .*/set cfg_period  $(call grade_setting,cfg_period)/' sdc/func.sdc; } > $@.new
+	test $$(grep -c '^set core_period $(call grade_setting,core_period)$$\|^set cfg_period  $(call grade_setting,cfg_period)$$' $@.new) -eq 2
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DIR)/sdc/shift.sdc: $(call grade_stamp,sdc/shift.sdc)
+	@mkdir -p $(@D)
+	cp sdc/shift.sdc $@
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json SDC_DIR=$(GRADE_DIR)/sdc \
+             GRADE_SETTINGS=$(GRADE_FILE) FINAL_STAGE=eco_extracted_2 PIN_TABLE=$(call grade_setting,pin_table) SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE).toml SIGNOFF_VARS="-D grade=$(GRADE_DIR)" \
+             VIEWS_DIR=views/grade_$(GRADE) RELEASE_ECOS= RELEASE_GRADES=
+
+grade-%: $(GRADE_DIR)/design.json $(GRADE_DIR)/sdc/func.sdc $(GRADE_DIR)/sdc/shift.sdc
+	+$(GRADE_MAKE) $*
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/units $(BUILD)/layout $(BUILD)/reports $(BUILD)/logs $(BUILD)/stamps \

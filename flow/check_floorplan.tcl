@@ -245,7 +245,7 @@ verdict layers [expr {![llength $wrong]}] \
 # Scan chains
 # ============================================================================
 
-set scan_masters [dict values $scan_twins]
+set scan_masters [lsort -unique [concat [dict values $scan_twins] [dict values $sram_capture_twins]]]
 
 # Repair builds trees of buffers and of inverter pairs, and keeps the logic
 proc is_repeater {inst} {

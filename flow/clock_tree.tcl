@@ -132,6 +132,285 @@ estimate_parasitics -placement
 puts [format "clk_core - clk_cfg mean latency with %d delay cells: %.3f ns" $delay_index $gap]
 
 # ============================================================================
+# SRAM clock advance
+# ============================================================================
+
+# A speed grade whose SRAM read leaves too little of the period clocks the
+# registers that capture an SRAM's output later than the SRAM, from a point
+# that both clock paths share, so that the 5% derates take little of the
+# advance. Where a clock gate serves the capture registers alone, the SRAM
+# takes a delay cell fed from the gate's clock net, and the gate and its
+# leaves make the advance. Otherwise the capture registers, in groups of a
+# leaf's size by place, take delay cells fed from the SRAM's clock net,
+# whose buffer is made strong enough for them. Each delay cell, with a
+# buffer behind it for sharp edges, is the one that brings the advance
+# nearest the setting. Paths into the SRAM and out of the capture registers
+# lose the same time. Moving the SRAM clock pins up the tree left them on
+# long upper nets, whose wire made them later, not earlier.
+
+proc is_clock_gate {inst} {
+    string match sg13g2_slgcp_* [[$inst getMaster] getName]
+}
+
+proc is_repeater_cell {inst} {
+    regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Register clock pins below a clock net, through repeaters and clock gates
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater_cell $inst] || ([is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+            if {[set below [output_net $inst]] ne "NULL"} {
+                lappend sinks {*}[sinks_below $below]
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Registers whose data pin a net reaches through repeaters
+proc data_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_repeater_cell $inst]} {
+            if {[set below [output_net $inst]] ne "NULL"} {
+                lappend loads {*}[data_loads $below]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+            lappend loads $inst
+        } else {
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on an SRAM output is no capture register"
+        }
+    }
+    return $loads
+}
+
+# The clock gate that serves these registers and no others, if there is one
+proc sole_gate {captures} {
+    set names {}
+    foreach inst $captures {
+        dict set names [$inst getName] 1
+    }
+    set gates {}
+    foreach inst $captures {
+        set net [[$inst findITerm CLK] getNet]
+        while {[set driver [net_driver $net]] ne "" && [is_repeater_cell $driver]} {
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver eq "" || ![is_clock_gate $driver]} {
+            return ""
+        }
+        dict set gates [$driver getName] $driver
+    }
+    if {[dict size $gates] != 1} {
+        return ""
+    }
+    set gate [lindex [dict values $gates] 0]
+    foreach sink [sinks_below [output_net $gate]] {
+        if {![dict exists $names [[$sink getInst] getName]]} {
+            return ""
+        }
+    }
+    return $gate
+}
+
+# Buffers of the tree left without a load, up to the first that still
+# drives something
+proc remove_unloaded_buffers {net} {
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_repeater_cell $driver]} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+        incr removed
+    }
+    return $removed
+}
+
+# Timing pin of a database pin; instance names hold brackets
+proc timing_pin {iterm} {
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+    get_pins $name/[[$iterm getMTerm] getName]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# A delay cell fed from the given net, and a buffer behind it that drives
+# the given pins with sharp edges, both placed at the pins' centre. Gives the
+# delay cell and the net that the pins leave.
+proc feed_from {cell net iterms name} {
+    global sram_capture_buffer_cell
+    set block [ord::get_db_block]
+    set old [[lindex $iterms 0] getNet]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set previous $net
+    foreach stage [list $cell $sram_capture_buffer_cell] suffix {delay buffer} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $stage] ${name}_$suffix]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_${suffix}_clock]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $previous
+        [$inst findITerm X] connect $output
+        [$inst findITerm VDD] connect [$block findNet VDD]
+        [$inst findITerm VSS] connect [$block findNet VSS]
+        if {$suffix eq "delay"} {
+            set delay $inst
+        }
+        set previous $output
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $previous
+    }
+    return [list $delay $old]
+}
+
+# The delay cell that leaves the advance nearest the setting, with the
+# clock pins behind it at edges sharp enough for sign-off's clock slew
+# limit, kept. Without one that is sharp enough, the sharpest.
+proc best_feed {net iterms name sram_pin capture_pins} {
+    global sram_capture_delay_cells sram_clock_advance sram_clock_slew
+    lassign [feed_from [lindex $sram_capture_delay_cells 0] $net $iterms $name] buffer old
+    set fed [lmap iterm $iterms { timing_pin $iterm }]
+    set best {}
+    foreach cell $sram_capture_delay_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set advance [expr {[mean_arrival $capture_pins] - [get_property $sram_pin arrival_max_rise]}]
+        set slew 0.0
+        foreach pin $fed {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        set gap [expr {abs($advance - $sram_clock_advance) + ($slew > $sram_clock_slew ? 1000.0 * $slew : 0.0)}]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $cell $gap]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    return [list [lindex $best 0] [remove_unloaded_buffers $old]]
+}
+
+if {$sram_clock_advance > 0.0} {
+    set table {}
+    set inserted 0
+    set removed 0
+    foreach sram [get_cells -filter "ref_name =~ RM_*"] {
+        set name [get_full_name $sram]
+        set sram_inst [sta::sta_to_db_inst $sram]
+        set sram_iterm [$sram_inst findITerm A_CLK]
+        set sram_pin [timing_pin $sram_iterm]
+        set captures {}
+        foreach iterm [$sram_inst getITerms] {
+            if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend captures {*}[data_loads [$iterm getNet]]
+            }
+        }
+        if {[llength $captures] == 0} {
+            error "no capture register found for $name"
+        }
+        set capture_pins [lmap inst $captures { timing_pin [$inst findITerm CLK] }]
+        set before [expr {[mean_arrival $capture_pins] - [get_property $sram_pin arrival_max_rise]}]
+        set label [string map {. _ [ _ ] _} $name]
+
+        set gate [sole_gate $captures]
+        if {$gate ne ""} {
+            set net [[$gate findITerm CLK] getNet]
+            lassign [best_feed $net [list $sram_iterm] ${label}_clock $sram_pin $capture_pins] cells count
+            set how "SRAM behind [$gate getName]"
+            incr inserted
+            incr removed $count
+        } else {
+            # The SRAM's own leaf buffer now drives the delay cells too
+            set net [$sram_iterm getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![is_repeater_cell $driver]} {
+                error "$name: clock net [$net getName] has no buffer of the tree"
+            }
+            $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver_cell]
+            set placed [lsort -real -index 0 [lmap inst $captures {
+                lassign [$inst getLocation] x y
+                list [expr {$x + 0.001 * $y}] [$inst findITerm CLK]
+            }]]
+            set cells {}
+            set index 0
+            for {set first 0} {$first < [llength $placed]} {incr first $clock_cluster_size} {
+                set iterms [lmap entry [lrange $placed $first [expr {$first + $clock_cluster_size - 1}]] { lindex $entry 1 }]
+                set group_pins [lmap iterm $iterms { timing_pin $iterm }]
+                lassign [best_feed $net $iterms ${label}_capture_$index $sram_pin $group_pins] cell count
+                lappend cells $cell
+                incr inserted
+                incr removed $count
+                incr index
+            }
+            set how "$index groups behind the SRAM"
+        }
+        set after [expr {[mean_arrival $capture_pins] - [get_property $sram_pin arrival_max_rise]}]
+        lappend table [list $name $how $before $after [lsort -unique $cells]]
+    }
+    estimate_parasitics -placement
+    set channel [open $report_dir/sram_clocks.rpt w]
+    puts $channel [format "SRAM clock advance %.3f ns, %d delay cells, %d tree buffers removed" \
+        $sram_clock_advance $inserted $removed]
+    puts $channel ""
+    puts $channel [format "%-52s %8s %8s  %s" SRAM Before After Feed]
+    foreach row $table {
+        lassign $row name how before after cells
+        puts $channel [format "%-52s %8.3f %8.3f  %s, %s" $name $before $after $how [join $cells " "]]
+    }
+    close $channel
+}
+
+# ============================================================================
 # Upper nets
 # ============================================================================
 

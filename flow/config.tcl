@@ -57,6 +57,11 @@ set south_pins               {smp_*}
 set north_west_pins          {s_axi_*}
 set north_east_pins          {res_* irq}
 
+# Pin table (port, edge, layer, centre, width) that fixes every pin, or none
+# for pins placed by edge. Pin shapes reach this far into the die.
+set pin_table                ""
+set pin_length               0.72
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -96,6 +101,9 @@ set scan_twins {
 }
 set synchroniser_first_stage {*first_stage*}
 
+# Twins of the flops that capture an SRAM output, where they differ
+set sram_capture_twins       {}
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -125,6 +133,18 @@ set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_b
 
 # Root buffer beside each clock pin
 set clock_root_cell          sg13g2_buf_16
+
+# SRAM clock pins ahead of their capture registers (0: as the tree builder
+# leaves them), with the capture registers at most this far behind the
+# earliest clock pin
+set sram_clock_advance       0.0
+set sram_clock_skew          0.5
+set sram_clock_driver_cell   sg13g2_buf_8
+# Slow-corner slew at the pins behind a delay cell; sign-off holds clock
+# pins to 150 ps at the typical corner, about 0.7 of the slow figure
+set sram_clock_slew          0.2
+set sram_capture_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set sram_capture_buffer_cell sg13g2_buf_4
 
 # The nets above the leaves route on Metal3 to Metal5, and those that span
 # 200 um or more at twice the width and spacing. The leaf nets keep the
@@ -189,3 +209,12 @@ set eco_setup_margin         0.55
 set eco_hold_margin          0.1
 set eco_slew_margin          0
 set eco_cap_margin           0
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# A speed grade's own settings follow and take precedence
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

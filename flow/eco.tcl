@@ -5,8 +5,15 @@
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# A second round can start from the first, on the sign-off extraction
+set eco_start detail_route
+set eco_stage eco
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+    lassign $::env(ECO_STAGE) eco_start eco_stage
+}
+
 set ::clock_tree_built 1
-read_db $layout_dir/detail_route.odb
+read_db $layout_dir/$eco_start.odb
 define_corners slow fast
 foreach corner {slow fast} {
     foreach liberty [corner_liberty_files $corner] {
@@ -42,7 +49,7 @@ foreach {name variable} {ECO_SETUP_MARGIN eco_setup_margin ECO_HOLD_MARGIN eco_h
 # The sign-off extraction when ECO_PARASITICS names its folder, else the
 # router's own extraction of the routed wires, written once a corner
 proc eco_parasitics {tag} {
-    global cell_corners layout_dir platform
+    global cell_corners layout_dir platform eco_stage
     if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
         foreach corner {slow fast} {
             set spef $::env(ECO_PARASITICS)/[dict get $cell_corners $corner].spef
@@ -55,7 +62,7 @@ proc eco_parasitics {tag} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    set spef $layout_dir/eco_$tag.spef
+    set spef $layout_dir/${eco_stage}_$tag.spef
     write_spef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -227,8 +234,8 @@ foreach net [$block getNets] {
 # ============================================================================
 
 global_route -end_incremental
-set routed_report $report_dir/eco_drc.rpt
-set antenna_report $report_dir/eco_antenna.rpt
+set routed_report $report_dir/${eco_stage}_drc.rpt
+set antenna_report $report_dir/${eco_stage}_antenna.rpt
 if {$changes > 0 || $rerouted > 0} {
     detailed_route -output_drc $routed_report -verbose 1
     check_antennas -report_file $antenna_report
@@ -240,7 +247,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage eco
+save_stage $eco_stage
 write_db  $layout_dir/final.odb
 write_def $layout_dir/final.def
 
@@ -251,7 +258,7 @@ write_def $layout_dir/final.def
 set source_after [expr {$changes > 0 || $rerouted > 0 ? [eco_parasitics after] : $source_before}]
 set after [timing_figures]
 
-set record [open $report_dir/eco.rpt w]
+set record [open $report_dir/$eco_stage.rpt w]
 puts $record "Timing ECO on the routed database"
 puts $record "parasitics before: $source_before"
 puts $record "parasitics after:  $source_after"

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] stages.tcl]
 open_stage global_place
 
 set block [ord::get_db_block]
-set scan_masters [dict values $scan_twins]
+set scan_masters [lsort -unique [concat [dict values $scan_twins] [dict values $sram_capture_twins]]]
 
 # ============================================================================
 # Flops by clock

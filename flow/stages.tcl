@@ -32,8 +32,9 @@ proc read_constraints {} {
 
 # With test_mode free the raw resets also reach every register through the
 # test bypass, which only the shift mode uses and bounds to 20 ns. Left at the
-# functional mode's 7.843 ns, that path drew a chain of 40 buffers across the
-# die. The functional path, to the first synchroniser stage, keeps its bound.
+# functional mode's bound of one clk_core period, that path drew a chain of 40
+# buffers across the die. The functional path, to the first synchroniser
+# stage, keeps its bound.
 proc bound_reset_bypass {} {
     set reset_ports [get_ports {rst_core_n rst_cfg_n}]
     set first_stages [get_pins {u_core_request.first_stage*/D u_cfg_request.first_stage*/D}]
@@ -41,7 +42,8 @@ proc bound_reset_bypass {} {
         error "reset synchroniser first stages not found"
     }
     set_max_delay 20.0 -ignore_clock_latency -from $reset_ports
-    set_max_delay 7.843 -ignore_clock_latency -from $reset_ports -to $first_stages
+    set core_period [get_property [get_clocks clk_core] period]
+    set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $first_stages
 }
 
 proc open_stage {stage} {
