@@ -6,13 +6,9 @@
 # Clocks
 # ============================================================================
 
-# 127.5 MHz. A speed grade's SDC is this file with its own two periods.
-set core_period 7.843
-set cfg_period  15.686
-
 # One source, rising edges aligned, so no clock groups
-create_clock -name clk_core -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk_core]
-create_clock -name clk_cfg  -period $cfg_period  -waveform [list 0 [expr {$cfg_period / 2.0}]]  [get_ports clk_cfg]
+create_clock -name clk_core -period 7.843  -waveform {0 3.9215} [get_ports clk_core]
+create_clock -name clk_cfg  -period 15.686 -waveform {0 7.843}  [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 0.235 [all_clocks]
 set_clock_uncertainty -hold  0.050 [all_clocks]
@@ -73,7 +69,7 @@ set_input_delay  {*}$core_edge -min 0.0 $scan_inputs
 set_input_delay  {*}$core_edge -max 0.0 $scan_inputs
 set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 set_output_delay {*}$core_edge -max 0.0 $scan_outputs
-set_max_delay $core_period -from $scan_inputs
+set_max_delay 7.843 -from $scan_inputs
 set_false_path -to $scan_outputs
 
 # Register bus
@@ -97,6 +93,6 @@ set_output_delay {*}$cfg_edge -max 3.9 [get_ports irq]
 # stage of a level synchroniser in the other clock. Bound that to one clk_core
 # period so that the reset latencies counted in clock edges hold.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_max_delay 7.843 -ignore_clock_latency -from $reset_ports
 # Asynchronous input: no hold relation to either clock.
 set_false_path -hold -from $reset_ports
