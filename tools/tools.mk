@@ -112,6 +112,14 @@ define run_critical_report
 	cat $(2)/reports/critical_paths.rpt
 endef
 
+# $(1): stage database, $(2): build folder
+define run_sram_read_report
+	mkdir -p $(2)/logs $(2)/reports
+	CHECK_DB=$(abspath $(1)) MODE_SDC=$(SDC_DIR)/func.sdc SRAM_READ_REPORT=$(abspath $(2))/reports/sram_reads.rpt \
+	$(LAYPNR) -exit flow/report_sram_reads.tcl > $(2)/logs/sram_reads.log 2>&1; status=$$?; \
+	cat $(2)/reports/sram_reads.rpt 2> /dev/null; grep -h "^Error\|FAILED" $(2)/logs/sram_reads.log; exit $$status
+endef
+
 # $(1): GDS or DEF, $(2): build folder
 define run_tm2_check
 	mkdir -p $(2)/reports
