@@ -24,7 +24,7 @@ export GRADE_SETTINGS
 
 .PHONY: all synth equivalence floorplan place scan-swap pins grid global-place scan-stitch repair \
         clock-tree post-cts global-route route eco gds route-check timing picture check-floorplan clock-check critical-report \
-        tm2-check early scan-check reset-check reset-structure read-latency equivalence-routed handoff views em-check drc-extra signoff \
+        tm2-check early scan-check reset-check reset-structure read-latency sram-read-report equivalence-routed handoff views em-check drc-extra signoff \
         eco-functional eco-functional-unchanged eco-signoff eco-handoff eco-views eco-checks eco-release \
         eco-clock-check eco-critical-report eco-tm2-check eco-scan-check eco-reset-check eco-reset-structure \
         eco-em-check eco-picture eco-drc-extra eco-netlist clean FORCE
@@ -252,6 +252,10 @@ clock-check: $(CHECK_DB)
 critical-report: $(CHECK_DB)
 	$(call run_critical_report,$(CHECK_DB),$(BUILD))
 
+# Each SRAM's clock advance over its capture registers and its read slack
+sram-read-report: $(CHECK_DB)
+	$(call run_sram_read_report,$(CHECK_DB),$(BUILD))
+
 tm2-check: $(TM2_LAYOUT)
 	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
 
@@ -352,6 +356,7 @@ signoff: $(LAYOUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in route-check "clock-check CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
+	             "sram-read-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             "scan-check SCAN_STAGE=$(FINAL_STAGE)" reset-check reset-structure read-latency equivalence-routed em-check; do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
