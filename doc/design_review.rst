@@ -8,9 +8,11 @@ errors and mode changes, and the area, timing, clock and power budgets. A
 second review of the plan added cases S1 to S6. Before the release 1.1
 change (STATUS[11] FILLED and IRQ_ENABLE[3]) was made, its reset, crossing
 and same-cycle cases were worked through the interface text, which added
-rows E1 to E18. Each row gives the failing case, its severity, the fix now in
-the specification or the reason for none, and the test or run that covers
-it.
+rows E1 to E18. The plan of the 140 MHz speed grade (release 1.2) was
+reviewed against the grade's limits, the SDC, the clock check and the SRAM
+Liberty, which added rows G1 to G5. Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and the
+test or run that covers it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -211,3 +213,28 @@ it.
      - The first AXI access after each reset ends
      - Defined by the reset tables
      - Bench run filled: a STATUS read and an IRQ_ENABLE write in the first clk_cfg cycle after each reset, both OKAY
+   * - G1
+     - serious
+     - The SRAM read budget at 7.142 ns left out the capture scan flop's setup of about 0.3 ns, so 6.74 + 0.30 + 0.235 ns were gone before wire and skew, and a 0.2 ns clock offset on release 1.1's tree of 0.410 ns gave 0.61 ns of skew
+     - Budget restated with the scan flop's setup (plan, section 9.2); capture flops on sg13g2_sdfbbp_1 (0.21 ns); capture clock 0.35 ns behind its SRAM from a shared point beside the SRAM, so that the derates take little of it (section 9.3)
+     - make sram-read-report and make clock-check on the routed layout of each run (run record *Speed grade 140 MHz*, runs G1 to G9); the grade's sign-off slack and clocks checks
+   * - G2
+     - serious
+     - A two-cycle snapshot read would put the accumulate at cycle 9 and break the 9-cycle bound from address to accumulate
+     - No two-cycle read: the read stays in one cycle at 140 MHz, and the RTL is release 1.1's
+     - make read-latency: 9 cycles measured on the RTL, and 10 with FAIL on a copy with one more read stage
+   * - G3
+     - serious
+     - A miss cannot be carried by a run with --release, which allows nothing open
+     - A signed-off grade ends SIGNOFF PASS with --release; a target missed after three attempts ends the whole run without --release in SIGNOFF OPEN, with the grade stated as not signed off, while releases 1.0 and 1.1 keep PASS. The locked pending row * stands, since the lock check takes rows of the new level under it
+     - The release run of all three levels (make signoff SIGNOFF_FLAGS=--release)
+   * - G4
+     - serious
+     - CI held only the lock, design and bench of the grade, so a router violation or an unlisted negative slack on its layout would land
+     - The grade's lane in CI: the flow through detailed routing and the ECO rounds, route and floorplan checks, equivalence of the synthesised and routed netlists, read latency, placement, grid, slack and electrical checks on the routed layout, --early, clocks, and the bench with coverage; no mutants, since the RTL is release 1.1's
+     - CI record (README)
+   * - G5
+     - minor
+     - The periods stood as literals in design.json, sdc/func.sdc and the flow that releases 1.0 and 1.1 are built from
+     - The grade's periods stand in flow/grade_140.tcl; its design file and SDC are written under build/grade_140, and the 127.5 MHz files keep their text
+     - CI's release 1.0 checksum; release 1.0's and 1.1's routed DEFs rebuilt byte-equal (62e6044c... and e9b1e4ec...) after the grade's flow changes; their committed views in the release run's rebuilt check

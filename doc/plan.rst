@@ -777,3 +777,109 @@ built the plain select with a consensus term through which ``rst_cfg_n``
 reached 1,961 register clears with test_mode low (run R5 of the run table).
 The flat netlist grows by 0.3%, and the outline is kept: it is fixed in the
 flow's settings, and the floorplan check fails on any other.
+
+9. Speed grade 140 MHz
+======================
+
+Release 1.2 adds a faster speed grade of the same macro. It is release
+1.1's function (the RTL with eco/filled.patch, unchanged) built anew at
+clk_core 140 MHz, with the pins, outline, supply layers and port budgets of
+release 1.1, so that it replaces release 1.1 on the chip without a change to
+the chip's layout. Its level is ``sarabande_df_140``. Results, cycle counts
+and the bench are those of release 1.1, and GROUPS stays 4.
+
+9.1 Build settings
+------------------
+
+The grade's two periods are set once, in flow/grade_140.tcl. ``make
+grade-TARGET`` makes any target of the flow for the grade in
+build/grade_140, from a patched copy of the sources, a design file that
+carries the grade's periods and an SDC that flow/grade_sdc.py writes from
+sdc/func.sdc with them. Every other setting is that of the 127.5 MHz macro
+unless the grade's file sets it. The table below lists what differs.
+
+.. table:: 127.5 MHz macro and 140 MHz grade
+
+   ==========================  ==============================  ===================================
+   Item                        127.5 MHz (releases 1.0, 1.1)   140 MHz grade (release 1.2)
+   ==========================  ==============================  ===================================
+   clk_core, clk_cfg           7.843 ns, 15.686 ns             7.142 ns, 14.284 ns
+   Scan shift                  40 ns                           40 ns
+   Port budgets                as in section 6                 the same delays in ns
+   Pins                        placed by edge                  placed from release 1.1's pin table
+   SRAM capture flops          sg13g2_sdfrbpq_1                sg13g2_sdfbbp_1
+   SRAM clock                  as the tree builder leaves it   0.35 ns ahead of its capture flops
+   Last timing ECO             on the router's extraction      two more rounds on sign-off's
+   ==========================  ==============================  ===================================
+
+9.2 SRAM read budget
+--------------------
+
+An SRAM read leaves no room at 7.142 ns unless the capture clock comes
+later than the SRAM's. The budget below is the slow corner's with the
+smallest load on the output pin.
+
+.. table:: SRAM read at the slow corner (ns)
+
+   ================================================  ========  ========
+   Term                                              512 x 64  512 x 32
+   ================================================  ========  ========
+   A_CLK to A_DOUT                                   6.42      6.38
+   The same with the 5% late derate                  6.74      6.70
+   Setup of sg13g2_sdfrbpq_1 (sg13g2_sdfbbp_1)       0.32      0.32
+                                                     (0.21)    (0.21)
+   Setup uncertainty                                 0.235     0.235
+   Sum with sg13g2_sdfbbp_1                          7.185     7.145
+   Left of 7.142 ns before wire and clock            -0.043    -0.003
+   ================================================  ========  ========
+
+The 5% early derate on the capture clock path and the late one on the SRAM's
+act only on the part of the two paths that they do not share. Where they
+part near the root of the tree, as the tree builder leaves them, about 2 ns
+of each path is derated, and a planned advance of 0.2 ns gives little.
+
+9.3 Read design
+---------------
+
+The read stays in one cycle, so the snapshot read keeps its 9 cycles from
+address to accumulate (section 4.1) and the search its cycle count.
+``make read-latency`` measures those 9 cycles on the RTL and fails above 9.
+A two-cycle surface read would have added about 512 cycles to the 39,361 of
+the workload, and a two-cycle snapshot read would have broken the 9-cycle
+bound.
+
+Each flop that captures an SRAM output takes the scan twin of least setup,
+sg13g2_sdfbbp_1, with its set pin on the tie that holds its reset pin. The
+capture flops are clocked 0.35 ns behind their SRAM from a point beside the
+SRAM that both clock paths share:
+
+- The 48 capture flops of a snapshot SRAM sit behind the clock gate of its
+  read stage, which serves them alone. The SRAM's clock pin takes a delay
+  cell and a sg13g2_buf_4 fed from the gate's clock net, and the gate and its
+  leaves make the advance.
+- The 32 capture flops of a surface SRAM have no gate of their own. They are
+  taken in four groups of 8 by place, each behind a delay cell and a
+  sg13g2_buf_4 fed from the SRAM's clock net, whose leaf buffer becomes a
+  sg13g2_buf_8.
+- Each delay cell is sg13g2_buf_1, sg13g2_buf_2, sg13g2_dlygate4sd1_1 or
+  sg13g2_dlygate4sd3_1, whichever brings the advance nearest 0.35 ns with
+  the slow-corner slew at the clock pins behind it at most 0.2 ns. The
+  sign-off command holds clock pins to 150 ps of slew at the typical corner.
+
+Paths into an SRAM and out of its capture flops lose the advance. ``make
+sram-read-report`` gives, for each SRAM, the advance on the routed layout
+and the worst slack of its read, of the paths into it and of those out of
+its capture flops. The SRAM pins are then the earliest sinks of clk_core and
+the capture flops among the latest, so the advance is part of the skew.
+
+9.4 Closure
+-----------
+
+The router's extraction reads long wires up to 0.45 ns faster than the
+sign-off command's at 7.142 ns, so the grade's flow ends with two timing
+ECO rounds on the sign-off command's own extraction of the stage before,
+after the flow's usual timing ECO. The pins are placed from release 1.1's
+pin table (views/filled/sarabande_df_pins.csv), and the sign-off
+configuration's [frozen] table holds the ports, pins, pin order, outline and
+TopMetal2 to release 1.1's routed DEF. The runs and their figures are in
+the run record *Speed grade 140 MHz: SRAM read and closure*.

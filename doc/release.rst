@@ -9,6 +9,51 @@ buildable from the same commit: ``make gds`` rebuilds its routed DEF byte
 for byte, and ``make eco-functional ECO_PATCH=eco/filled.patch`` builds
 release 1.1 from it.
 
+Release 1.2, the 140 MHz speed grade ``sarabande_df_140``, is in progress
+and not signed off (section 0).
+
+0. Release 1.2, in progress
+===========================
+
+Release 1.2 adds a speed grade of the same macro: release 1.1's function
+built anew at clk_core 7.142 ns and clk_cfg 14.284 ns, in release 1.1's
+outline and pins (*sarabande-df plan*, section 9). ``make grade-gds`` builds
+its layout in build/grade_140, ``make grade-handoff`` its package and
+``make grade-views`` copies the small views into views/grade_140/. Releases
+1.0 and 1.1 are unchanged: their routed DEFs rebuilt byte-equal
+(62e6044c... and e9b1e4ec...) after every flow change of the grade.
+
+.. table:: Release 1.2 additions
+
+   ======================  ==================================================================
+   Item                    Where
+   ======================  ==================================================================
+   Build settings          flow/grade_140.tcl, flow/grade_sdc.py, flow/patched_design.py,
+                           the Makefile's grade-TARGET rules
+   SRAM read design        flow/scan_swap.tcl (capture twins), flow/clock_tree.tcl (SRAM
+                           clock advance), plan section 9
+   Closure                 flow/eco_extracted.tcl (ECO rounds on the sign-off extraction),
+                           flow/pins.tcl (pins from release 1.1's table)
+   Checks                  make read-latency, make sram-read-report
+   Sign-off                signoff/sarabande_df_140.toml, runs/signoff.csv rows
+                           sarabande_df_140
+   Record                  runs/grade-140.rst, runs/grade-140.png, run table rows G1 to G10
+   Hand-off views          views/grade_140/ (make grade-handoff, layout of run G9)
+   Review                  doc/design_review.rst rows G1 to G5
+   ======================  ==================================================================
+
+Open before release 1.2 can be signed off:
+
+1. clk_core skew of 0.738 ns at the slow corner against 0.6 ns on the
+   layout of run G9 (signoff/pending). One attempt at a smaller advance
+   held within the skew (run G10) did not route.
+2. ``make signoff SIGNOFF_FLAGS=--release`` over all three levels, as one
+   command in a clean clone, has not been run.
+3. The kit's extra DRC rules on the grade's GDS (``make grade-drc-extra``)
+   have not been run.
+4. The integration notes describe releases 1.0 and 1.1; the grade's clocks,
+   views and power are in the plan's section 9 and the run record only.
+
 1. Release 1.1
 ==============
 

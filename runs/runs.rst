@@ -32,6 +32,16 @@ layout is routed. Area is the placed design area with the ten SRAMs
    R7    7e6d121  detailed routing     func, shift   +0.600 (S)  0.000       +0.078 (S)   3,898     0      3,925,512 (74%)
    R8    1f220f6  sign-off, release    func, shift   +0.521 (S)  0.000       +0.059 (S)   4,768     0      3,923,536 (74%)
    E1    1e529c8  ECO on R8, sign-off  func, shift   +0.506 (S)  0.000       +0.0595 (S)  -         0      3,932,162 (74%)
+   G1    591ca97  timing ECO           func          -0.081      -           +0.101       -         0      -
+   G2    591ca97  timing ECO           func          +0.105      -           +0.100       -         0      -
+   G3    591ca97  timing ECO           func          -0.238      -           +0.101       -         0      -
+   G4    591ca97  timing ECO           func          +0.061      -           +0.097       -         0      -
+   G5    591ca97  timing ECO           func, shift   +0.089 (S)  -           +0.067 (S)   -         0      -
+   G6    591ca97  timing ECO           func          +0.068      -           +0.104       -         0      -
+   G7    591ca97  timing ECO           func, shift   -0.292 (S)  -           +0.101       -         0      -
+   G8    591ca97  ECO rounds (1)       func, shift   -0.040 (S)  -           +0.102       -         0      -
+   G9    a8cad6e  sign-off             func, shift   +0.086 (S)   0.000       +0.102 (S)     -         0      -
+   G10   a8cad6e  detailed routing     func          -           -           -            -         -      stopped
    ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -53,6 +63,15 @@ made without a new run of the flow; its own rows in runs/signoff.csv
 84f3de6 rebuilt both layouts byte-equal and repeated the figures of rows R8
 and E1 in its release runs (signoff-both.rst).
 
+Rows G1 to G10 are the 140 MHz speed grade (level sarabande_df_140) at
+clk_core 7.142 ns, built from release 1.1's function in its outline. G1 to
+G8 ran from working copies on top of commit 591ca97 and G10 from one on top
+of a8cad6e, whose settings the record grade-140.rst gives, and G9 is the
+committed flow. G10 was stopped in detailed routing with 89,098 violations
+left after 39 passes. Their figures are
+the flow's after its timing ECO stages, on the router's extraction, unless
+marked (S) for the sign-off command's slack check on the same layout.
+
 .. table:: Records
 
    ===================================  ======================================================
@@ -73,4 +92,5 @@ and E1 in its release runs (signoff-both.rst).
    signoff-filled.rst                   Sign-off of release 1.1: equiv on the ECO netlist; PASS
    eco-filled-bench.rst                 FILLED monitor in every run; runs for six review rows
    signoff-both.rst                     make signoff over both levels, clean clone: SIGNOFF PASS on both
+   grade-140.rst                        140 MHz grade: SRAM read design, clock advance, ECO rounds, sign-off
    ===================================  ======================================================

@@ -1,0 +1,166 @@
+==========================================
+Speed grade 140 MHz: SRAM read and closure
+==========================================
+
+The 140 MHz grade (level ``sarabande_df_140``) is release 1.1's function
+built anew at clk_core 7.142 ns and clk_cfg 14.284 ns, in release 1.1's
+outline and pins (*sarabande-df plan*, section 9). This record gives the
+layout runs of the grade, G1 to G10, how the SRAM read was closed, the
+skew that it costs, and the sign-off runs on layout G9. Every run used 8 threads and the flow at
+full size. Figures marked (R) come from the router's own extraction in the
+flow's timing ECO stage, those marked (S) from the sign-off command's
+extraction.
+
+1. The read at 7.142 ns
+=======================
+
+With release 1.1's settings and clocks of the grade (run G1), the layout
+routed clean and met every path but the SRAM reads. The surface SRAMs'
+reads missed by 0.081 ns (R) and the snapshot SRAMs' by 0.052 ns (R). The
+tree builder already clocked the SRAMs 0.16 to 0.33 ns ahead of the mean of
+their capture registers, and the SRAM clock pins were the earliest sinks of
+clk_core (1.81 to 2.21 ns, 0.40 ns of skew).
+
+.. code-block:: text
+
+   u_surface_writer.g_bank[0].u_sram.u_macro/A_CLK       2.073
+   u_surface_writer.g_bank[0].u_sram.u_macro/A_DOUT[25]  6.741   8.814
+   u_surface_writer.ram_out[0][25]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+   clock reconvergence pessimism                          0.163
+   library setup time                                    -0.325
+   slack (VIOLATED)                                      -0.195
+
+The excerpt is the worst read on the layout of release 1.1 timed at the
+grade's clocks (S). Two terms stand out. The capture flop's setup time is 0.325 ns, and the
+capture clock shares only the first levels of the tree with the SRAM's, so
+that the 5% derates take about 0.2 ns of the 0.2 ns that the SRAM is ahead.
+
+2. Read design
+==============
+
+The fix changes no RTL and keeps the read in one cycle, since the snapshot
+read already takes the 9 cycles that the specification allows from address
+to accumulate and a two-cycle surface read would add about 512 cycles to a
+search of 39,361.
+
+Capture flops. The scan swap gives each flop that captures an SRAM output,
+and has its reset pin on a tie, the twin sg13g2_sdfbbp_1 with its set pin on
+the same tie. Its setup time is 0.21 ns at small slews against 0.32 ns for
+sg13g2_sdfrbpq_1, at the same area. The 448 capture flops (48 of each
+snapshot SRAM, 32 of each surface SRAM) took it in every run from G2 on.
+
+Clock advance. Run G2 put a delay cell in front of each leaf of capture
+flops, 0.4 ns behind their SRAM. It met by 0.105 ns (R), but the read paths
+gained only 0.07 to 0.2 ns of clock reconvergence credit, and the skew rose
+to 0.607 ns with an insertion delay of 2.75 ns (R). Moving each SRAM's clock
+pin onto a net higher up the tree instead, which was tried before G2, made
+the pins later, not earlier: the upper nets are long, and the SRAM pin
+lengthened them.
+
+From G3 on, the capture clock and the SRAM clock share every level down to
+a point beside the SRAM, so that the derates act only on the few cells that
+make the advance:
+
+- A snapshot SRAM's 48 capture flops sit behind the clock gate of its read
+  stage, which serves them alone. The SRAM's clock pin takes a delay cell and
+  a sg13g2_buf_4 fed from the gate's own clock net, and the gate and its
+  leaves make the advance.
+- A surface SRAM's 32 capture flops have no gate. They are taken in four
+  groups of 8 by place, each behind a delay cell and a sg13g2_buf_4 fed from
+  the SRAM's own clock net, whose leaf buffer becomes a sg13g2_buf_8.
+- Each delay cell is chosen from sg13g2_buf_1, sg13g2_buf_2,
+  sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd3_1 for the advance nearest 0.35
+  ns, with the slow-corner slew at the clock pins behind it at most 0.2 ns.
+
+The runs in between found what each part needs. In G3 the surface SRAM's
+leaf buffer, a sg13g2_buf_1, drove the four group cells at 0.85 ns of slew,
+which made the read 0.26 ns slower. In G5 the delay cells drove the capture
+flops directly, and sign-off's clock check failed the clock-pin slew of 187
+ps at the typical corner on the 64 surface capture flops (limit 150 ps). In
+G6 the slew bound left only sg13g2_buf_2, with 0.23 ns of advance on the
+surface SRAMs. The buffer behind the delay cell in G7 gave both.
+
+3. Pins and closure
+===================
+
+The pin placer placed the pins by edge in runs G1 to G5, and sign-off's
+[frozen] check found 326 pins moved against release 1.1 (run G5). From G6
+on, every pin is placed from release 1.1's committed pin table, and the
+check passes.
+
+In G7, sign-off's extraction read 0.45 ns more delay than the router's on a
+long path from the capture block's ``frozen`` register to the sequencer in
+the control band, which missed by 0.292 ns (S) where the router read more
+than +0.15 ns. The router's extraction takes the tech LEF's via resistance
+and nominal wires. The grade therefore ends with two timing ECO rounds on
+the sign-off command's own extraction of the stage before (G8 had one
+round, -0.040 ns left on the same path). In G7 the new clock nets also
+carried the names of their own cells, and sign-off's extraction left 27 of
+them without parasitics; they are named apart from G8 on.
+
+.. table:: Timing ECO stages of the last layout (G9)
+
+   ================  ===========  =============  =============  =======  =======  ========
+   Stage             Extraction   Setup before   Setup after    Cells    Cells    Nets
+                                  (ns)           (ns)           added    resized  rerouted
+   ================  ===========  =============  =============  =======  =======  ========
+   eco               router       -0.732         +0.136         179      124      1,907
+   eco_extracted     sign-off     -0.294         +0.138         226      209      3,040
+   eco_extracted_2   sign-off     +0.052         +0.052         31       19       2,239
+   ================  ===========  =============  =============  =======  =======  ========
+
+The setup after a round counts new wires by the router's estimate, so only
+the next round's figure is sign-off's.
+
+4. Skew
+=======
+
+On the layout of G9 the project's clock check reads 0.738 ns of clk_core
+skew at the slow corner against 0.6 ns, with the sign-off extraction. The
+snapshot SRAM clock pins, at 1.953 to 2.029 ns, are the earliest sinks, and
+the surface SRAMs' capture flops, at 2.551 to 2.692 ns, the latest. The other
+17,518 register clock pins lie between 2.258 and 2.478 ns. The advance of
+0.32 to 0.41 ns that the reads get therefore adds to the tree's own spread.
+
+.. code-block:: text
+
+   Corner  Mode   Clock      Pins  Min (ns)  Max (ns)  Skew (ns)   Leaf  Result
+   slow    func   clk_core  17976     1.953     2.692      0.738      8  skew
+   slow    func   clk_cfg    2565     2.357     2.430      0.072      8  pass
+   fast    func   clk_core  17976     0.886     1.194      0.309      8  pass
+   fast    func   clk_cfg    2565     1.008     1.047      0.039      8  pass
+
+Run G10 set the advance to 0.28 ns and held each group of surface capture
+flops within 0.45 ns of the earliest SRAM clock pin by the placed estimate.
+Its detailed routing did not converge: 89,098 violations were left after 39
+passes and 52 minutes, against 25 seconds and none in G9, and it was
+stopped. The cause was not found in this session. The miss stands in
+signoff/pending with G9's figure. Two more attempts are open before it may
+stay as a missed target: bringing the snapshot SRAMs' pins later within
+their read slack of +0.17 ns and more, and clocking the surface SRAMs from
+one level higher in the tree so that their capture flops end earlier.
+
+5. Sign-off on G9
+=================
+
+The project's checks ran on the layout of G9 with the sign-off command's
+extraction (``make grade-CHECK``): router and antenna reports empty,
+TopMetal2 check passed, four-state reset passed (11 outputs known), reset
+structure passed, read latency 9 cycles, SRAM read report passed, clock
+check failed on the skew above. CI's run on a clean clone of commit a8cad6e
+proved its synthesised and routed netlists equal to the RTL and passed the
+routed sign-off checks (setup +0.086 ns, hold +0.102 ns).
+
+.. code-block:: text
+
+   SRAM                                          A_CLK  Capture  Advance     Read     Into      Out
+   u_snapshot_read.g_element[0].u_sram.u_macro   1.953    2.347    0.393    0.243    3.159    4.654
+   u_snapshot_read.g_element[3].u_sram.u_macro   2.029    2.396    0.367    0.188    2.604    4.618
+   u_snapshot_read.g_element[7].u_sram.u_macro   2.029    2.362    0.333    0.171    2.602    4.802
+   u_surface_writer.g_bank[0].u_sram.u_macro     2.238    2.559    0.321    0.139    1.975    0.109
+   u_surface_writer.g_bank[1].u_sram.u_macro     2.230    2.588    0.358    0.216    2.860    0.439
+
+The excerpt is ``make grade-sram-read-report`` (slow corner, late
+arrivals, worst setup slack in ns). The snapshot reads have +0.17 to +0.26
+ns, the surface reads +0.14 and +0.22 ns, and the tightest path out of a
+capture flop, from a surface bank into the peak finder, +0.11 ns.

@@ -35,33 +35,50 @@ release 1.1 GDS (`runs/drc-extra.rst`).
 
 ![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
+Release 1.2, in progress, adds a **140 MHz speed grade** (level
+`sarabande_df_140`): release 1.1's function built anew at clk_core 7.142 ns
+and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
+replace release 1.1 on the chip (*sarabande-df plan*, section 9;
+`make grade-gds`, `make grade-signoff`). Its last layout (run G9, commit
+a8cad6e) meets setup and hold at the sign-off command's slack check and
+holds its pins and outline to release 1.1, but **it is not signed off**:
+its clk_core skew is 0.738 ns against the 0.6 ns of the specification
+(listed in `signoff/pending`), and the release run over all three levels
+has not been run. The record is `runs/grade-140.rst`.
+
+![Routed layout of the 140 MHz grade, run G9](runs/grade-140.png)
+
 ## Targets and results
 
 The figures come from the sign-off command's whole run with `--record` on
 the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
-says otherwise. Release 1.0's figures are in `runs/release-r8.rst`.
+says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
+MHz grade's come from its whole run with `--record` on the layout of run G9
+(commit a8cad6e, rows `sarabande_df_140` in `runs/signoff.csv`) and the
+project's checks on it with the sign-off extraction (`runs/grade-140.rst`);
+the grade's skew column is `make grade-clock-check`.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
-|---|---|---|---|---|
-| Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | sign-off bench and gatesim |
-| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | sign-off slack |
-| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | sign-off slack |
-| Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | sign-off electrical |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | make eco-clock-check on the sign-off extraction |
-| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | sign-off size and placement |
-| ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | sign-off frozen and goals |
-| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | sign-off goals and frozen |
-| Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
-| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | sign-off ir |
-| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | make eco-em-check |
-| LVS | clean | clean, 278,482 instances | 278,235 | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
-| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | make eco-functional |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | sign-off coverage |
-| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | sign-off power |
+| Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G9 | Source |
+|---|---|---|---|---|---|
+| Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | bench workload run (`FIGURE bearing_cycles`) |
+| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 items on RTL (whole run); netlists: see record | sign-off bench and gatesim |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns (clk_core 7.142 ns, clk_cfg 14.284 ns) | sign-off slack |
+| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.102 ns | sign-off slack |
+| Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | **0.738 ns (missed)**, 2.692 ns (clk_core, slow); clk_cfg 0.072 ns | make eco-clock-check on the sign-off extraction |
+| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | cell area 2,571,300 um2 | sign-off size and placement |
+| ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | - | sign-off frozen and goals |
+| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | same, pins and pin order equal to release 1.1 (frozen) | sign-off goals and frozen |
+| Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
+| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | not yet run | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | not run | make eco-em-check |
+| LVS | clean | clean, 278,482 instances | 278,235 | not yet run | sign-off lvs |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | not yet run; extra rules not run | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (CI at a8cad6e) | make eco-functional |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | not run (RTL of release 1.1) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | not yet run | sign-off coverage |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | not yet run | sign-off power |
 
 ## Status
 
@@ -147,6 +164,17 @@ Left out or unmet, with the reason:
   since the sign-off takes twelve runs at most. The bench's runs took 37.2 s
   to 39.0 s of simulation together, close to the 40 s that the sign-off
   command asks for.
+- The 140 MHz grade is not signed off. Its clk_core skew is 0.738 ns at
+  the slow corner against 0.6 ns (`signoff/pending`): the snapshot SRAM
+  clock pins are the earliest sinks at 1.953 ns and the surface SRAMs'
+  capture flops, clocked 0.32 to 0.36 ns behind their SRAM, the latest at
+  2.692 ns. Run G10, with a smaller advance and the capture flops held within
+  the skew, did not route (89,000 router violations after 52 minutes, and
+  stopped), so one of the three attempts that a miss needs has been made.
+  The grade's release run over all three levels, its whole run's project
+  checks of scan shift and electromigration, and the kit's extra DRC rules on
+  its GDS have not been run. CI counts the grade's clock check as a listed
+  miss.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
@@ -182,7 +210,19 @@ steps. The ECO's whole sign-off run, its package and its clock, path and
 electromigration checks need the whole run's extraction and are left to
 `make signoff`, which took 2 hours for both levels. On a clean clone of commit 84f3de6, with an empty HOME and
 no other job on the machine, CI passed its 23 steps in 23 minutes 39
-seconds.
+seconds. For the 140 MHz grade, a lane of its own beside the others builds
+the grade to its routed layout with its two ECO rounds on the sign-off
+extraction, checks its routing and floorplan, proves its synthesised and
+routed netlists, measures the snapshot read latency, runs the routed
+sign-off checks, the early check and the bench with coverage, and then its
+clock check, which `signoff/pending` lists as a miss. On a clean clone of
+commit a8cad6e, with an empty HOME but beside this work's own layout
+runs, CI passed 32 of its 33 steps in 47 minutes; the grade's clock check
+failed on the skew, and is now counted as a listed miss. The grade's lane
+takes most of the time: its layout step, with the two sign-off extractions
+of its ECO rounds, took 22 minutes there, against 9 for the 127.5 MHz
+layout, and the clock checks can only follow it. The run is over the
+30-minute aim, and was not measured alone.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -197,17 +237,22 @@ ECO_PATCH=eco/NAME.patch` carries an RTL patch into the routed layout
 (`doc/eco.rst`); for release 1.1, `make eco-functional eco-handoff
 ECO_PATCH=eco/filled.patch` builds its layout and package, `make eco-views`
 copies the small views into `views/filled/`, and `make eco-release` runs its
-whole sign-off and checks, as `make signoff` does after release 1.0's.
+whole sign-off and checks, as `make signoff` does after release 1.0's. Any
+target prefixed `grade-` runs for the 140 MHz grade in `build/grade_140`
+(for example `make grade-gds`, `make grade-handoff grade-views`), and `make
+signoff` ends with `make grade-signoff`, which fails on the grade's clock
+check until its skew is met.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | Specification: arithmetic, units, pipeline, planned size, floorplan, clocks, cycle budget, freeze |
+| `doc/plan.rst` | Specification: arithmetic, units, pipeline, planned size, floorplan, clocks, cycle budget, freeze, 140 MHz grade |
 | `doc/interface.rst` | Ports, registers, result framing, collisions and resets; release 1.1 marked |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
 | `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off |
-| `doc/release.rst` | Releases 1.1 and 1.0: contents, figures, open items, checksums |
+| `doc/release.rst` | Release 1.2 in progress, releases 1.1 and 1.0: contents, figures, open items, checksums |
 | `runs/runs.rst` | Table of runs and the records of each decision |
 | `runs/eco-filled.rst`, `runs/signoff-filled.rst` | The FILLED ECO and its sign-off |
+| `runs/grade-140.rst` | The 140 MHz grade: SRAM read design, clock advance, ECO rounds, skew, sign-off |
