@@ -218,7 +218,9 @@ sign-off checks, the early check and the bench with coverage, and then its
 clock check, which `signoff/pending` lists as a miss. On a clean clone of
 commit a8cad6e, with an empty HOME but beside this work's own layout
 runs, CI passed 32 of its 33 steps in 47 minutes; the grade's clock check
-failed on the skew, and is now counted as a listed miss. The grade's lane
+failed on the skew, and is now counted as a listed miss. With the .ci/run
+of commit 3560b2d, that step rerun in the same clone counted as a listed
+miss, and the run's tally read 32 passed, 1 listed miss, 0 failed (exit 0). The grade's lane
 takes most of the time: its layout step, with the two sign-off extractions
 of its ECO rounds, took 22 minutes there, against 9 for the 127.5 MHz
 layout, and the clock checks can only follow it. The run is over the
