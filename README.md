@@ -55,30 +55,32 @@ the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
 says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
 MHz grade's come from its whole run with `--record` on the layout of run G9
-(commit a8cad6e, rows `sarabande_df_140` in `runs/signoff.csv`) and the
-project's checks on it with the sign-off extraction (`runs/grade-140.rst`);
-the grade's skew column is `make grade-clock-check`.
+(commit a8cad6e), of which the checks named passed before the session ended
+and the gate-level runs, rtl, goals and record had not, so `runs/signoff.csv`
+has no grade rows yet, and from the project's checks on it with the sign-off
+extraction (`runs/grade-140.rst`); the grade's skew is `make
+grade-clock-check`.
 
 | Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G9 | Source |
 |---|---|---|---|---|---|
 | Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 items on RTL (whole run); netlists: see record | sign-off bench and gatesim |
-| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns (clk_core 7.142 ns, clk_cfg 14.284 ns) | sign-off slack |
+| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL at 7.142 ns; gate-level runs not finished in this session | sign-off bench and gatesim |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); whole run slack 39 of 39 | sign-off slack |
 | Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.102 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical |
 | Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | **0.738 ns (missed)**, 2.692 ns (clk_core, slow); clk_cfg 0.072 ns | make eco-clock-check on the sign-off extraction |
-| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | cell area 2,571,300 um2 | sign-off size and placement |
+| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | size 2 of 2 (cell area 2,571,300 um2) | sign-off size and placement |
 | ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | - | sign-off frozen and goals |
 | Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | same, pins and pin order equal to release 1.1 (frozen) | sign-off goals and frozen |
 | Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
-| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | not yet run | sign-off ir |
-| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | not run | make eco-em-check |
-| LVS | clean | clean, 278,482 instances | 278,235 | not yet run | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | not yet run; extra rules not run | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
+| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.08% (0.94 mV, VDD) | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.229 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
+| LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | sign-off lvs |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
 | Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (CI at a8cad6e) | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | not run (RTL of release 1.1) | sign-off mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | not yet run | sign-off coverage |
-| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | not yet run | sign-off power |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | coverage 3 of 3 items passed | sign-off coverage |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | power 4 of 4 items passed; about 228 mW by the IR analysis's 190.4 mA a rail at 1.2 V | sign-off power and ir |
 
 ## Status
 
