@@ -35,7 +35,8 @@ its layout in build/grade_140, ``make grade-handoff`` its package and
    Closure                 flow/eco_extracted.tcl (ECO rounds on the sign-off extraction),
                            flow/pins.tcl (pins from release 1.1's table)
    Checks                  make read-latency, make sram-read-report
-   Sign-off                signoff/sarabande_df_140.toml (no record rows yet)
+   Sign-off                signoff/sarabande_df_140.toml, runs/signoff.csv rows
+                           sarabande_df_140 (whole run on G9: SIGNOFF PASS, 31 passed)
    Record                  runs/grade-140.rst, runs/grade-140.png, run table rows G1 to G10
    Hand-off views          views/grade_140/ (make grade-handoff, layout of run G9)
    Review                  doc/design_review.rst rows G1 to G5
@@ -52,8 +53,7 @@ Open before release 1.2 can be signed off:
    have not been run.
 4. The integration notes describe releases 1.0 and 1.1; the grade's clocks,
    views and power are in the plan's section 9 and the run record only.
-5. The grade's whole run with --record has not ended once (gate-level runs,
-   rtl, goals and record), and its scan shift was not run.
+5. The grade's scan shift was not run.
 
 1. Release 1.1
 ==============

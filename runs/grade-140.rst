@@ -166,15 +166,14 @@ ns, the surface reads +0.14 and +0.22 ns, and the tightest path out of a
 capture flop, from a surface bank into the peak finder, +0.11 ns.
 
 The grade's whole sign-off run with --record on G9 (``signoff run
-signoff/sarabande_df_140.toml --record``, 8 cores, started 01:16) had passed
-these checks when this record was written, 45 minutes in: rebuilt 12 of 12
-(the committed views of G9), lock, design, size, bench 16 of 16 at 7.142 ns
-(FIGURE bearing_cycles 39361), placement, grid, antenna, structure,
-crossings, parasitics, electrical 19 of 19, corners, slack 39 of 39, equiv
-6 of 6, coverage, frozen 6 of 6 (pins, pin order and outline of release
-1.1), exceptions, clocks 16 of 16, constrained, sdc, macros, power, lvs 11
-of 11, drc 3 of 3 (main rules) and ir (0.08% on VDD, 0.94 mV; 0.06% on
-VSS). Its gate-level runs, rtl, goals and record had not ended. ``make
+signoff/sarabande_df_140.toml --record``, 8 cores, 01:16 to 02:14) ended
+with SIGNOFF PASS, 31 passed, not applicable levels, faults and record (its
+14 figures were written to runs/signoff.csv). It passed rebuilt 12 of 12,
+bench 16 of 16 and gatesim 24 of 24 at 7.142 ns (FIGURE bearing_cycles
+39361), slack 39 of 39 (setup +0.086 ns, hold +0.102 ns), frozen 6 of 6
+(pins, pin order and outline of release 1.1), lvs 11 of 11, drc 3 of 3
+(main rules) and ir (0.08% on VDD, 0.94 mV). Power at the workload is
+228.4 mW at 140 MHz against release 1.1's 203.5 mW. ``make
 grade-em-check`` on its currents passed: worst 0.229 of the limit on
-Metal1, TopMetal1 0.0095, with 190.4 mA drawn on each rail, about 228 mW at
-1.2 V against release 1.1's 203.5 mW.
+Metal1, TopMetal1 0.0095. The skew of section 4 is not among the command's
+checks, so the grade stays unsigned.

@@ -40,8 +40,8 @@ Release 1.2, in progress, adds a **140 MHz speed grade** (level
 and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
 replace release 1.1 on the chip (*sarabande-df plan*, section 9;
 `make grade-gds`, `make grade-signoff`). Its last layout (run G9, commit
-a8cad6e) meets setup and hold at the sign-off command's slack check and
-holds its pins and outline to release 1.1, but **it is not signed off**:
+a8cad6e) ended **SIGNOFF PASS** in the grade's whole sign-off run (31
+passed, pins and outline held to release 1.1), but **it is not signed off**:
 its clk_core skew is 0.738 ns against the 0.6 ns of the specification
 (listed in `signoff/pending`), and the release run over all three levels
 has not been run. The record is `runs/grade-140.rst`.
@@ -55,16 +55,15 @@ the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
 says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
 MHz grade's come from its whole run with `--record` on the layout of run G9
-(commit a8cad6e), of which the checks named passed before the session ended
-and the gate-level runs, rtl, goals and record had not, so `runs/signoff.csv`
-has no grade rows yet, and from the project's checks on it with the sign-off
-extraction (`runs/grade-140.rst`); the grade's skew is `make
-grade-clock-check`.
+(commit a8cad6e), which ended SIGNOFF PASS with 31 checks passed (rows
+`sarabande_df_140` in `runs/signoff.csv`), and from the project's checks on
+it with the sign-off extraction (`runs/grade-140.rst`); the grade's skew is
+`make grade-clock-check`, which fails.
 
 | Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G9 | Source |
 |---|---|---|---|---|---|
 | Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL at 7.142 ns; gate-level runs not finished in this session | sign-off bench and gatesim |
+| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | sign-off bench and gatesim |
 | Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); whole run slack 39 of 39 | sign-off slack |
 | Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.102 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical |
@@ -80,7 +79,7 @@ grade-clock-check`.
 | Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (CI at a8cad6e) | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | not run (RTL of release 1.1) | sign-off mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | coverage 3 of 3 items passed | sign-off coverage |
-| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | power 4 of 4 items passed; about 228 mW by the IR analysis's 190.4 mA a rail at 1.2 V | sign-off power and ir |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.4 mW (func, typical corner, at 140 MHz) | sign-off power and ir |
 
 ## Status
 
