@@ -40,7 +40,7 @@ layout is routed. Area is the placed design area with the ten SRAMs
    G6    591ca97  timing ECO           func          +0.068      -           +0.104       -         0      -
    G7    591ca97  timing ECO           func, shift   -0.292 (S)  -           +0.101       -         0      -
    G8    591ca97  ECO rounds (1)       func, shift   -0.040 (S)  -           +0.102       -         0      -
-   G9    a8cad6e  sign-off             func, shift   +0.086 (S)   0.000       +0.102 (S)     -         0      -
+   G9    a8cad6e  sign-off             func, shift   +0.086 (S)  0.000       +0.102 (S)   -         0      -
    G10   a8cad6e  detailed routing     func          -           -           -            -         -      stopped
    ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
 
