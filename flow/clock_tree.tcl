@@ -136,17 +136,21 @@ puts [format "clk_core - clk_cfg mean latency with %d delay cells: %.3f ns" $del
 # ============================================================================
 
 # A speed grade whose SRAM read leaves too little of the period clocks the
-# registers that capture an SRAM's output later than the SRAM, from a point
-# that both clock paths share, so that the 5% derates take little of the
+# SRAM ahead of the registers that capture its output, from a point that
+# both clock paths share, so that the 5% derates take little of the
 # advance. Where a clock gate serves the capture registers alone, the SRAM
 # takes a delay cell fed from the gate's clock net, and the gate and its
-# leaves make the advance. Otherwise the capture registers, in groups of a
-# leaf's size by place, take delay cells fed from the SRAM's clock net,
-# whose buffer is made strong enough for them. Each delay cell, with a
-# buffer behind it for sharp edges, is the one that brings the advance
-# nearest the setting. Paths into the SRAM and out of the capture registers
-# lose the same time. Moving the SRAM clock pins up the tree left them on
-# long upper nets, whose wire made them later, not earlier.
+# leaves make the advance. Otherwise the SRAM takes a delay cell fed from a
+# net higher up its own branch of the tree, the capture registers stay on
+# their leaves, and the tree levels between make the advance. Each delay
+# cell, with a buffer behind it at the SRAM for sharp edges, is the one (and
+# the net the one) that brings the advance nearest the setting. Paths into
+# the SRAM lose the advance. The SRAM clock pins go earlier and no register
+# goes later, so the skew over every clock pin grows only by what the SRAM
+# pins lead the earliest register. Connecting the SRAM clock pins straight
+# to upper nets left them on long wires, later, not earlier, and clocking
+# the capture registers later than their leaves (run G9) ended them 0.2 ns
+# after every other register.
 
 proc is_clock_gate {inst} {
     string match sg13g2_slgcp_* [[$inst getMaster] getName]
@@ -340,6 +344,52 @@ proc best_feed {net iterms name sram_pin capture_pins} {
     return [list [lindex $best 0] [remove_unloaded_buffers $old]]
 }
 
+# The SRAM fed from the net of each level above its own, up to the given
+# number of levels, through each delay cell; the net and the cell that leave
+# the advance nearest the setting, with the SRAM pin sharp enough, kept.
+# Gives the delay cell, the level and the tree buffers removed.
+proc best_tap {iterm name sram_pin capture_pins} {
+    global sram_capture_delay_cells sram_clock_advance sram_clock_slew sram_clock_tap_levels
+    set nets {}
+    set net [$iterm getNet]
+    for {set level 1} {$level <= $sram_clock_tap_levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_repeater_cell $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        lappend nets $net
+    }
+    if {[llength $nets] == 0} {
+        error "[[$iterm getInst] getName]: no tree buffer above its clock pin"
+    }
+    lassign [feed_from [lindex $sram_capture_delay_cells 0] [lindex $nets 0] [list $iterm] $name] buffer old
+    set input [$buffer findITerm A]
+    set best {}
+    set level 0
+    foreach net $nets {
+        incr level
+        $input disconnect
+        $input connect $net
+        foreach cell $sram_capture_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set advance [expr {[mean_arrival $capture_pins] - [get_property $sram_pin arrival_max_rise]}]
+            set slew [expr {max([get_property $sram_pin slew_max_rise], [get_property $sram_pin slew_max_fall])}]
+            set gap [expr {abs($advance - $sram_clock_advance) + ($slew > $sram_clock_slew ? 1000.0 * $slew : 0.0)}]
+            if {$best eq "" || $gap < [lindex $best 2]} {
+                set best [list $net $cell $gap $level]
+            }
+        }
+    }
+    lassign $best net cell gap level
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    return [list $cell $level [remove_unloaded_buffers $old]]
+}
+
 if {$sram_clock_advance > 0.0} {
     set table {}
     set inserted 0
@@ -370,29 +420,10 @@ if {$sram_clock_advance > 0.0} {
             incr inserted
             incr removed $count
         } else {
-            # The SRAM's own leaf buffer now drives the delay cells too
-            set net [$sram_iterm getNet]
-            set driver [net_driver $net]
-            if {$driver eq "" || ![is_repeater_cell $driver]} {
-                error "$name: clock net [$net getName] has no buffer of the tree"
-            }
-            $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver_cell]
-            set placed [lsort -real -index 0 [lmap inst $captures {
-                lassign [$inst getLocation] x y
-                list [expr {$x + 0.001 * $y}] [$inst findITerm CLK]
-            }]]
-            set cells {}
-            set index 0
-            for {set first 0} {$first < [llength $placed]} {incr first $clock_cluster_size} {
-                set iterms [lmap entry [lrange $placed $first [expr {$first + $clock_cluster_size - 1}]] { lindex $entry 1 }]
-                set group_pins [lmap iterm $iterms { timing_pin $iterm }]
-                lassign [best_feed $net $iterms ${label}_capture_$index $sram_pin $group_pins] cell count
-                lappend cells $cell
-                incr inserted
-                incr removed $count
-                incr index
-            }
-            set how "$index groups behind the SRAM"
+            lassign [best_tap $sram_iterm ${label}_clock $sram_pin $capture_pins] cells level count
+            set how "SRAM fed $level levels up its branch"
+            incr inserted
+            incr removed $count
         }
         set after [expr {[mean_arrival $capture_pins] - [get_property $sram_pin arrival_max_rise]}]
         lappend table [list $name $how $before $after [lsort -unique $cells]]

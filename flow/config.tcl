@@ -135,11 +135,10 @@ set clock_delay_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_b
 set clock_root_cell          sg13g2_buf_16
 
 # SRAM clock pins ahead of their capture registers (0: as the tree builder
-# leaves them), with the capture registers at most this far behind the
-# earliest clock pin
+# leaves them); an SRAM without a clock gate of its capture registers' own
+# is fed from at most this many tree levels above its leaf
 set sram_clock_advance       0.0
-set sram_clock_skew          0.5
-set sram_clock_driver_cell   sg13g2_buf_8
+set sram_clock_tap_levels    4
 # Slow-corner slew at the pins behind a delay cell; sign-off holds clock
 # pins to 150 ps at the typical corner, about 0.7 of the slow figure
 set sram_clock_slew          0.2
