@@ -216,8 +216,8 @@ test or run that covers it.
    * - G1
      - serious
      - The SRAM read budget at 7.142 ns left out the capture scan flop's setup of about 0.3 ns, so 6.74 + 0.30 + 0.235 ns were gone before wire and skew, and a 0.2 ns clock offset on release 1.1's tree of 0.410 ns gave 0.61 ns of skew
-     - Budget restated with the scan flop's setup (plan, section 9.2); capture flops on sg13g2_sdfbbp_1 (0.21 ns); capture clock 0.35 ns behind its SRAM from a shared point beside the SRAM, so that the derates take little of it (section 9.3)
-     - make sram-read-report and make clock-check on the routed layout of each run (run record *Speed grade 140 MHz*, runs G1 to G9); the grade's sign-off slack and clocks checks
+     - Budget restated with the scan flop's setup (plan, section 9.2); capture flops on sg13g2_sdfbbp_1 (0.21 ns); each SRAM clocked 0.35 ns ahead of its capture flops from a shared point up the tree, so that the derates take little of it; the surface SRAMs fed from higher up their branch, with their capture flops on their own leaves, so that the advance does not end any flop after the rest of the tree (section 9.3)
+     - make sram-read-report and make clock-check on the routed layout of each run (run record *Speed grade 140 MHz*, runs G1 to G11: skew 0.738 ns in G9, 0.555 ns in G11, reads +0.083 ns and more in G11); the grade's sign-off slack and clocks checks
    * - G2
      - serious
      - A two-cycle snapshot read would put the accumulate at cycle 9 and break the 9-cycle bound from address to accumulate

@@ -66,6 +66,56 @@ The macro carries no spare cells, so every functional ECO places new cells,
 as this one did, and changes the base layers. The chip must plan any later
 fix of this macro as an all-layer change, never as a metal-only one.
 
+1.2 The 140 MHz grade
+---------------------
+
+Release 1.2 adds a speed grade of release 1.1 (level ``sarabande_df_140``,
+*sarabande-df plan*, section 9): the same function, built anew at clk_core
+140 MHz, in the same outline and with the same pins, so that the chip can
+take one macro for the other without a change of floorplan or wiring. ``make
+grade-handoff`` writes its package to ``build/grade_140/handoff/`` and
+``make grade-views`` copies its small views to ``views/grade_140/``. The rest
+of these notes describes release 1.1; where the grade differs, the table
+below says so, and its figures come from the grade's sign-off (*Speed grade
+140 MHz: SRAM read and closure*).
+
+.. table:: The 140 MHz grade against release 1.1
+
+   ==========================  ==============================================================
+   Item                        140 MHz grade
+   ==========================  ==============================================================
+   Clocks, func mode           clk_core 140 MHz (7.142 ns), clk_cfg 70 MHz (14.284 ns), one
+                               source, rising edges aligned, every crossing path one clk_core
+                               period; shift mode unchanged (25 MHz)
+   Port budgets                The same absolute budgets: smp_* in 3.1 ns, res_ready in and
+                               res_*, irq out 3.9 ns, s_axi_* 7.1 ns in and out on clk_cfg,
+                               scan_* as before. Each keeps less of the shorter period inside
+                               the macro, which the grade's views and constraints carry
+   Reset length                Four clk_cfg cycles, now 57.1 ns; reset ports bounded by
+                               7.142 ns in func mode
+   Function, registers         Release 1.1's, FILLED included; the driver sequence is the same
+   Pins, abstract, pin table   Same pin names, layers, positions and order, same die
+                               (3,775.60 x 1,510.18 um), same TopMetal1 supply straps,
+                               TopMetal2 left to the chip. The sign-off's frozen check holds
+                               pins, pin order and outline to release 1.1's routed DEF. The
+                               abstract's blockages follow the grade's own routing
+   Layout                      New: placed, clocked and routed anew, so every base and metal
+                               layer below TopMetal2 differs from release 1.1
+   Timing views, constraints   New files for each mode and corner, with new reference pins;
+                               the chip must take all of them with the grade
+   Clock insertion delay       clk_core 1.969 to 2.524 ns at the slow corner (release 1.1:
+                               1.753 to 2.162), clk_cfg 2.385 to 2.451 ns; see section 7
+   Power, workload             Higher, in step with the clock (section 6)
+   Scan                        32 chains of 641 and 642 flops, longest 642 as in release 1.1,
+                               stitched anew by place, so each chain's order differs
+   ==========================  ==============================================================
+
+Software cannot tell the grades apart: both have release 1.1's registers,
+and no register reads the clock grade. The LEF and GDS cell is
+``sarabande_df`` in both, so a chip holds one of them, and its manifest
+(``sarabande_df_manifest.txt``) names the source commit and the checksums
+of the files it was built from.
+
 2. Hand-off package
 ===================
 
@@ -316,6 +366,23 @@ figures.
    clk_cfg   slow    2565   2.031          2.148        0.117
    clk_core  fast    17976  0.829          1.005        0.176
    clk_cfg   fast    2565   0.908          1.000        0.092
+   ========  ======  =====  =============  ===========  =========
+
+The 140 MHz grade's trees, measured the same way by ``make
+grade-clock-check`` on its routed layout (run G11) with the sign-off
+extraction, are given below. Its snapshot and surface SRAM clock pins are
+fed 0.33 to 0.41 ns ahead of the flops that capture their outputs (*sarabande-df
+plan*, section 9), and they are the earliest pins of clk_core.
+
+.. table:: Clock insertion delay, 140 MHz grade
+
+   ========  ======  =====  =============  ===========  =========
+   Clock     Corner  Pins   Earliest (ns)  Latest (ns)  Skew (ns)
+   ========  ======  =====  =============  ===========  =========
+   clk_core  slow    17976  1.969          2.524        0.555
+   clk_cfg   slow    2565   2.385          2.451        0.067
+   clk_core  fast    17976  0.897          1.171        0.274
+   clk_cfg   fast    2565   1.019          1.058        0.039
    ========  ======  =====  =============  ===========  =========
 
 8. Resets

@@ -849,28 +849,34 @@ the workload, and a two-cycle snapshot read would have broken the 9-cycle
 bound.
 
 Each flop that captures an SRAM output takes the scan twin of least setup,
-sg13g2_sdfbbp_1, with its set pin on the tie that holds its reset pin. The
-capture flops are clocked 0.35 ns behind their SRAM from a point beside the
-SRAM that both clock paths share:
+sg13g2_sdfbbp_1, with its set pin on the tie that holds its reset pin. Each
+SRAM is clocked 0.35 ns ahead of its capture flops from a point up the tree
+that both clock paths share, so that the derates act only on the cells
+below it:
 
 - The 48 capture flops of a snapshot SRAM sit behind the clock gate of its
   read stage, which serves them alone. The SRAM's clock pin takes a delay
   cell and a sg13g2_buf_4 fed from the gate's clock net, and the gate and its
   leaves make the advance.
-- The 32 capture flops of a surface SRAM have no gate of their own. They are
-  taken in four groups of 8 by place, each behind a delay cell and a
-  sg13g2_buf_4 fed from the SRAM's clock net, whose leaf buffer becomes a
-  sg13g2_buf_8.
+- The 32 capture flops of a surface SRAM have no gate of their own and stay
+  on the leaves that the tree builder gives them. The SRAM's clock pin
+  takes a delay cell and a sg13g2_buf_4, placed at the pin, fed from the
+  clock net one to four levels above the SRAM's own leaf, and the tree
+  levels between make the advance.
 - Each delay cell is sg13g2_buf_1, sg13g2_buf_2, sg13g2_dlygate4sd1_1 or
-  sg13g2_dlygate4sd3_1, whichever brings the advance nearest 0.35 ns with
-  the slow-corner slew at the clock pins behind it at most 0.2 ns. The
-  sign-off command holds clock pins to 150 ps of slew at the typical corner.
+  sg13g2_dlygate4sd3_1, and for a surface SRAM each of the four nets is
+  tried too; the flow keeps the choice that brings the advance nearest 0.35
+  ns with the slow-corner slew at the SRAM pin at most 0.2 ns. The sign-off
+  command holds clock pins to 150 ps of slew at the typical corner.
 
-Paths into an SRAM and out of its capture flops lose the advance. ``make
-sram-read-report`` gives, for each SRAM, the advance on the routed layout
-and the worst slack of its read, of the paths into it and of those out of
-its capture flops. The SRAM pins are then the earliest sinks of clk_core and
-the capture flops among the latest, so the advance is part of the skew.
+Paths into an SRAM lose the advance. ``make sram-read-report`` gives, for
+each SRAM, the advance on the routed layout and the worst slack of its read,
+of the paths into it and of those out of its capture flops. The SRAM pins
+are the earliest sinks of clk_core, so the advance adds to the skew what
+they lead the earliest register by. Clocking the surface capture flops
+behind their SRAM instead (run G9) made them the latest sinks, 0.2 ns after
+every other register, and the skew 0.738 ns; with the SRAM fed from higher
+up (run G11) it is 0.555 ns against the 0.6 ns limit.
 
 9.4 Closure
 -----------

@@ -5,8 +5,9 @@ Speed grade 140 MHz: SRAM read and closure
 The 140 MHz grade (level ``sarabande_df_140``) is release 1.1's function
 built anew at clk_core 7.142 ns and clk_cfg 14.284 ns, in release 1.1's
 outline and pins (*sarabande-df plan*, section 9). This record gives the
-layout runs of the grade, G1 to G10, how the SRAM read was closed, the
-skew that it costs, and the sign-off runs on layout G9. Every run used 8 threads and the flow at
+layout runs of the grade, G1 to G11, how the SRAM read was closed, the
+skew that it cost in G9 and how G11 brought it within the limit, and the
+sign-off runs on layouts G9 and G11. Every run used 8 threads and the flow at
 full size. Figures marked (R) come from the router's own extraction in the
 flow's timing ECO stage, those marked (S) from the sign-off command's
 extraction.
@@ -134,11 +135,35 @@ Run G10 set the advance to 0.28 ns and held each group of surface capture
 flops within 0.45 ns of the earliest SRAM clock pin by the placed estimate.
 Its detailed routing did not converge: 89,098 violations were left after 39
 passes and 52 minutes, against 25 seconds and none in G9, and it was
-stopped. The cause was not found in this session. The miss stands in
-signoff/pending with G9's figure. Two more attempts are open before it may
-stay as a missed target: bringing the snapshot SRAMs' pins later within
-their read slack of +0.17 ns and more, and clocking the surface SRAMs from
-one level higher in the tree so that their capture flops end earlier.
+stopped. The cause was not found.
+
+Run G11 (commit 2337282) takes the surface SRAMs the other way round. The
+SRAM, not its capture flops, moves: its clock pin takes a delay cell and a
+sg13g2_buf_4 placed at the pin, fed from the clock net some levels above
+its own leaf, and its 32 capture flops stay on the leaves that the tree
+builder gave them. The flow tries the nets of the first four levels above
+the leaf with each of the four delay cells and keeps the pair whose placed
+estimate leaves the advance nearest 0.35 ns with at most 0.2 ns of slew at
+the SRAM pin; both surface SRAMs took the net three levels up and a
+sg13g2_buf_2 (advance 0.367 and 0.354 ns by the placed estimate). Those
+nets are the outputs of clkbuf_leaf_25_clk_core and clkbuf_7_9__f_clk_core,
+1.71 and 1.65 ns into the tree by the sign-off extraction, and the SRAM
+pins end at 2.019 and 2.138 ns. The SRAM pins now lie among the snapshot SRAMs' pins, near
+2.0 ns, where in G9 the capture flops lay 0.2 ns behind every other
+register. The snapshot SRAMs are fed as in G9.
+
+.. code-block:: text
+
+   Corner  Mode   Clock      Pins  Min (ns)  Max (ns)  Skew (ns)   Leaf  Result
+   slow    func   clk_core  17976     1.969     2.524      0.555      8  pass
+   slow    func   clk_cfg    2565     2.385     2.451      0.067      8  pass
+   fast    func   clk_core  17976     0.897     1.171      0.274      8  pass
+   fast    func   clk_cfg    2565     1.019     1.058      0.039      8  pass
+
+The excerpt is ``make grade-clock-check`` on G11's routed layout with the
+sign-off command's extraction (shift mode reads the same). The skew is
+0.555 ns against 0.6 ns, 45 ps inside the limit, and the insertion delay
+2.524 ns against 3.0 ns. The earliest pin is a snapshot SRAM's (1.969 ns).
 
 5. Sign-off on G9
 =================
