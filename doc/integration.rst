@@ -105,7 +105,7 @@ below says so, and its figures come from the grade's sign-off (*Speed grade
                                the chip must take all of them with the grade
    Clock insertion delay       clk_core 1.969 to 2.524 ns at the slow corner (release 1.1:
                                1.753 to 2.162), clk_cfg 2.385 to 2.451 ns; see section 7
-   Power, workload             Higher, in step with the clock (section 6)
+   Power, workload             228.5 mW at 140 MHz against 203.5 mW (section 6)
    Scan                        32 chains of 641 and 642 flops, longest 642 as in release 1.1,
                                stitched anew by place, so each chain's order differs
    ==========================  ==============================================================
@@ -341,6 +341,14 @@ power is left out.
    Of it, logic                30.1
    Of it, SRAMs                56.0
    ==========================  ===========
+
+The 140 MHz grade draws 228.5 mW on the same workload, which takes 1.44 ms
+at its clocks, by the grade's whole run with --release on its layout G11
+(internal 182.2 mW, switching 46.3 mW, leakage 0.04 mW; of it, clock
+network 39.6, registers 93.6, logic 33.9 and SRAMs 61.5 mW). Its static IR
+drop is 0.072% on VDD (0.87 mV) and 0.058% on VSS, and the electromigration
+check on those currents reads 0.240 of the limit at worst (Metal1) and
+0.0095 on TopMetal1 at the same 150 um feed pitch.
 
 7. Clocks
 =========

@@ -10,7 +10,8 @@ for byte, and ``make eco-functional ECO_PATCH=eco/filled.patch`` builds
 release 1.1 from it.
 
 Release 1.2, the 140 MHz speed grade ``sarabande_df_140``, is in progress
-and not signed off (section 0).
+(section 0): its layout G11 meets every target that was measured on it, and
+its release run over all three levels has not ended as one signed-off run.
 
 0. Release 1.2, in progress
 ===========================
@@ -21,7 +22,8 @@ outline and pins (*sarabande-df plan*, section 9). ``make grade-gds`` builds
 its layout in build/grade_140, ``make grade-handoff`` its package and
 ``make grade-views`` copies the small views into views/grade_140/. Releases
 1.0 and 1.1 are unchanged: their routed DEFs rebuilt byte-equal
-(62e6044c... and e9b1e4ec...) after every flow change of the grade.
+(62e6044c... and e9b1e4ec...) after every flow change of the grade, last in
+the release run of commit 728f603.
 
 .. table:: Release 1.2 additions
 
@@ -36,24 +38,63 @@ its layout in build/grade_140, ``make grade-handoff`` its package and
                            flow/pins.tcl (pins from release 1.1's table)
    Checks                  make read-latency, make sram-read-report
    Sign-off                signoff/sarabande_df_140.toml, runs/signoff.csv rows
-                           sarabande_df_140 (whole run on G9: SIGNOFF PASS, 31 passed)
-   Record                  runs/grade-140.rst, runs/grade-140.png, run table rows G1 to G10
-   Hand-off views          views/grade_140/ (make grade-handoff, layout of run G9)
+                           sarabande_df_140 (whole run with --record on G9)
+   Record                  runs/grade-140.rst, runs/grade-140.png (G11), run table rows G1
+                           to G11
+   Hand-off views          views/grade_140/ (make grade-handoff, layout of run G11, manifest
+                           from the release run's clean clone of 728f603)
+   Integration notes       doc/integration.rst sections 1.2 and 7
    Review                  doc/design_review.rst rows G1 to G5
    ======================  ==================================================================
 
+The grade's layout is run G11 (code of commit 2337282). In the release
+run's clean clone of commit 728f603 it rebuilt equal to the working build
+(routed DEF 3d050cb5...), and its whole run with --release, run again alone
+in that clone on commit 7fdc652 after one committed view was renewed, ended
+with **SIGNOFF PASS** (32 passed, lock, rebuilt, record, frozen and goals
+among them). Every project check passed on it, and the clk_core skew is
+0.555 ns against 0.6 ns (*Speed grade 140 MHz: SRAM read and closure*,
+sections 4, 6 and 7).
+
+.. table:: Targets and 140 MHz grade figures (G11)
+
+   ======================================  =====================  ========================================  ==========================
+   Target                                  Limit                  Measured                                  Source
+   ======================================  =====================  ========================================  ==========================
+   Start to last result word               40,000 cycles          39,361 cycles at 7.142 ns                 bench workload run
+   Results bit-exact against the model     all runs               16 of 16 bench items, gatesim 24 of 24    bench, gatesim
+   Setup, slow corner                      0 ns                   +0.086 ns                                 slack
+   Hold, fast corner                       0 ns                   +0.100 ns                                 slack
+   Slew, capacitance, fanout               Liberty's limits       19 of 19 items met                        electrical
+   Clock skew, clk_core, slow              0.6 ns                 0.555 ns                                  make grade-clock-check
+   Insertion delay, clk_core, slow         3.0 ns                 2.524 ns                                  make grade-clock-check
+   Pins, pin order, outline                release 1.1's          unchanged                                 frozen (6 of 6)
+   IR drop                                 3% per rail            0.072% (0.87 mV)                          ir
+   Electromigration                        LEF DC limits          0.240 of the limit (Metal1)               make grade-em-check
+   LVS                                     clean                  11 of 11 items                            lvs
+   DRC, main rules                         no marker              3 of 3 items, 0 markers                   drc
+   DRC, extra rules                        no marker              not run to the end                        make grade-drc-extra
+   Routing and antennas                    no violation           0 and 0                                   routing, antenna
+   SRAM read, worst                        0 ns                   +0.083 ns (surface bank 1)                make grade-sram-read-report
+   Snapshot read latency                   9 cycles               9 cycles                                  make grade-read-latency
+   Workload power, func, typical           -                      228.5 mW at 140 MHz (203.5 mW in 1.1)     power
+   ======================================  =====================  ========================================  ==========================
+
 Open before release 1.2 can be signed off:
 
-1. clk_core skew of 0.738 ns at the slow corner against 0.6 ns on the
-   layout of run G9 (signoff/pending). One attempt at a smaller advance
-   held within the skew (run G10) did not route.
-2. ``make signoff SIGNOFF_FLAGS=--release`` over all three levels, as one
-   command in a clean clone, has not been run.
-3. The kit's extra DRC rules on the grade's GDS (``make grade-drc-extra``)
-   have not been run.
-4. The integration notes describe releases 1.0 and 1.1; the grade's clocks,
-   views and power are in the plan's section 9 and the run record only.
-5. The grade's scan shift was not run.
+1. ``make signoff SIGNOFF_FLAGS=--release`` over all three levels has not
+   ended as one signed-off run: release 1.0's whole run was stopped by an
+   out-of-memory kill, while the kit's extra DRC rules ran beside it, and
+   the grade's whole run was run again on its own after a fix of one
+   committed view (*Speed grade 140 MHz: SRAM read and closure*, section 7).
+2. The kit's extra DRC rules on the grade's GDS (``make grade-drc-extra``)
+   have not been run to the end: five of six extra parts and the wells
+   table ended with 0 markers, the rest was stopped.
+3. The grade's record rows in runs/signoff.csv come from G9's whole run with
+   --record, and G11's release run was held to them by the record check
+   (within 2%, slack within 2% of the period).
+4. CI takes 44 minutes alone, over the 30-minute aim, most of it in the
+   grade's lane.
 
 1. Release 1.1
 ==============

@@ -202,3 +202,118 @@ bench 16 of 16 and gatesim 24 of 24 at 7.142 ns (FIGURE bearing_cycles
 grade-em-check`` on its currents passed: worst 0.229 of the limit on
 Metal1, TopMetal1 0.0095. The skew of section 4 is not among the command's
 checks, so the grade stays unsigned.
+
+6. Sign-off checks on G11
+=========================
+
+On G11's routed layout, before the release run, the sign-off command's
+parasitics, slack, clocks and electrical checks passed (``signoff run
+signoff/sarabande_df_140.toml --only parasitics,slack,clocks,electrical``,
+8 cores): slack 39 of 39 with setup +0.086 ns and hold +0.100 ns,
+electrical 19 of 19. With that extraction, ``make grade-clock-check`` gave
+the table of section 4 and ``make grade-sram-read-report`` the excerpt
+below. The surface reads are +0.195 and +0.083 ns, the snapshot reads +0.174
+to +0.260 ns, and the tightest path out of a capture flop +0.156 ns (+0.109
+in G9, since the surface capture flops are no longer late).
+
+.. code-block:: text
+
+   SRAM                                          A_CLK  Capture  Advance     Read     Into      Out
+   u_snapshot_read.g_element[0].u_sram.u_macro   1.969    2.361    0.392    0.245    3.102    4.606
+   u_snapshot_read.g_element[3].u_sram.u_macro   2.058    2.415    0.357    0.174    2.764    4.665
+   u_snapshot_read.g_element[7].u_sram.u_macro   2.059    2.398    0.339    0.179    2.766    4.718
+   u_surface_writer.g_bank[0].u_sram.u_macro     2.019    2.428    0.409    0.195    1.783    0.156
+   u_surface_writer.g_bank[1].u_sram.u_macro     2.138    2.468    0.329    0.083    2.673    0.483
+
+``make grade-critical-report`` on the same extraction gave the lanes' S and
+D to accumulators +0.218 ns at worst (group 2), and the columns to the group
+inputs +0.721 ns.
+
+7. Release run over three levels
+================================
+
+``make signoff SIGNOFF_FLAGS=--release`` was started once, as one command,
+at 04:21 in a clean clone of commit 728f603 with build/ a fresh link and the
+locked limits beside the clone, so that the lock check compared them. It
+did not end as one signed-off run, for two reasons of this work's making.
+
+First, ``make grade-drc-extra THREADS=4`` ran beside it in the working
+repository, and at 05:14 the kernel's out-of-memory killer stopped release
+1.0's whole run after 27 minutes (the sign-off command's process held 10.4
+GB, the extra DRC rules' runs about 13 GB). The extra rules were then
+stopped at 05:45. Second, the grade's whole run failed its rebuilt check on
+one item: the committed path report of the grade named, in its header, the
+folder of the working extraction that its package was built from, where
+the release run's package names the standard one (every figure in it was
+equal). That run was stopped at 07:03, the clone's path report and manifest
+were committed (commit 7fdc652), and the grade's whole run was started again
+alone in the same clone on that commit, on the same build (no input of the
+layout or the package changed).
+
+.. table:: What the release run gave, by level
+
+   ============  ======================================  ==================================================
+   Level         Layout                                  Verdicts
+   ============  ======================================  ==================================================
+   Release 1.0   routed DEF 62e6044c..., byte-equal      whole run stopped by the out-of-memory kill, 22 of
+                                                         its checks passed before it; project checks passed
+                                                         but EM, which reads the whole run's currents
+   Release 1.1   routed DEF e9b1e4ec..., byte-equal      SIGNOFF PASS, 32 passed (lock 2 of 2, record 16 of
+                                                         16, frozen 10 of 10, goals 8 of 8); every project
+                                                         check passed
+   140 MHz       routed DEF 3d050cb5..., equal to the    whole run with --release, run again alone on
+                 working build of G11                    commit 7fdc652: SIGNOFF PASS, 32 passed (lock 3 of
+                                                         3, rebuilt 12 of 12, record 16 of 16, frozen 6 of
+                                                         6); every project check passed
+   ============  ======================================  ==================================================
+
+Release 1.0's whole run had passed rebuilt, lock, design, size, bench (15 of
+15), placement, antenna, grid, structure, crossings, coverage, equiv (6 of
+6), macros, mutants, parasitics, electrical (19 of 19), slack (39 of 39),
+corners, exceptions, clocks, constrained and sdc when it was stopped; gatesim,
+routing, power, ir, rtl, lvs, drc and record had not ended. Its project
+checks passed: routing reports empty, clock check (clk_core skew 0.392 ns,
+insertion 2.145 ns at the slow corner), TopMetal2, paths, SRAM reads, scan
+shift (32 chains, 770 cycles), four-state reset, reset structure, read
+latency (9 cycles) and routed equivalence. Release 1.0 and 1.1 were last
+signed off together by the release run at commit 84f3de6, and their routed
+DEFs are byte-equal to that run's.
+
+The extra DRC rules on the grade's GDS ran 1 hour 24 minutes before they
+were stopped. Five of their six parts (extra1 to extra5) and the wells table
+of the main rules ended with 0 markers; the front-end table, the back-end
+table and the part extra0 (the 181 front-end rules, which took 2 hours 25
+minutes on release 1.0's layout) had not ended. The grade's GDS has
+therefore not been through the kit's whole deck.
+
+The grade's whole run with --release (``signoff run
+signoff/sarabande_df_140.toml -D grade=build/grade_140 --release``, the
+command that ``make grade-signoff`` runs, 07:04 to 07:45, nothing else
+running) ended as follows::
+
+   PASS  frozen       6 of 6 items passed, 1024 s
+   PASS  gatesim      24 of 24 items passed, 1697 s
+   PASS  power        4 of 4 items passed, 1718 s
+   PASS  ir           2 of 2 items passed, 2038 s
+   PASS  lvs          11 of 11 items passed, 2325 s
+   PASS  drc          3 of 3 items passed, 2427 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sarabande_df_140: 32 passed; not applicable: levels, faults
+
+Its figures: bench and gatesim at 7.142 ns with FIGURE bearing_cycles
+39361, setup +0.086 ns and hold +0.100 ns (slack 39 of 39), 122,880 cells
+after synthesis, cell area 2,570,700 um2, workload power 228.5 mW (internal
+182.2, switching 46.3, leakage 0.04; clock network 39.6, registers 93.6,
+logic 33.9, SRAMs 61.5) over a workload of 1.44 ms, static IR drop 0.072%
+on VDD (0.87 mV) and 0.058% on VSS. The record check held them to G9's
+rows in runs/signoff.csv and passed, so the rows stay G9's.
+
+The grade's project checks ran in the same clone on the release run's
+extraction of G11 (``make grade-CHECK``): routing and antenna reports empty,
+clock check as in section 4 (clk_core skew 0.555 ns, insertion 2.524 ns),
+TopMetal2 passed, path report (S and D to accumulators +0.218 ns), SRAM
+read report as in section 6, scan shift passed (32 chains, 770 cycles),
+four-state reset passed (11 outputs known), reset structure passed, read
+latency 9 cycles, routed netlist EQUIVALENT to the patched RTL, and, on the
+whole run's currents, the electromigration check passed (worst 0.240 of the
+limit on Metal1, TopMetal1 0.0095, none over).

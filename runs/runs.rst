@@ -42,7 +42,7 @@ layout is routed. Area is the placed design area with the ten SRAMs
    G8    591ca97  ECO rounds (1)       func, shift   -0.040 (S)  -           +0.102       -         0      -
    G9    a8cad6e  sign-off             func, shift   +0.086 (S)  0.000       +0.102 (S)   -         0      -
    G10   a8cad6e  detailed routing     func          -           -           -            -         -      stopped
-   G11   2337282  sign-off checks      func, shift   +0.086 (S)  0.000       +0.100 (S)   -         0      -
+   G11   2337282  sign-off, release    func, shift   +0.086 (S)  0.000       +0.100 (S)   -         0      -
    ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -71,8 +71,9 @@ of a8cad6e, whose settings the record grade-140.rst gives; G9 and G11 are
 committed flows. G10 was stopped in detailed routing with 89,098 violations
 left after 39 passes. G9 missed the clock skew (0.738 ns); G11 feeds the
 surface SRAMs' clock from higher up the tree and meets it (0.555 ns). G11's
-(S) figures come from the sign-off command's parasitics, slack, clocks and
-electrical checks on its routed layout (all passed). Their figures are
+(S) figures come from the sign-off command's whole run with --release on
+its routed layout in a clean clone (SIGNOFF PASS, 32 passed; record
+grade-140.rst, section 7). Their figures are
 the flow's after its timing ECO stages, on the router's extraction, unless
 marked (S) for the sign-off command's slack check on the same layout.
 

@@ -39,14 +39,20 @@ Release 1.2, in progress, adds a **140 MHz speed grade** (level
 `sarabande_df_140`): release 1.1's function built anew at clk_core 7.142 ns
 and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
 replace release 1.1 on the chip (*sarabande-df plan*, section 9;
-`make grade-gds`, `make grade-signoff`). Its last layout (run G9, commit
-a8cad6e) ended **SIGNOFF PASS** in the grade's whole sign-off run (31
-passed, pins and outline held to release 1.1), but **it is not signed off**:
-its clk_core skew is 0.738 ns against the 0.6 ns of the specification
-(listed in `signoff/pending`), and the release run over all three levels
-has not been run. The record is `runs/grade-140.rst`.
+`make grade-gds`, `make grade-signoff`; integration notes, section 1.2).
+Its layout is run G11 (code of commit 2337282), which feeds the surface
+SRAMs' clock from higher up the tree so that the SRAM read advance no longer
+adds to the skew: clk_core skew 0.555 ns against 0.6 ns. In a clean clone of
+commit 728f603 with the locked limits compared, the grade's layout rebuilt
+equal to the working one, its whole run with `--release` (run again alone on
+commit 7fdc652 after one committed view was renewed) ended **SIGNOFF PASS**
+(32 passed), and every project check passed on it. Release 1.2 is still not
+released: the release run over all three levels did not end as one
+signed-off run (release 1.0's whole run was stopped by an out-of-memory
+kill, release 1.1's passed), and the kit's extra DRC rules have not been run
+to the end on the grade's GDS (`runs/grade-140.rst`, section 7).
 
-![Routed layout of the 140 MHz grade, run G9](runs/grade-140.png)
+![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
 ## Targets and results
 
@@ -54,32 +60,32 @@ The figures come from the sign-off command's whole run with `--record` on
 the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
 says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
-MHz grade's come from its whole run with `--record` on the layout of run G9
-(commit a8cad6e), which ended SIGNOFF PASS with 31 checks passed (rows
-`sarabande_df_140` in `runs/signoff.csv`), and from the project's checks on
-it with the sign-off extraction (`runs/grade-140.rst`); the grade's skew is
-`make grade-clock-check`, which fails.
+MHz grade's come from its whole run with `--release` on the layout of run
+G11 in a clean clone (SIGNOFF PASS, 32 passed; its record check held the
+figures to G9's rows `sarabande_df_140` in `runs/signoff.csv`) and from the
+project's checks on it with that run's extraction (`runs/grade-140.rst`,
+sections 4, 6 and 7).
 
-| Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G9 | Source |
+| Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Source |
 |---|---|---|---|---|---|
 | Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | bench workload run (`FIGURE bearing_cycles`) |
 | Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | sign-off bench and gatesim |
-| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); whole run slack 39 of 39 | sign-off slack |
-| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.102 ns | sign-off slack |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); slack 39 of 39 | sign-off slack |
+| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.100 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | **0.738 ns (missed)**, 2.692 ns (clk_core, slow); clk_cfg 0.072 ns | make eco-clock-check on the sign-off extraction |
-| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | size 2 of 2 (cell area 2,571,300 um2) | sign-off size and placement |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | 0.555 ns, 2.524 ns (clk_core, slow); clk_cfg 0.067 ns | make eco-clock-check on the sign-off extraction |
+| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | 122,880 after synthesis, size 2 of 2 (cell area 2,570,700 um2) | sign-off size and placement |
 | ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | - | sign-off frozen and goals |
 | Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | same, pins and pin order equal to release 1.1 (frozen) | sign-off goals and frozen |
 | Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
-| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.08% (0.94 mV, VDD) | sign-off ir |
-| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.229 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
+| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.072% (0.87 mV, VDD) | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
 | LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
-| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (CI at a8cad6e) | make eco-functional |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | not run (RTL of release 1.1) | sign-off mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | coverage 3 of 3 items passed | sign-off coverage |
-| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.4 mW (func, typical corner, at 140 MHz) | sign-off power and ir |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run to the end (5 of 6 parts ended, 0 markers) | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of 728f603) | make eco-functional |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | sign-off coverage |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.5 mW (func, typical corner, at 140 MHz) | sign-off power and ir |
 
 ## Status
 
@@ -165,17 +171,21 @@ Left out or unmet, with the reason:
   since the sign-off takes twelve runs at most. The bench's runs took 37.2 s
   to 39.0 s of simulation together, close to the 40 s that the sign-off
   command asks for.
-- The 140 MHz grade is not signed off. Its clk_core skew is 0.738 ns at
-  the slow corner against 0.6 ns (`signoff/pending`): the snapshot SRAM
-  clock pins are the earliest sinks at 1.953 ns and the surface SRAMs'
-  capture flops, clocked 0.32 to 0.36 ns behind their SRAM, the latest at
-  2.692 ns. Run G10, with a smaller advance and the capture flops held within
-  the skew, did not route (89,000 router violations after 52 minutes, and
-  stopped), so one of the three attempts that a miss needs has been made.
-  The grade's release run over all three levels, its whole run's project
-  checks of scan shift and electromigration, and the kit's extra DRC rules on
-  its GDS have not been run. CI counts the grade's clock check as a listed
-  miss.
+- Release 1.2 (the 140 MHz grade) is not released. Its layout G11 ended
+  SIGNOFF PASS with `--release` and passed every project check, but the
+  release run over all three levels did not end as one signed-off run:
+  `make grade-drc-extra` ran beside it and the kernel's out-of-memory killer
+  stopped release 1.0's whole run after 27 minutes (22 of its checks had
+  passed, and its layout was byte-equal); release 1.1's whole run passed;
+  the grade's whole run failed its rebuilt check on the header line of one
+  committed view, which named a working extraction folder, and passed when
+  run again alone after the view was renewed. The kit's extra DRC rules on
+  the grade's GDS were stopped after 1 hour 24 minutes, with five of six
+  extra parts and the wells table ended at 0 markers. The grade's skew,
+  0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns, 45 ps inside the
+  limit; its tightest SRAM read is +0.083 ns. The grade's record rows in
+  `runs/signoff.csv` are G9's; G11's release run passed the record check
+  against them.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
@@ -216,16 +226,18 @@ the grade to its routed layout with its two ECO rounds on the sign-off
 extraction, checks its routing and floorplan, proves its synthesised and
 routed netlists, measures the snapshot read latency, runs the routed
 sign-off checks, the early check and the bench with coverage, and then its
-clock check, which `signoff/pending` lists as a miss. On a clean clone of
-commit a8cad6e, with an empty HOME but beside this work's own layout
-runs, CI passed 32 of its 33 steps in 47 minutes; the grade's clock check
-failed on the skew, and is now counted as a listed miss. With the .ci/run
-of commit 3560b2d, that step rerun in the same clone counted as a listed
-miss, and the run's tally read 32 passed, 1 listed miss, 0 failed (exit 0). The grade's lane
-takes most of the time: its layout step, with the two sign-off extractions
-of its ECO rounds, took 22 minutes there, against 9 for the 127.5 MHz
-layout, and the clock checks can only follow it. The run is over the
-30-minute aim, and was not measured alone.
+clock check. Before any step, the run stops with a failure if less than 30
+GB are free where build/ lies, since a whole run writes about 20 GB and a
+tool that meets a full disk stops without a clear message (seen to fail on
+a copy that asked for 900 GB). On a clean clone
+of commit 6715049 (the code of layout G11), with an empty HOME and no other
+job on the machine, CI passed all 33 steps in 44 minutes (03:35 to
+04:19 on 2026-12-27), exit status 0. That is over the 30-minute aim, and
+the grade's lane is the reason: its layout step, with the two sign-off
+extractions of its ECO rounds, took 19.5 minutes, and its routed sign-off
+checks 9.6 minutes after it, against 7 minutes for the 127.5 MHz layout;
+the clock checks and the ECO level's early check (4.6 minutes) can only
+follow.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -243,8 +255,8 @@ copies the small views into `views/filled/`, and `make eco-release` runs its
 whole sign-off and checks, as `make signoff` does after release 1.0's. Any
 target prefixed `grade-` runs for the 140 MHz grade in `build/grade_140`
 (for example `make grade-gds`, `make grade-handoff grade-views`), and `make
-signoff` ends with `make grade-signoff`, which fails on the grade's clock
-check until its skew is met.
+signoff` ends with `make grade-signoff`, the grade's extraction, package,
+whole run and project checks.
 
 ## Documents
 
