@@ -86,7 +86,10 @@ Open before release 1.2 can be signed off:
    ended as one signed-off run: release 1.0's whole run was stopped by an
    out-of-memory kill, while the kit's extra DRC rules ran beside it, and
    the grade's whole run was run again on its own after a fix of one
-   committed view (*Speed grade 140 MHz: SRAM read and closure*, section 7).
+   committed view. Both whole runs then ended SIGNOFF PASS with --release
+   alone in the same clone, as release 1.1's had in the run, so each level
+   passed, but in three commands (*Speed grade 140 MHz: SRAM read and
+   closure*, section 7).
 2. The kit's extra DRC rules on the grade's GDS (``make grade-drc-extra``)
    have not been run to the end: five of six extra parts and the wells
    table ended with 0 markers, the rest was stopped.

@@ -255,9 +255,9 @@ layout or the package changed).
    ============  ======================================  ==================================================
    Level         Layout                                  Verdicts
    ============  ======================================  ==================================================
-   Release 1.0   routed DEF 62e6044c..., byte-equal      whole run stopped by the out-of-memory kill, 22 of
-                                                         its checks passed before it; project checks passed
-                                                         but EM, which reads the whole run's currents
+   Release 1.0   routed DEF 62e6044c..., byte-equal      whole run stopped by the out-of-memory kill; run
+                                                         again alone with --release on commit 7fdc652:
+                                                         SIGNOFF PASS, 31 passed; every project check passed
    Release 1.1   routed DEF e9b1e4ec..., byte-equal      SIGNOFF PASS, 32 passed (lock 2 of 2, record 16 of
                                                          16, frozen 10 of 10, goals 8 of 8); every project
                                                          check passed
@@ -317,3 +317,12 @@ four-state reset passed (11 outputs known), reset structure passed, read
 latency 9 cycles, routed netlist EQUIVALENT to the patched RTL, and, on the
 whole run's currents, the electromigration check passed (worst 0.240 of the
 limit on Metal1, TopMetal1 0.0095, none over).
+
+Release 1.0's whole run with --release was then run again alone in the same
+clone on commit 7fdc652 (``signoff run signoff/sarabande_df.toml --release``,
+07:47 to 08:21): SIGNOFF PASS sarabande_df, 31 passed (lock 3 of 3, rebuilt
+12 of 12, record 16 of 16, gatesim 22 of 22, lvs 11 of 11, drc 3 of 3, ir),
+not applicable frozen, levels and faults. ``make em-check`` on its currents
+passed. Every level has therefore ended SIGNOFF PASS with --release on the
+layouts of this clone, with every project check passed, but in three
+commands, not in one ``make signoff``.

@@ -49,8 +49,9 @@ commit 7fdc652 after one committed view was renewed) ended **SIGNOFF PASS**
 (32 passed), and every project check passed on it. Release 1.2 is still not
 released: the release run over all three levels did not end as one
 signed-off run (release 1.0's whole run was stopped by an out-of-memory
-kill, release 1.1's passed), and the kit's extra DRC rules have not been run
-to the end on the grade's GDS (`runs/grade-140.rst`, section 7).
+kill and passed when run again alone, as the grade's did; release 1.1's
+passed in it), and the kit's extra DRC rules have not been run to the end
+on the grade's GDS (`runs/grade-140.rst`, section 7).
 
 ![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
@@ -175,8 +176,9 @@ Left out or unmet, with the reason:
   SIGNOFF PASS with `--release` and passed every project check, but the
   release run over all three levels did not end as one signed-off run:
   `make grade-drc-extra` ran beside it and the kernel's out-of-memory killer
-  stopped release 1.0's whole run after 27 minutes (22 of its checks had
-  passed, and its layout was byte-equal); release 1.1's whole run passed;
+  stopped release 1.0's whole run after 27 minutes (its layout was
+  byte-equal, and its whole run with `--release` passed, 31 checks, when run
+  again alone in the same clone); release 1.1's whole run passed;
   the grade's whole run failed its rebuilt check on the header line of one
   committed view, which named a working extraction folder, and passed when
   run again alone after the view was renewed. The kit's extra DRC rules on
