@@ -146,7 +146,7 @@ views equal the committed ones in ``views/filled/``. The run took 38 minutes
          frozen, coverage, exceptions, constrained, clocks, sdc, power, lvs,
          drc, routing, rtl, ir, gatesim, mutants, goals
    PASS  record       16 of 16 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   levels, faults
    SIGNOFF PASS sarabande_df-filled: 31 passed; not applicable: lock, levels, faults
 
