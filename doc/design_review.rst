@@ -227,7 +227,7 @@ test or run that covers it.
      - serious
      - A miss cannot be carried by a run with --release, which allows nothing open
      - A signed-off grade ends SIGNOFF PASS with --release; a target missed after three attempts ends the whole run without --release in SIGNOFF OPEN, with the grade stated as not signed off, while releases 1.0 and 1.1 keep PASS. The locked pending row * stands, since the lock check takes rows of the new level under it
-     - The release run of all three levels (make signoff SIGNOFF_FLAGS=--release) at commit 728f603 did not end as one signed-off run: release 1.0's whole run was stopped by an out-of-memory kill, release 1.1's passed, and release 1.0's and the grade's whole runs with --release passed when run again alone on commit 7fdc652 (run record *Speed grade 140 MHz*, section 7). One command over all three levels is open
+     - The release run of all three levels (make signoff SIGNOFF_FLAGS=--release), one command in a clean clone of commit a7ac025: SIGNOFF PASS with --release on releases 1.0 and 1.1 and on the grade, every project check passed (run record *Speed grade 140 MHz*, section 8)
    * - G4
      - serious
      - CI held only the lock, design and bench of the grade, so a router violation or an unlisted negative slack on its layout would land

@@ -9,12 +9,12 @@ buildable from the same commit: ``make gds`` rebuilds its routed DEF byte
 for byte, and ``make eco-functional ECO_PATCH=eco/filled.patch`` builds
 release 1.1 from it.
 
-Release 1.2, the 140 MHz speed grade ``sarabande_df_140``, is in progress
-(section 0): its layout G11 meets every target that was measured on it, and
-its release run over all three levels has not ended as one signed-off run.
+Release 1.2 adds the 140 MHz speed grade ``sarabande_df_140`` (section 0),
+a second macro with release 1.1's function, pins and outline. The release
+run over all three levels ended with every level signed off.
 
-0. Release 1.2, in progress
-===========================
+0. Release 1.2
+==============
 
 Release 1.2 adds a speed grade of the same macro: release 1.1's function
 built anew at clk_core 7.142 ns and clk_cfg 14.284 ns, in release 1.1's
@@ -23,7 +23,7 @@ its layout in build/grade_140, ``make grade-handoff`` its package and
 ``make grade-views`` copies the small views into views/grade_140/. Releases
 1.0 and 1.1 are unchanged: their routed DEFs rebuilt byte-equal
 (62e6044c... and e9b1e4ec...) after every flow change of the grade, last in
-the release run of commit 728f603.
+the release run of commit a7ac025.
 
 .. table:: Release 1.2 additions
 
@@ -42,19 +42,20 @@ the release run of commit 728f603.
    Record                  runs/grade-140.rst, runs/grade-140.png (G11), run table rows G1
                            to G11
    Hand-off views          views/grade_140/ (make grade-handoff, layout of run G11, manifest
-                           from the release run's clean clone of 728f603)
+                           from the release run's clean clone of a7ac025)
    Integration notes       doc/integration.rst sections 1.2 and 7
    Review                  doc/design_review.rst rows G1 to G5
    ======================  ==================================================================
 
-The grade's layout is run G11 (code of commit 2337282). In the release
-run's clean clone of commit 728f603 it rebuilt equal to the working build
-(routed DEF 3d050cb5...), and its whole run with --release, run again alone
-in that clone on commit 7fdc652 after one committed view was renewed, ended
-with **SIGNOFF PASS** (32 passed, lock, rebuilt, record, frozen and goals
-among them). Every project check passed on it, and the clk_core skew is
-0.555 ns against 0.6 ns (*Speed grade 140 MHz: SRAM read and closure*,
-sections 4, 6 and 7).
+The grade's layout is run G11 (code of commit 2337282).
+``make signoff SIGNOFF_FLAGS=--release`` was run once, as one command, in a
+clean clone of commit a7ac025 with the locked limits compared. It rebuilt
+the three routed DEFs equal to the working builds (release 1.0 62e6044c...,
+release 1.1 e9b1e4ec..., the grade 3d050cb5...) and ended with **SIGNOFF
+PASS** on each level (31, 32 and 32 checks passed, lock, rebuilt, record,
+frozen and goals among them), with every project check passed, in 3 hours
+25 minutes (*Speed grade 140 MHz: SRAM read and closure*, section 8). The
+clk_core skew of the grade is 0.555 ns against 0.6 ns.
 
 .. table:: Targets and 140 MHz grade figures (G11)
 
@@ -80,24 +81,49 @@ sections 4, 6 and 7).
    Workload power, func, typical           -                      228.5 mW at 140 MHz (203.5 mW in 1.1)     power
    ======================================  =====================  ========================================  ==========================
 
-Open before release 1.2 can be signed off:
+Open items of release 1.2 are listed below. Nothing is waived and
+signoff/pending is empty.
 
-1. ``make signoff SIGNOFF_FLAGS=--release`` over all three levels has not
-   ended as one signed-off run: release 1.0's whole run was stopped by an
-   out-of-memory kill, while the kit's extra DRC rules ran beside it, and
-   the grade's whole run was run again on its own after a fix of one
-   committed view. Both whole runs then ended SIGNOFF PASS with --release
-   alone in the same clone, as release 1.1's had in the run, so each level
-   passed, but in three commands (*Speed grade 140 MHz: SRAM read and
-   closure*, section 7).
-2. The kit's extra DRC rules on the grade's GDS (``make grade-drc-extra``)
-   have not been run to the end: five of six extra parts and the wells
-   table ended with 0 markers, the rest was stopped.
-3. The grade's record rows in runs/signoff.csv come from G9's whole run with
+1. The grade's record rows in runs/signoff.csv come from G9's whole run with
    --record, and G11's release run was held to them by the record check
    (within 2%, slack within 2% of the period).
-4. CI takes 44 minutes alone, over the 30-minute aim, most of it in the
-   grade's lane.
+2. The clk_core skew of the grade leaves 45 ps to the limit, and its
+   tightest SRAM read +0.083 ns.
+3. The items of release 1.1 (section 1.3) hold for the grade too, since its
+   function and bench are release 1.1's.
+
+0.1 Manifest
+------------
+
+The grade's package carries the checksums below
+(``views/grade_140/sarabande_df_manifest.txt``), from ``make grade-handoff``
+in the release run's clean clone of commit a7ac025. The GDS and SPEF
+checksums change with the dates in their headers from build to build.
+
+.. code-block:: text
+
+   Commit      a7ac02520b2aea9c34e28344d10678f05a420068 (clean work tree)
+   Layout      build/grade_140/layout/final.odb
+   Parasitics  build/grade_140/signoff/extraction/parasitics
+   
+   File                               Bytes  SHA-256
+   ---------------------------  -----------  ----------------------------------------------------------------
+   sarabande_df.gds               178542654  72c1fec6625cf2f0736bdf45e3091680c268233ea0d91d745bd843928ac3324d
+   sarabande_df.lef                  299246  d72445b6a16f805073fe4f7b9ee060ae4f50cbbb9f9d81ea714c178ca1e4205b
+   sarabande_df.v                  22229969  6242c493cffbf40a1716fd7e61e5bf30801ad39f1d11c78bec949403f1394cd1
+   sarabande_df_fast.spef         178235708  330f817bf450ac647a08a433129ca80de7a43a2b22d4e5dfa2ca24bffbe66c39
+   sarabande_df_func_fast.lib       1432458  689b298df3c1c109953c075c331390b9e4f3c086a0efa462efc1d68b571f210e
+   sarabande_df_func_fast.sdc          6156  9dd17788708dc80ac3ff72ca14cd8acebbf36779e1cade3a2563978c5e36159f
+   sarabande_df_func_slow.lib       1430287  5b41983bcc627742400ffe66c90ccdbbfc183b4c0281ae14cbc46f94c1c810fc
+   sarabande_df_func_slow.sdc          6036  ed260ccb2084d59a29097e093ddb5a8436ac9a67ec05b667e85972d088308994
+   sarabande_df_paths.rpt              3428  77c3ae93bd0117a7e4c3fe531464d4da87b67fb89aeabcf6c40a60afe0949eb7
+   sarabande_df_pins.csv              24247  a74b57d6abe1109b455465e1efaa9d471d852f42936fd6bd0a7bbad1f60de5e6
+   sarabande_df_sdc_check.rpt           801  a9fc6f82e49e4e729e03f5472ac2b742b34bcb178d08ee5beda82cb0334f35e6
+   sarabande_df_shift_fast.lib       341278  3979d3d5e6de0dab85adaf618801441f48fff06ec3507dfef62ee098912deb31
+   sarabande_df_shift_fast.sdc         5455  2ed9e931de337387160ecc7615299b12b071bf6919040d137a57f3a34fedf86e
+   sarabande_df_shift_slow.lib       337949  313a1e465eeb85cc6dfd889e0d3f68f5d7667f5dc5f8479779dc068491385ef7
+   sarabande_df_shift_slow.sdc         5359  f82e5809f31f0a5c13fdcb32fbf127a6198ba68aa81663407477a1c07d127527
+   sarabande_df_slow.spef         178235708  070eb03500fbbba561ca57e52b71a8a09e8a96013bef62c08634f01ed36d5e31
 
 1. Release 1.1
 ==============

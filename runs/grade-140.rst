@@ -326,3 +326,79 @@ not applicable frozen, levels and faults. ``make em-check`` on its currents
 passed. Every level has therefore ended SIGNOFF PASS with --release on the
 layouts of this clone, with every project check passed, but in three
 commands, not in one ``make signoff``.
+
+8. Release run as one command
+=============================
+
+``make signoff SIGNOFF_FLAGS=--release`` was run again as one command in a
+clean clone of commit a7ac025, with build/ a fresh link and the locked
+limits beside the clone (09:07 to 12:32, exit status 0). No other sign-off
+run, CI or build ran beside it. The kit's extra DRC rules ran on the grade's
+GDS in the working repository at the same time, with their out-of-memory
+score raised to the maximum, so that the kernel would stop them and not the
+release run if memory ran out (section 9). The release run rebuilt every
+layout from its sources and ended with every level signed off.
+
+.. table:: Release run of commit a7ac025, by level
+
+   ============  ===================  ===========================================  ===============  ========
+   Level         Routed DEF           Whole run with --release                     Setup, hold      Power
+   ============  ===================  ===========================================  ===============  ========
+   Release 1.0   62e6044c..., equal   SIGNOFF PASS, 31 passed (lock 3 of 3,        +0.521, +0.059   203.4 mW
+                                      rebuilt 12 of 12, record 16 of 16)
+   Release 1.1   e9b1e4ec..., equal   SIGNOFF PASS, 32 passed (lock 2 of 2,        +0.506, +0.060   203.5 mW
+                                      frozen 10 of 10, goals 8 of 8, record 16
+                                      of 16)
+   140 MHz       3d050cb5..., equal   SIGNOFF PASS, 32 passed (lock 3 of 3,        +0.086, +0.100   228.5 mW
+                                      rebuilt 12 of 12, frozen 6 of 6, record 16
+                                      of 16)
+   ============  ===================  ===========================================  ===============  ========
+
+The slack figures are in ns, worst over modes and corners, and the power is
+the workload's at the typical corner. The grade's whole run ended as
+follows::
+
+   PASS  rebuilt      12 of 12 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 797 s
+   PASS  gatesim      24 of 24 items passed, 1467 s
+   PASS  lvs          11 of 11 items passed, 1988 s
+   PASS  drc          3 of 3 items passed, 2062 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sarabande_df_140: 32 passed; not applicable: levels, faults
+
+Every project check of the three levels passed in the same command. For the
+grade: routing and antenna reports empty, clock check (clk_core 1.969 to
+2.524 ns, skew 0.555 ns at the slow corner; clk_cfg skew 0.067 ns),
+TopMetal2 with no shape, path report (S and D to accumulators +0.218 ns),
+SRAM reads (snapshot +0.174 to +0.260 ns, surface +0.195 and +0.083 ns, out
+of the capture registers +0.156 ns and more), scan shift (32 chains, 770
+cycles), four-state reset (11 outputs known), reset structure, read latency
+(9 cycles), routed netlist EQUIVALENT to the patched RTL, and
+electromigration (worst 0.240 of the limit on Metal1, TopMetal1 0.0095).
+The figures are those of sections 4, 6 and 7, and the README's.
+
+Memory came close to its end twice. At 10:55, during release 1.1's whole
+run, 48,070 MiB were in use and 937 MiB available, and the kernel's
+out-of-memory killer stopped the front-end part of the extra DRC rules
+(section 9). During the grade's whole run, with the second try of the extra
+rules beside it, use peaked at 46,162 MiB. The release run itself lost
+nothing.
+
+9. Extra DRC rules on the grade's GDS
+=====================================
+
+``make grade-drc-extra THREADS=3`` runs the DRC check alone on the grade's
+GDS with the kit's extra rules on and ``patience = 24``, as for the other
+levels (*DRC with the kit's extra rules*). The GDS was streamed in the
+working repository from the routed DEF of G11 (3d050cb5...), equal to the
+release run's.
+
+The first try started at 09:16 beside the release run. At 10:55 the
+kernel's out-of-memory killer stopped its part extra0 (the 181 front-end
+rules, which run flat on one core) after 1 hour 39 minutes, and the rest
+was stopped at 11:07. By then extra1, extra2, extra4 and extra5 had ended
+with 0 markers. The second try started at 11:42 from the beginning.
+
+At 13:15 the second try had ended extra1 to extra5 with 0 markers (823 to
+3,140 s each), and extra0 and the main-rule tables were still running.

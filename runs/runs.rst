@@ -72,8 +72,8 @@ committed flows. G10 was stopped in detailed routing with 89,098 violations
 left after 39 passes. G9 missed the clock skew (0.738 ns); G11 feeds the
 surface SRAMs' clock from higher up the tree and meets it (0.555 ns). G11's
 (S) figures come from the sign-off command's whole run with --release on
-its routed layout in a clean clone (SIGNOFF PASS, 32 passed; record
-grade-140.rst, section 7). Their figures are
+its routed layout in the release run of commit a7ac025 over all three
+levels (SIGNOFF PASS, 32 passed; record grade-140.rst, section 8). Their figures are
 the flow's after its timing ECO stages, on the router's extraction, unless
 marked (S) for the sign-off command's slack check on the same layout.
 

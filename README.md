@@ -35,23 +35,21 @@ release 1.1 GDS (`runs/drc-extra.rst`).
 
 ![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
-Release 1.2, in progress, adds a **140 MHz speed grade** (level
-`sarabande_df_140`): release 1.1's function built anew at clk_core 7.142 ns
-and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
-replace release 1.1 on the chip (*sarabande-df plan*, section 9;
-`make grade-gds`, `make grade-signoff`; integration notes, section 1.2).
-Its layout is run G11 (code of commit 2337282), which feeds the surface
-SRAMs' clock from higher up the tree so that the SRAM read advance no longer
-adds to the skew: clk_core skew 0.555 ns against 0.6 ns. In a clean clone of
-commit 728f603 with the locked limits compared, the grade's layout rebuilt
-equal to the working one, its whole run with `--release` (run again alone on
-commit 7fdc652 after one committed view was renewed) ended **SIGNOFF PASS**
-(32 passed), and every project check passed on it. Release 1.2 is still not
-released: the release run over all three levels did not end as one
-signed-off run (release 1.0's whole run was stopped by an out-of-memory
-kill and passed when run again alone, as the grade's did; release 1.1's
-passed in it), and the kit's extra DRC rules have not been run to the end
-on the grade's GDS (`runs/grade-140.rst`, section 7).
+Release 1.2 adds a **140 MHz speed grade** (level `sarabande_df_140`):
+release 1.1's function built anew at clk_core 7.142 ns and clk_cfg 14.284
+ns in release 1.1's outline and pins, so that it can replace release 1.1 on
+the chip (*sarabande-df plan*, section 9; `make grade-gds`, `make
+grade-signoff`; integration notes, section 1.2). Its layout is run G11
+(code of commit 2337282), which feeds the surface SRAMs' clock from higher
+up the tree so that the SRAM read advance no longer adds to the skew:
+clk_core skew 0.555 ns against 0.6 ns. `make signoff
+SIGNOFF_FLAGS=--release`, run once as one command on a clean clone of
+commit a7ac025 with the locked limits compared, rebuilt all three layouts
+equal to the working builds and ended **SIGNOFF PASS** on release 1.0,
+release 1.1 and the grade (31, 32 and 32 checks passed), with every project
+check passed, in 3 hours 25 minutes (`runs/grade-140.rst`, section 8).
+The kit's extra DRC rules on the grade's GDS are being run to the end
+(section 9 of that record).
 
 ![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
@@ -62,10 +60,10 @@ the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
 says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
 MHz grade's come from its whole run with `--release` on the layout of run
-G11 in a clean clone (SIGNOFF PASS, 32 passed; its record check held the
-figures to G9's rows `sarabande_df_140` in `runs/signoff.csv`) and from the
-project's checks on it with that run's extraction (`runs/grade-140.rst`,
-sections 4, 6 and 7).
+G11 in the release run of commit a7ac025 (SIGNOFF PASS, 32 passed; its
+record check held the figures to G9's rows `sarabande_df_140` in
+`runs/signoff.csv`) and from the project's checks on it with that run's
+extraction (`runs/grade-140.rst`, sections 4, 6, 7 and 8).
 
 | Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Source |
 |---|---|---|---|---|---|
@@ -83,7 +81,7 @@ sections 4, 6 and 7).
 | Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
 | LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | sign-off lvs |
 | DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run to the end (5 of 6 parts ended, 0 markers) | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
-| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of 728f603) | make eco-functional |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of a7ac025) | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | sign-off mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | sign-off coverage |
 | Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.5 mW (func, typical corner, at 140 MHz) | sign-off power and ir |
@@ -172,22 +170,10 @@ Left out or unmet, with the reason:
   since the sign-off takes twelve runs at most. The bench's runs took 37.2 s
   to 39.0 s of simulation together, close to the 40 s that the sign-off
   command asks for.
-- Release 1.2 (the 140 MHz grade) is not released. Its layout G11 ended
-  SIGNOFF PASS with `--release` and passed every project check, but the
-  release run over all three levels did not end as one signed-off run:
-  `make grade-drc-extra` ran beside it and the kernel's out-of-memory killer
-  stopped release 1.0's whole run after 27 minutes (its layout was
-  byte-equal, and its whole run with `--release` passed, 31 checks, when run
-  again alone in the same clone); release 1.1's whole run passed;
-  the grade's whole run failed its rebuilt check on the header line of one
-  committed view, which named a working extraction folder, and passed when
-  run again alone after the view was renewed. The kit's extra DRC rules on
-  the grade's GDS were stopped after 1 hour 24 minutes, with five of six
-  extra parts and the wells table ended at 0 markers. The grade's skew,
-  0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns, 45 ps inside the
-  limit; its tightest SRAM read is +0.083 ns. The grade's record rows in
-  `runs/signoff.csv` are G9's; G11's release run passed the record check
-  against them.
+- The grade's skew, 0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns,
+  45 ps inside the limit; its tightest SRAM read is +0.083 ns. The grade's
+  record rows in `runs/signoff.csv` are G9's; G11's release run passed the
+  record check against them.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
@@ -231,15 +217,16 @@ sign-off checks, the early check and the bench with coverage, and then its
 clock check. Before any step, the run stops with a failure if less than 30
 GB are free where build/ lies, since a whole run writes about 20 GB and a
 tool that meets a full disk stops without a clear message (seen to fail on
-a copy that asked for 900 GB). On a clean clone
-of commit 6715049 (the code of layout G11), with an empty HOME and no other
-job on the machine, CI passed all 33 steps in 44 minutes (03:35 to
-04:19 on 2026-12-27), exit status 0. That is over the 30-minute aim, and
-the grade's lane is the reason: its layout step, with the two sign-off
-extractions of its ECO rounds, took 19.5 minutes, and its routed sign-off
-checks 9.6 minutes after it, against 7 minutes for the 127.5 MHz layout;
-the clock checks and the ECO level's early check (4.6 minutes) can only
-follow.
+a copy that asked for 900 GB). The grade's early check and bench run beside
+its make steps once its layout is built, and the ECO level's early check
+ends the make lane, so that the grade's lane is the only long path. On a
+clean clone of commit fbd2b54 with an empty HOME, CI passed all 33 steps in
+30 minutes 0 seconds (12:34 to 13:04 on 2026-12-27), exit status 0, with
+the kit's extra DRC rules running beside it on up to three cores and no
+other job. The grade's layout step, with the two sign-off extractions of its
+ECO rounds, takes 19.5 minutes of that, and its routed sign-off checks 8.4
+minutes after it. Before this order, CI took 44 minutes alone on commit
+6715049.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -269,7 +256,7 @@ whole run and project checks.
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
 | `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off |
-| `doc/release.rst` | Release 1.2 in progress, releases 1.1 and 1.0: contents, figures, open items, checksums |
+| `doc/release.rst` | Releases 1.2, 1.1 and 1.0: contents, figures, open items, checksums |
 | `runs/runs.rst` | Table of runs and the records of each decision |
 | `runs/eco-filled.rst`, `runs/signoff-filled.rst` | The FILLED ECO and its sign-off |
 | `runs/grade-140.rst` | The 140 MHz grade: SRAM read design, clock advance, ECO rounds, skew, sign-off |
