@@ -38,7 +38,7 @@ the release run of commit a7ac025.
                            flow/pins.tcl (pins from release 1.1's table)
    Checks                  make read-latency, make sram-read-report
    Sign-off                signoff/sarabande_df_140.toml, runs/signoff.csv rows
-                           sarabande_df_140 (whole run with --record on G9)
+                           sarabande_df_140 (whole run with --record on G11)
    Record                  runs/grade-140.rst, runs/grade-140.png (G11), run table rows G1
                            to G11
    Hand-off views          views/grade_140/ (make grade-handoff, layout of run G11, manifest
@@ -84,11 +84,12 @@ clk_core skew of the grade is 0.555 ns against 0.6 ns.
 Open items of release 1.2 are listed below. Nothing is waived and
 signoff/pending is empty.
 
-1. The grade's record rows in runs/signoff.csv come from G9's whole run with
-   --record, and G11's release run was held to them by the record check
-   (within 2%, slack within 2% of the period).
-2. The clk_core skew of the grade leaves 45 ps to the limit, and its
+1. The clk_core skew of the grade leaves 45 ps to the limit, and its
    tightest SRAM read +0.083 ns.
+2. The release run held the grade to record rows of G9 (record 16 of 16,
+   within 2%). The rows were renewed from G11 after it, by a whole run with
+   --record on the release run's build (*Speed grade 140 MHz: SRAM read and
+   closure*, section 10).
 3. The items of release 1.1 (section 1.3) hold for the grade too, since its
    function and bench are release 1.1's.
 

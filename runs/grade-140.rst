@@ -306,7 +306,8 @@ after synthesis, cell area 2,570,700 um2, workload power 228.5 mW (internal
 182.2, switching 46.3, leakage 0.04; clock network 39.6, registers 93.6,
 logic 33.9, SRAMs 61.5) over a workload of 1.44 ms, static IR drop 0.072%
 on VDD (0.87 mV) and 0.058% on VSS. The record check held them to G9's
-rows in runs/signoff.csv and passed, so the rows stay G9's.
+rows in runs/signoff.csv and passed, and the rows stayed G9's until section
+10.
 
 The grade's project checks ran in the same clone on the release run's
 extraction of G11 (``make grade-CHECK``): routing and antenna reports empty,
@@ -402,3 +403,30 @@ with 0 markers. The second try started at 11:42 from the beginning.
 
 At 13:15 the second try had ended extra1 to extra5 with 0 markers (823 to
 3,140 s each), and extra0 and the main-rule tables were still running.
+
+10. Record rows of G11
+======================
+
+The grade's record rows in runs/signoff.csv came from G9's whole run with
+--record, and every later whole run of the grade, the release run's among
+them, was held to them. After the release run, a whole run with --record
+on its build (``signoff run signoff/sarabande_df_140.toml -D
+grade=build/grade_140 --record``, 13:16 to 14:00, beside the second try of
+the extra DRC rules) ended SIGNOFF PASS, 31 passed (record is not
+applicable in a run that writes it), and renewed the rows. The changes were
+small, as below.
+
+.. table:: Record rows sarabande_df_140, G9 and G11
+
+   ================  ==============  ==============
+   Row               G9              G11
+   ================  ==============  ==============
+   setup_slack_ns    0.086438        0.085695
+   hold_slack_ns     0.10163         0.100481
+   power_mw          228.427         228.537
+   cell_area_um2     2.57128e+06     2.57075e+06
+   wire_length_um    9.1913e+06      9.23582e+06
+   ================  ==============  ==============
+
+The other rows, bench_bearing_cycles and synth_cells among them, did not
+change.

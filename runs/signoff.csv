@@ -28,16 +28,16 @@ sarabande_df-filled,synth_cells,123027
 sarabande_df-filled,timed_endpoints,91123
 sarabande_df-filled,wire_length_um,9.54298e+06
 sarabande_df_140,bench_bearing_cycles,39361
-sarabande_df_140,cell_area_um2,2.57128e+06
+sarabande_df_140,cell_area_um2,2.57075e+06
 sarabande_df_140,core_area_um2,5.33673e+06
 sarabande_df_140,die_area_um2,5.70184e+06
 sarabande_df_140,excepted_endpoints,8617
 sarabande_df_140,exceptions,12
-sarabande_df_140,hold_slack_ns,0.10163
+sarabande_df_140,hold_slack_ns,0.100481
 sarabande_df_140,max_delays_ns,27.142
 sarabande_df_140,period_ns,7.142
-sarabande_df_140,power_mw,228.427
-sarabande_df_140,setup_slack_ns,0.086438
+sarabande_df_140,power_mw,228.537
+sarabande_df_140,setup_slack_ns,0.085695
 sarabande_df_140,synth_cells,122881
 sarabande_df_140,timed_endpoints,91120
-sarabande_df_140,wire_length_um,9.1913e+06
+sarabande_df_140,wire_length_um,9.23582e+06

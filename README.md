@@ -60,10 +60,12 @@ the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
 in `runs/signoff.csv`) and the project's checks on it, unless the source
 says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
 MHz grade's come from its whole run with `--release` on the layout of run
-G11 in the release run of commit a7ac025 (SIGNOFF PASS, 32 passed; its
-record check held the figures to G9's rows `sarabande_df_140` in
-`runs/signoff.csv`) and from the project's checks on it with that run's
-extraction (`runs/grade-140.rst`, sections 4, 6, 7 and 8).
+G11 in the release run of commit a7ac025 (SIGNOFF PASS, 32 passed, record
+16 of 16 against G9's rows) and from the project's checks on it with that
+run's extraction (`runs/grade-140.rst`, sections 4, 6, 7 and 8). The
+grade's record rows `sarabande_df_140` in `runs/signoff.csv` now come from a
+whole run with `--record` on the same layout in the same clone (section
+10).
 
 | Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Source |
 |---|---|---|---|---|---|
@@ -171,9 +173,7 @@ Left out or unmet, with the reason:
   to 39.0 s of simulation together, close to the 40 s that the sign-off
   command asks for.
 - The grade's skew, 0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns,
-  45 ps inside the limit; its tightest SRAM read is +0.083 ns. The grade's
-  record rows in `runs/signoff.csv` are G9's; G11's release run passed the
-  record check against them.
+  45 ps inside the limit; its tightest SRAM read is +0.083 ns.
 - The planned clock trunk of review row R10 did not lower the insertion
   delay; the builder's own upper levels are the trunk, and the record gives
   the comparison (`runs/clock-structure.rst`).
