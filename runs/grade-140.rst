@@ -411,7 +411,7 @@ The grade's record rows in runs/signoff.csv came from G9's whole run with
 --record, and every later whole run of the grade, the release run's among
 them, was held to them. After the release run, a whole run with --record
 on its build (``signoff run signoff/sarabande_df_140.toml -D
-grade=build/grade_140 --record``, 13:16 to 14:00, beside the second try of
+grade=build/grade_140 --record``, 13:16 to 13:52, beside the second try of
 the extra DRC rules) ended SIGNOFF PASS, 31 passed (record is not
 applicable in a run that writes it), and renewed the rows. The changes were
 small, as below.
