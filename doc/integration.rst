@@ -493,6 +493,6 @@ The package does not cover the items below.
    length, and a TopMetal2 pitch over 150 um is not covered.
 5. The whole sign-off runs leave the DRC deck's extra rules out, as the
    command's release run does for a block of this size. They were run on
-   the layout of release 1.0 on their own (862 rules with the main ones, 0
-   markers, 2 hours 35 minutes), but not to the end on that of release 1.1,
-   whose 1,148 new cells and rerouted nets they have not seen.
+   their own on the layouts of release 1.0, release 1.1 and the 140 MHz
+   grade (862 rules with the main ones, 0 markers each time, 2.5 to 2.8
+   hours each).

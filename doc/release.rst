@@ -55,7 +55,9 @@ release 1.1 e9b1e4ec..., the grade 3d050cb5...) and ended with **SIGNOFF
 PASS** on each level (31, 32 and 32 checks passed, lock, rebuilt, record,
 frozen and goals among them), with every project check passed, in 3 hours
 25 minutes (*Speed grade 140 MHz: SRAM read and closure*, section 8). The
-clk_core skew of the grade is 0.555 ns against 0.6 ns.
+clk_core skew of the grade is 0.555 ns against 0.6 ns, and the kit's extra
+DRC rules found no marker on its GDS (*DRC with the kit's extra rules*,
+section 4).
 
 .. table:: Targets and 140 MHz grade figures (G11)
 
@@ -74,7 +76,7 @@ clk_core skew of the grade is 0.555 ns against 0.6 ns.
    Electromigration                        LEF DC limits          0.240 of the limit (Metal1)               make grade-em-check
    LVS                                     clean                  11 of 11 items                            lvs
    DRC, main rules                         no marker              3 of 3 items, 0 markers                   drc
-   DRC, extra rules                        no marker              not run to the end                        make grade-drc-extra
+   DRC, extra rules                        no marker              862 rules, 0 markers                      make grade-drc-extra
    Routing and antennas                    no violation           0 and 0                                   routing, antenna
    SRAM read, worst                        0 ns                   +0.083 ns (surface bank 1)                make grade-sram-read-report
    Snapshot read latency                   9 cycles               9 cycles                                  make grade-read-latency

@@ -79,3 +79,18 @@ An earlier attempt on the same layout was stopped after 1 hour 46 minutes
 to free memory for the release run, before the extra rules had finished.
 As on the layouts of runs R3 and R8, the SRAMs are the kit's black boxes and
 density was not checked. No marker had to be fixed.
+
+4. 140 MHz grade layout
+=======================
+
+``make grade-drc-extra THREADS=3`` ran the same check on the GDS of the
+grade's layout G11, streamed in the working repository from a routed DEF
+equal to the release run's (3d050cb5...). A first try beside the release
+run lost its flat front-end part to the kernel's out-of-memory killer. The
+second passed with no marker in 10,036 s, its flat front-end part taking
+9,462 s (*Speed grade 140 MHz: SRAM read and closure*, section 9)::
+
+   PASS  drc          3 of 3 items passed, 10036 s
+         pass gds/wires: 0 shapes of the database are missing from the GDS
+         pass gds/cells: 0 cells differ between the GDS and the database
+         pass deck: ran 862 KLayout rules

@@ -401,8 +401,34 @@ rules, which run flat on one core) after 1 hour 39 minutes, and the rest
 was stopped at 11:07. By then extra1, extra2, extra4 and extra5 had ended
 with 0 markers. The second try started at 11:42 from the beginning.
 
-At 13:15 the second try had ended extra1 to extra5 with 0 markers (823 to
-3,140 s each), and extra0 and the main-rule tables were still running.
+The second try ran to the end (11:42 to 14:23) and passed with no marker::
+
+   PASS  drc          3 of 3 items passed, 10036 s
+         pass gds/wires: 0 shapes of the database are missing from the GDS
+         pass gds/cells: 0 cells differ between the GDS and the database
+         pass deck: ran 862 KLayout rules
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+         note: density was not checked
+
+Its parts took the times below. The release run and then CI and the record
+run of section 10 ran beside it, so the times are longer than on release
+1.1's GDS.
+
+.. table:: Parts of the DRC run on the grade's GDS
+
+   =====================================  ============  =======
+   Part                                   Time (s)      Markers
+   =====================================  ============  =======
+   Main rules, back end                   1,020         0
+   Main rules, front end                  1,439         0
+   Main rules, wells                      837           0
+   Extra rules, front end (flat)          9,462         0
+   Extra rules, other five parts          823 to 3,140  0
+   =====================================  ============  =======
+
+As on the other layouts, the SRAMs are the kit's black boxes and density
+was not checked. No marker had to be fixed, and the grade's GDS has now
+been through the kit's whole deck.
 
 10. Record rows of G11
 ======================

@@ -92,7 +92,7 @@ marked (S) for the sign-off command's slack check on the same layout.
    changed-design.rst                   Runs R4 to R7 of the changed RTL: reset bypass, tie cells, margins, ECO
    clock-structure.rst                  Builder's trunk kept over a hand trunk; root buffers, clock layers, rule
    release-r8.rst                       Whole and release runs on the final layout (run R8): SIGNOFF PASS
-   drc-extra.rst                        The kit's extra DRC rules on runs R3, R8 and release 1.1
+   drc-extra.rst                        The kit's extra DRC rules on R3, R8, release 1.1 and G11
    eco-filled.rst                       The FILLED ECO on R8 (E1): points, cells, nets, timing
    signoff-filled.rst                   Sign-off of release 1.1: equiv on the ECO netlist; PASS
    eco-filled-bench.rst                 FILLED monitor in every run; runs for six review rows

@@ -156,5 +156,6 @@ repository passed. A first release run was ended after 17 minutes by the
 kernel's out-of-memory killer, while CI and the extra DRC rules ran beside
 it. The extra rules (``make eco-drc-extra``) were then stopped after 1 hour
 46 minutes, before they had finished, to leave the memory to the release
-run; their three main-rule tables had no marker, and the extra rules have
-not been run to the end on this layout.
+run; their three main-rule tables had no marker. A later run of the extra
+rules on this layout ended with no marker (*DRC with the kit's extra
+rules*, section 3).

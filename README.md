@@ -10,7 +10,7 @@ result words. The host programs it over AXI4-Lite.
 
 ![Routed layout, run R8](runs/routed.png)
 
-This is **release 1.1**: the routed layout of release 1.0 (run R8) with the
+**Release 1.1** is the routed layout of release 1.0 (run R8) with the
 functional ECO FILLED (`eco/filled.patch`), which adds STATUS[11] FILLED and
 IRQ_ENABLE[3] so that the driver can wait for capture to fill by interrupt
 (*sarabande-df interface*, section 4.2). The ECO was carried into the
@@ -35,10 +35,10 @@ release 1.1 GDS (`runs/drc-extra.rst`).
 
 ![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
-Release 1.2 adds a **140 MHz speed grade** (level `sarabande_df_140`):
-release 1.1's function built anew at clk_core 7.142 ns and clk_cfg 14.284
-ns in release 1.1's outline and pins, so that it can replace release 1.1 on
-the chip (*sarabande-df plan*, section 9; `make grade-gds`, `make
+This is **release 1.2**, which adds a **140 MHz speed grade** (level
+`sarabande_df_140`): release 1.1's function built anew at clk_core 7.142 ns
+and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
+replace release 1.1 on the chip (*sarabande-df plan*, section 9; `make grade-gds`, `make
 grade-signoff`; integration notes, section 1.2). Its layout is run G11
 (code of commit 2337282), which feeds the surface SRAMs' clock from higher
 up the tree so that the SRAM read advance no longer adds to the skew:
@@ -48,8 +48,8 @@ commit a7ac025 with the locked limits compared, rebuilt all three layouts
 equal to the working builds and ended **SIGNOFF PASS** on release 1.0,
 release 1.1 and the grade (31, 32 and 32 checks passed), with every project
 check passed, in 3 hours 25 minutes (`runs/grade-140.rst`, section 8).
-The kit's extra DRC rules on the grade's GDS are being run to the end
-(section 9 of that record).
+The kit's extra DRC rules found no marker on the grade's GDS (section 9 of
+that record).
 
 ![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
@@ -82,7 +82,7 @@ whole run with `--record` on the same layout in the same clone (section
 | IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.072% (0.87 mV, VDD) | sign-off ir |
 | Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
 | LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run to the end (5 of 6 parts ended, 0 markers) | sign-off drc; make eco-drc-extra (`runs/drc-extra.rst`) |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); 862 rules with the extra ones, 0 markers | sign-off drc; make eco-drc-extra, make grade-drc-extra (`runs/drc-extra.rst`) |
 | Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of a7ac025) | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | sign-off mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | sign-off coverage |
@@ -100,7 +100,10 @@ electromigration check, the hand-off package (`make handoff`,
 `doc/integration.rst`), and the functional ECO procedure, which has now
 carried the FILLED change into the released layout (`doc/eco.rst`) with its
 own sign-off configuration (`signoff/sarabande_df_filled.toml`), checks and
-package (`make eco-handoff`, `views/filled/`). `signoff/pending` is empty.
+package (`make eco-handoff`, `views/filled/`), and the 140 MHz speed grade
+with its own layout, sign-off configuration (`signoff/sarabande_df_140.toml`),
+checks and package (`make grade-handoff`, `views/grade_140/`), signed off
+in the release run of commit a7ac025. `signoff/pending` is empty.
 
 The RTL changed after its first freeze (commit d5796ad) for review cases S5
 and S6 and for a finding of the layout, and is frozen at commit c6d8876 (the
@@ -120,10 +123,10 @@ Left out or unmet, with the reason:
 
 - The whole sign-off runs leave the DRC deck's extra rules out (`[decks]
   extra_rules = false`), as the command's release run does for a block of
-  over 10,000 cells. `make drc-extra` and `make eco-drc-extra` run them
-  alone, in about 2 hours 35 minutes: on the layouts of runs R3 and R8 and
-  on the release 1.1 layout, 862 rules found no marker each time
-  (`runs/drc-extra.rst`).
+  over 10,000 cells. `make drc-extra`, `make eco-drc-extra` and `make
+  grade-drc-extra` run them alone, in about 2.5 to 2.8 hours: on the
+  layouts of runs R3 and R8, on the release 1.1 layout and on the grade's
+  layout G11, 862 rules found no marker each time (`runs/drc-extra.rst`).
 - Mutant survivors. Survivor 107 (group 3's total enable without the stall
   term) is caught by the frequency group testbench with a hand-applied
   mutant, but the mutant check builds that extra testbench on the
