@@ -223,13 +223,13 @@ tool that meets a full disk stops without a clear message (seen to fail on
 a copy that asked for 900 GB). The grade's early check and bench run beside
 its make steps once its layout is built, and the ECO level's early check
 ends the make lane, so that the grade's lane is the only long path. On a
-clean clone of commit fbd2b54 with an empty HOME, CI passed all 33 steps in
-30 minutes 0 seconds (12:34 to 13:04 on 2026-12-27), exit status 0, with
-the kit's extra DRC rules running beside it on up to three cores and no
-other job. The grade's layout step, with the two sign-off extractions of its
-ECO rounds, takes 19.5 minutes of that, and its routed sign-off checks 8.4
-minutes after it. Before this order, CI took 44 minutes alone on commit
-6715049.
+clean clone of commit d6bfd36 with an empty HOME and no other job on the
+machine, CI passed all 33 steps in 25 minutes 3 seconds (14:24 to 14:49 on
+2026-12-27), exit status 0. The grade's layout step, with the two sign-off
+extractions of its ECO rounds, takes 16.6 minutes of that, and its routed
+sign-off checks 6.7 minutes after it. Before this order, CI took 44 minutes
+alone on commit 6715049, and 30 minutes on commit fbd2b54 with the kit's
+extra DRC rules running beside it.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
