@@ -128,6 +128,26 @@ define run_tm2_check
 endef
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# $(1): stage database, $(2): build folder. Only the check's own PASSED line
+# passes, so a crash or a log without a verdict fails.
+define run_spare_check
+	mkdir -p $(2)/logs $(2)/reports
+	rm -f $(2)/reports/spare_check.rpt
+	CHECK_DB=$(abspath $(1)) SPARE_REPORT=$(abspath $(2))/reports/spare_check.rpt \
+	$(LAYPNR) -exit flow/check_spares.tcl > $(2)/logs/spare_check.log 2>&1; status=$$?; \
+	cat $(2)/reports/spare_check.rpt 2> /dev/null; \
+	grep -q "^SPARE CHECK PASSED" $(2)/logs/spare_check.log || status=1; \
+	if [ $$status -ne 0 ]; then \
+	    grep -h "^Error\|^\[ERROR\|^SPARE CHECK FAILED" $(2)/logs/spare_check.log \
+	        || echo "SPARE CHECK FAILED: no verdict in $(2)/logs/spare_check.log"; \
+	fi; \
+	exit $$status
+endef
+
+# ============================================================================
 # Hand-off package
 # ============================================================================
 
