@@ -23,9 +23,12 @@ some 96,000 of 123,000 cells in structure. The comparison therefore pairs
 registers, clock gates and macros, and rebuilds only the fan-in cones of the
 points whose function has changed.
 
-The block carries no spare cells. Every functional ECO therefore places new
-cells and changes the base layers as well as the metal, so chip integration
-must plan any fix of this block as an all-layer change, not a metal-only one.
+Releases 1.0 and 1.1 carry no spare cells. Every functional ECO on them
+therefore places new cells and changes the base layers as well as the metal,
+so chip integration must plan any fix of those releases as an all-layer
+change, not a metal-only one. The low-power derivative (release 1.3) carries
+spare cells, and a change small enough for them is made in the metal alone
+(section 8).
 
 2. Procedure
 ============
@@ -340,3 +343,179 @@ record is *Functional ECO FILLED on the layout of release 1.0*.
   whole routed netlist, not by a proof of its own.
 - The functional repair holds every existing cell, so a path of the change
   that starts in existing logic can only be mended at its new end.
+
+8. Metal-only ECO with spare cells
+==================================
+
+8.1 Spare cells
+---------------
+
+The low-power derivative (release 1.3) is built with clusters of spare cells,
+so that a small functional change can be made by rewiring them in the metal
+layers alone. Global placement sets the clusters before it places the
+design, on a regular grid of 149.6 um by 150.0 um over the core. A grid spot
+under an SRAM or its halo is skipped. A spot that would put a cluster under a
+placement blockage or across a fence edge moves by whole sites and rows, up
+to a fifth of the pitch. Otherwise the spot is skipped. Every spare cell is
+fixed on row sites, and a cluster inside the snapshot band or the lanes band
+belongs to that fence. The column gaps carry partial placement blockages,
+under which the placement check rejects fixed cells, so the gaps hold no
+clusters. The grid columns are therefore set half a pitch off the gap
+centres, so that the snapshot channel has a cluster on each side of every
+gap.
+
+The mix of a cluster is sized by the FILLED change of release 1.1
+(section 7.1), made by hand in section 8.4: three clk_cfg registers and 13
+gates. Each cluster takes that change once, and three clk_core flops give a
+change of the same size in the other domain. The table below lists one
+cluster.
+
+.. table:: Cells of one spare cluster
+
+   ======================  =====  ======  ==================================
+   Cell                    Count  FILLED  Connection
+   ======================  =====  ======  ==================================
+   sg13g2_sdfrbp_1         3      3       clk_cfg, scan_en, chain
+   sg13g2_sdfrbp_1         3      0       clk_core, scan_en, chain
+   sg13g2_nand2_1          2      2       inputs low, output open
+   sg13g2_nor2_1           2      2       inputs low, output open
+   sg13g2_and2_1           3      3       inputs low, output open
+   sg13g2_or2_1            3      3       inputs low, output open
+   sg13g2_a21oi_1          1      1       inputs low, output open
+   sg13g2_o21ai_1          1      0       inputs low, output open
+   sg13g2_xor2_1           1      0       inputs low, output open
+   sg13g2_mux2_1           1      1       inputs low, output open
+   sg13g2_inv_1            1      1       input low, output open
+   sg13g2_inv_4            1      0       input low, output open
+   sg13g2_buf_1            1      0       input low, output open
+   sg13g2_buf_4            1      0       input low, output open
+   sg13g2_tielo            6      0       8 loads each at most
+   sg13g2_tiehi            1      0       6 loads
+   ======================  =====  ======  ==================================
+
+A flop's D pin is tied low and its RESET_B high. Its CLK is on the ungated
+net of its clock port, so the clock tree builder gives it a leaf of its own
+domain, within the fanout limit of 8 and the skew limit, and scan stitching
+puts it in a chain by location like any other scan flop. Spare gates, their
+tie cells and tie nets are dont_touch, so that repair and tie repair leave
+them as they are. The flops are not, because the tree builder does not
+connect a dont_touch sink.
+
+Every spare instance is named ``spare_<cluster>_<kind>_<index>`` (for
+example ``spare_42_nand2_x1_1`` or ``spare_42_clk_cfg_0``), and its tie nets
+``spare_<cluster>_low_<index>`` and ``spare_<cluster>_high_<index>``. The
+totals on the placed layout are listed below.
+
+.. table:: Spare cells of release 1.3
+
+   ===========================================  ======================
+   Figure                                       Value
+   ===========================================  ======================
+   Clusters                                     187 of 42.72 x 15.12 um
+   Cells                                        5,797 (1,122 flops)
+   Area                                         119,092 um2
+   Reach                                        560 um
+   Nearest spare of every kind                  within 394 um
+   Longest scan chain                           670 flops (642 without)
+   ===========================================  ======================
+
+The reach is measured along x and y, as a route runs, from every 5 um of
+every placement row, except under an SRAM and its halo or a hard blockage.
+Within the reach of every such point there are spares for the FILLED change
+twice, and at least one of every kind. The figure is set by the lower ends of
+the two outer column gaps, whose nearest clusters stand in the snapshot
+channel above the lower SRAM row. ``make spare-check`` measures the reach,
+the counts of each kind and clock domain, the ties, and the clock and scan
+connection of every spare flop on the final database (``CHECK_DB`` names
+another), and writes ``reports/spare_check.rpt``.
+
+8.2 Layers
+----------
+
+A metal-only ECO changes Metal1 to Metal5 and Via1 to Via4. The base layers
+(active, poly, contacts and the cells themselves, spare cells and fill
+included) stay as they are, as do the supply grid, TopMetal1, TopMetal2 and
+their vias. Sign-off holds the base layers with the ``[frozen]`` table of the
+ECO's configuration, started from the routed DEF of the release:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "$build/layout/final.def"
+   keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "a metal-only ECO rewires spare cells"
+
+``base_layers`` fails on any cell added, removed, moved or resized, fill
+included. ``clock_tree`` holds, because a spare flop is already a sink of
+its leaf.
+
+8.3 Registers
+-------------
+
+A register made from a spare flop keeps the clock and the scan connection
+that the flow gave it:
+
+- Clock: the flop is already on a leaf of its own domain's tree. A register
+  that the RTL places behind a gated clk_core branch is made as an enable
+  instead, with a spare MUX2 that feeds the flop's own Q back to its D while
+  the enable is low.
+- Scan: the flop is already in a chain, with SCE on scan_en, so the chain
+  lengths and the scan shift stay as they were.
+- Reset: RESET_B is reconnected from its tie to the reset net of the domain
+  (the synchronised clk_cfg or clk_core reset that the neighbouring
+  registers use). A register that resets to 1 holds its inverse, with D
+  inverted and Q_N as its output.
+- Data: D is reconnected from its tie to the new logic. The tie cell stays
+  in place and keeps its other loads.
+
+8.4 FILLED with spare cells
+---------------------------
+
+The FILLED change of section 7.1 takes the cells below from one cluster
+next to the register file. Existing nets are named by the RTL signal that
+they carry. The three selects are the decoded write and read selects that
+the neighbouring bits of STATUS and IRQ_ENABLE already use.
+
+.. table:: The FILLED change made from spare cells
+
+   ================  =====================================  =================================
+   Spare             Inputs                                 Output
+   ================  =====================================  =================================
+   clk_cfg flop 0    D sticky_next[3]                       Q sticky[3] (FILLED)
+   clk_cfg flop 1    D irq_enable_next[3]                   Q irq_enable[3]
+   clk_cfg flop 2    D full_seen inverted                   Q_N full_copy, Q its inverse
+   inv_x1            core_reset                             core_reset inverted
+   nand2_x1 0        status_full, core_reset inverted       full_seen inverted
+   nor2_x1 0         full_seen inverted, full_copy          sticky_set[3]
+   nand2_x1 1        STATUS write select, write_data[11]    sticky_clear[3] inverted
+   a21oi_x1          sticky[3], sticky_clear[3] inverted,   sticky_next[3] inverted,
+                     sticky_set[3]                          before the reset
+   nor2_x1 1         that output, core_reset                sticky_next[3]
+   mux2_x1           IRQ_ENABLE write select, write_data    irq_enable_next[3]
+                     [3] (A1), irq_enable[3] (A0)
+   and2_x1 0         sticky_next[3], irq_enable_next[3]     irq term of bit 3
+   or2_x1 0          old irq D net, irq term of bit 3       irq D
+   and2_x1 1         STATUS read select, sticky[3]          read term of bit 11
+   or2_x1 1          old read_value[11], read term          read_value[11]
+   and2_x1 2         IRQ_ENABLE read select, irq_enable[3]  read term of bit 3
+   or2_x1 2          old read_value[3], read term           read_value[3]
+   ================  =====================================  =================================
+
+The three flops keep CLK on their clk_cfg leaf and their place in the scan
+chain. Their RESET_B pins move from the tie-high net to the register file's
+reset net. The copy of FULL resets to 1 and is therefore held inverted
+(flop 2 resets to 0, so Q_N comes out of reset high). The D pins of the irq
+register and of the read-data register bits 3 and 11 move from their old
+nets to the OR2 outputs. If synthesis has merged a select into a wider gate,
+the select is rebuilt from spares of the next cluster, which the reach
+provides twice over.
+
+8.5 Changes beyond the spares
+-----------------------------
+
+A change that needs more cells than the reach offers, cells of a kind that
+the clusters lack, a new clock gate, a change to the clock trees or to the
+pins, is made as a full-layer ECO by the procedure of sections 2 to 6, as
+release 1.1 was made. Its sign-off then holds neither placement nor the
+base layers.

@@ -120,6 +120,20 @@ set read_prefixes            {u_engine.u_snapshot_read. u_engine.u_capture. u_en
 set place_seed               1
 set dont_use                 {sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Spare cells: the masters and counts of one cluster, the clock ports of its
+# flops, and the change (counts by master, flops by clock) that every point
+# of a row must find spare_change_copies times within the reach
+set spare_cells              {}
+set spare_flop_clocks        {}
+set spare_pitch              {150.0 150.0}
+set spare_offset             {75.0 75.0}
+set spare_cluster_rows       4
+set spare_cluster_count      0
+set spare_tie_loads          8
+set spare_reach              0.0
+set spare_change             {}
+set spare_change_copies      2
+
 # ============================================================================
 # Clock tree
 # ============================================================================

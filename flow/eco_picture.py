@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# eco_picture.py  Cells of a functional ECO drawn over the layout
+# eco_picture.py  Cells of an ECO or spare cells drawn over the layout
 # ----------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import struct
 import zlib
@@ -97,37 +98,54 @@ def write_png(path, image):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="draws the cells that an ECO added and removed")
-    parser.add_argument("--before", required=True, help="DEF before the ECO")
-    parser.add_argument("--after", required=True, help="DEF after the ECO")
+    parser = argparse.ArgumentParser(description="draws the cells that an ECO added and removed, or the cells that a pattern names")
+    parser.add_argument("--before", help="DEF before the ECO")
+    parser.add_argument("--after", required=True, help="DEF after the ECO, or the layout")
+    parser.add_argument("--marked", help="instance name pattern of the cells to draw in red, in place of --before")
+    parser.add_argument("--zoom", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"), help="um of the lower panel")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=2400)
     parser.add_argument("--margin", type=float, default=40.0, help="um around most of the ECO's cells in the lower panel")
     parser.add_argument("out")
     args = parser.parse_args()
+    if (args.before is None) == (args.marked is None):
+        parser.error("give either --before or --marked")
 
     sizes = read_sizes(args.lef)
-    die, before = read_def(args.before)
-    _, after = read_def(args.after)
-    added = {name: cell for name, cell in after.items()
-             if name not in before and not cell[0].startswith("sg13g2_fill")}
-    removed = {name: cell for name, cell in before.items()
-               if name not in after and not cell[0].startswith("sg13g2_fill")}
+    die, after = read_def(args.after)
+    if args.marked:
+        added = {name: cell for name, cell in after.items() if fnmatch.fnmatchcase(name, args.marked)}
+        removed = {}
+        if not added:
+            raise SystemExit(f"eco_picture: no cell matches {args.marked}")
+    else:
+        _, before = read_def(args.before)
+        added = {name: cell for name, cell in after.items()
+                 if name not in before and not cell[0].startswith("sg13g2_fill")}
+        removed = {name: cell for name, cell in before.items()
+                   if name not in after and not cell[0].startswith("sg13g2_fill")}
 
     whole = panel(after, added, removed, sizes, die, args.width)
-    xs = [cell[1] for cell in list(added.values()) + list(removed.values())]
-    ys = [cell[2] for cell in list(added.values()) + list(removed.values())]
-    # The lower panel shows where most of the change lies, so a few repeaters
-    # far away do not widen it
-    low_x, high_x = np.percentile(xs, [5, 95])
-    low_y, high_y = np.percentile(ys, [5, 95])
-    zoom_box = [max(die[0], low_x - args.margin), max(die[1], low_y - args.margin),
-                min(die[2], high_x + args.margin), min(die[3], high_y + args.margin)]
+    if args.zoom:
+        zoom_box = list(args.zoom)
+    else:
+        xs = [cell[1] for cell in list(added.values()) + list(removed.values())]
+        ys = [cell[2] for cell in list(added.values()) + list(removed.values())]
+        # The lower panel shows where most of the change lies, so a few
+        # repeaters far away do not widen it
+        low_x, high_x = np.percentile(xs, [5, 95])
+        low_y, high_y = np.percentile(ys, [5, 95])
+        zoom_box = [max(die[0], low_x - args.margin), max(die[1], low_y - args.margin),
+                    min(die[2], high_x + args.margin), min(die[3], high_y + args.margin)]
     zoom = panel(after, added, removed, sizes, zoom_box, args.width)
     gap = np.full((12, args.width, 3), WHITE, dtype=np.uint8)
     write_png(args.out, np.concatenate([whole, gap, zoom]))
-    print(f"{args.out}: {len(added)} cells added (red), {len(removed)} removed (blue); lower panel "
-          f"{zoom_box[0]:.0f} {zoom_box[1]:.0f} to {zoom_box[2]:.0f} {zoom_box[3]:.0f} um")
+    if args.marked:
+        print(f"{args.out}: {len(added)} cells {args.marked} (red); lower panel "
+              f"{zoom_box[0]:.0f} {zoom_box[1]:.0f} to {zoom_box[2]:.0f} {zoom_box[3]:.0f} um")
+    else:
+        print(f"{args.out}: {len(added)} cells added (red), {len(removed)} removed (blue); lower panel "
+              f"{zoom_box[0]:.0f} {zoom_box[1]:.0f} to {zoom_box[2]:.0f} {zoom_box[3]:.0f} um")
 
 
 if __name__ == "__main__":

@@ -158,6 +158,14 @@ puts [format "read pipeline cells %d, group 0 cells %d, upper density %.3f, lane
     [llength $fences(read_pipeline)] [llength $fences(group_0)] $upper_density $lanes_height [expr {$band_top / double($dbu)}] [expr {$lanes_top / double($dbu)}] $largest]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+if {[llength $spare_cells]} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
