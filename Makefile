@@ -16,6 +16,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 # A speed grade's build (make grade-TARGET) sets these for its own design
 # file, SDC, flow settings, sign-off configuration and views
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+EXTRA_CHECKS   ?=
 SIGNOFF_VARS   ?=
 GRADE_SETTINGS ?=
 PIN_TABLE      ?=
@@ -260,6 +261,27 @@ tm2-check: $(TM2_LAYOUT)
 	$(call run_tm2_check,$(TM2_LAYOUT),$(BUILD))
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The spare check reads the final stage unless CHECK_DB or CHECK_STAGE names
+# another. Global placement sources the spare script, so it takes a stamp.
+SPARE_DB = $(if $(filter-out file,$(origin CHECK_DB) $(origin CHECK_STAGE)),$(CHECK_DB),$(LAYOUT)/$(FINAL_STAGE).odb)
+INPUTS_global_place += flow/spares.tcl
+
+.PHONY: spare-check spare-picture
+spare-check: $(SPARE_DB)
+	$(call run_spare_check,$(SPARE_DB),$(BUILD))
+
+# The spare cells (red) over the routed layout, and below it the snapshot
+# channel and the lanes band between the first two columns
+$(BUILD)/reports/spares.png: $(LAYOUT)/$(FINAL_STAGE).odb $(call stamp,flow/eco_picture.py)
+	python3 flow/eco_picture.py --after $(LAYOUT)/final.def --marked 'spare_*' --zoom 600 150 1400 750 \
+	    $(foreach lef,$(filter-out %tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) $@
+
+spare-picture: $(BUILD)/reports/spares.png
+
+# ============================================================================
 # Equivalence of the routed netlist
 # ============================================================================
 
@@ -357,7 +379,8 @@ signoff: $(LAYOUT)/final.gds
 	for check in route-check "clock-check CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             "sram-read-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
-	             "scan-check SCAN_STAGE=$(FINAL_STAGE)" reset-check reset-structure read-latency equivalence-routed em-check; do \
+	             "scan-check SCAN_STAGE=$(FINAL_STAGE)" reset-check reset-structure read-latency equivalence-routed em-check \
+	             $(EXTRA_CHECKS); do \
 	    $(MAKE) $$check || failed="$$failed $${check%% *}"; \
 	done; \
 	for patch in $(RELEASE_ECOS); do \
@@ -646,12 +669,28 @@ eco-functional-unchanged: eco-functional $(LAYOUT)/final.gds flow/compare_gds.py
 # the periods of flow/grade_NAME.tcl, which its design file, SDC and flow
 # settings take from there. For example make grade-route, make grade-signoff.
 GRADE          ?= 140
-GRADE_PATCH    := eco/filled.patch
 GRADE_FILE     := flow/grade_$(GRADE).tcl
 GRADE_DIR      := $(BUILD)/grade_$(GRADE)
 GRADE_SOURCE   := $(GRADE_DIR)/source
-GRADE_INPUTS   := $(ECO_INPUTS:$(ECO_PATCH)=) $(GRADE_PATCH) $(GRADE_FILE)
-RELEASE_GRADES := 140
+RELEASE_GRADES := 140 lp
+
+# The low-power derivative carries its own RTL changes on top of release
+# 1.1's, ends with the timing ECO on the router's extraction as release 1.0
+# does, and has spare cells to check
+GRADE_PATCHES_140 := eco/filled.patch
+GRADE_PATCHES_lp  := eco/filled.patch eco/lowpower.patch
+GRADE_FINAL_140   := eco_extracted_2
+GRADE_FINAL_lp    := eco
+GRADE_CHECKS_lp   := spare-check
+
+# The derivative's layout is pinned to 7 threads, so that CI can run it beside
+# the 8 of another layout on the machine's 15 cores. Each layout repeats
+# exactly at its own count.
+GRADE_THREADS_140 := 8
+GRADE_THREADS_lp  := 7
+
+GRADE_PATCHES  := $(GRADE_PATCHES_$(GRADE))
+GRADE_INPUTS   := $(ECO_INPUTS:$(ECO_PATCH)=) $(GRADE_PATCHES) $(GRADE_FILE)
 
 grade_setting = $(shell echo 'source $(GRADE_FILE); puts $$$(1)' | tclsh)
 
@@ -670,7 +709,8 @@ $(GRADE_DIR)/source.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sha256 $(call grade_stamp,flow/patched_design.py)
-	$(call copy_patched,$(GRADE_SOURCE),$(GRADE_PATCH))
+	$(call copy_patched,$(GRADE_SOURCE),$(firstword $(GRADE_PATCHES)))
+	$(foreach patch,$(wordlist 2,9,$(GRADE_PATCHES)),patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $(patch);)
 	python3 flow/patched_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) $@ \
 	    --period clk_core=$(call grade_setting,core_period) --period clk_cfg=$(call grade_setting,cfg_period)
 
@@ -685,8 +725,8 @@ $(GRADE_DIR)/sdc/shift.sdc: $(call grade_stamp,sdc/shift.sdc)
 	@mkdir -p $(@D)
 	cp sdc/shift.sdc $@
 
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json SDC_DIR=$(GRADE_DIR)/sdc \
-             GRADE_SETTINGS=$(GRADE_FILE) FINAL_STAGE=eco_extracted_2 PIN_TABLE=$(call grade_setting,pin_table) SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE).toml SIGNOFF_VARS="-D grade=$(GRADE_DIR)" \
+GRADE_MAKE = $(MAKE) --no-print-directory THREADS=$(GRADE_THREADS_$(GRADE)) BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DIR)/design.json SDC_DIR=$(GRADE_DIR)/sdc \
+             GRADE_SETTINGS=$(GRADE_FILE) FINAL_STAGE=$(GRADE_FINAL_$(GRADE)) EXTRA_CHECKS="$(GRADE_CHECKS_$(GRADE))" PIN_TABLE=$(call grade_setting,pin_table) SIGNOFF_CONFIG=signoff/$(TOP)_$(GRADE).toml SIGNOFF_VARS="-D grade=$(GRADE_DIR)" \
              VIEWS_DIR=views/grade_$(GRADE) RELEASE_ECOS= RELEASE_GRADES=
 
 grade-%: $(GRADE_DIR)/design.json $(GRADE_DIR)/sdc/func.sdc $(GRADE_DIR)/sdc/shift.sdc
