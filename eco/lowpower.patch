@@ -1,6 +1,6 @@
 diff -ruN a/rtl/bearing_fitter.sv b/rtl/bearing_fitter.sv
---- a/rtl/bearing_fitter.sv	2026-12-27 15:35:55.377562949 +0000
-+++ b/rtl/bearing_fitter.sv	2026-12-27 15:50:27.151594247 +0000
+--- a/rtl/bearing_fitter.sv
++++ b/rtl/bearing_fitter.sv
 @@ -5,6 +5,7 @@
  module bearing_fitter (
    input  logic                clk,
@@ -104,8 +104,8 @@ diff -ruN a/rtl/bearing_fitter.sv b/rtl/bearing_fitter.sv
 +
  endmodule
 diff -ruN a/rtl/capture.sv b/rtl/capture.sv
---- a/rtl/capture.sv	2026-12-27 15:35:55.377687292 +0000
-+++ b/rtl/capture.sv	2026-12-27 15:46:36.207958324 +0000
+--- a/rtl/capture.sv
++++ b/rtl/capture.sv
 @@ -5,6 +5,7 @@
  module capture (
    input  logic         clk,
@@ -176,8 +176,8 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
 +
  endmodule
 diff -ruN a/rtl/engine.sv b/rtl/engine.sv
---- a/rtl/engine.sv	2026-12-27 15:35:55.378011138 +0000
-+++ b/rtl/engine.sv	2026-12-27 15:48:40.532117815 +0000
+--- a/rtl/engine.sv
++++ b/rtl/engine.sv
 @@ -171,6 +171,7 @@
    capture u_capture (
      .clk           (clk),
@@ -211,8 +211,8 @@ diff -ruN a/rtl/engine.sv b/rtl/engine.sv
      .best_phase       (best_phase),
      .best_bin         (best_bin),
 diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
---- a/rtl/phase_estimator.sv	2026-12-27 15:35:55.378361203 +0000
-+++ b/rtl/phase_estimator.sv	2026-12-27 16:11:29.082084535 +0000
+--- a/rtl/phase_estimator.sv
++++ b/rtl/phase_estimator.sv
 @@ -7,6 +7,7 @@
  ) (
    input  logic                 clk,
@@ -327,7 +327,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
          end
  
          if (cordic_done && azimuth_running) begin
-@@ -349,11 +361,41 @@
+@@ -349,11 +361,40 @@
      end
    end
  
@@ -335,10 +335,9 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
 +  // write with a variable base reads wrongly in netlist simulation.
 +  assign phases_load = cordic_done && converting && !(abort || begin_estimate);
 +
-+  // The gate also opens during reset, as the register file's does
 +  clock_gate u_phases_gate (
 +    .clk       (clk),
-+    .enable    (phases_load || !rst_n),
++    .enable    (phases_load),
 +    .test_mode (test_mode),
 +    .gated_clk (phases_clk)
 +  );
@@ -370,8 +369,8 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
    assert property (@(posedge clk) disable iff (!rst_n)
      (step == STEP_APPLY && segment == '0) |-> convert_pending == '0 && !converting);
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-27 15:35:55.389917565 +0000
-+++ b/rtl/register_file.sv	2026-12-27 16:11:29.081481206 +0000
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
 @@ -5,6 +5,7 @@
  module register_file (
    input  logic         clk,
@@ -389,7 +388,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 -  always_ff @(posedge clk or negedge rst_n) begin
 +  // The configuration is clocked only by a write. The gate also opens during
 +  // reset, because a simulation whose reset is low from the start applies
-+  // the reset values only at a clock edge.
++  // the reset values only at a clock edge
 +  clock_gate u_config_gate (
 +    .clk       (clk),
 +    .enable    (write_perform || !rst_n),
@@ -422,8 +421,8 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    // Sticky status and interrupt
    // ==========================================================================
 diff -ruN a/rtl/result_stream.sv b/rtl/result_stream.sv
---- a/rtl/result_stream.sv	2026-12-27 15:35:55.378563633 +0000
-+++ b/rtl/result_stream.sv	2026-12-27 16:11:29.082520852 +0000
+--- a/rtl/result_stream.sv
++++ b/rtl/result_stream.sv
 @@ -5,6 +5,7 @@
  module result_stream (
    input  logic         clk,
@@ -440,7 +439,7 @@ diff -ruN a/rtl/result_stream.sv b/rtl/result_stream.sv
  
    // ------------------------------------------------------------------------
    // Word layout
-@@ -99,18 +101,37 @@
+@@ -99,18 +101,38 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -451,7 +450,8 @@ diff -ruN a/rtl/result_stream.sv b/rtl/result_stream.sv
 +    end
 +  end
 +
-+  // The gate also opens during reset, as the register file's does
++  // The gate also opens during reset, because a simulation whose reset is
++  // low from the start applies the reset values only at a clock edge
 +  clock_gate u_result_gate (
 +    .clk       (clk),
 +    .enable    (finished || !rst_n),
@@ -486,8 +486,8 @@ diff -ruN a/rtl/result_stream.sv b/rtl/result_stream.sv
 +
  endmodule
 diff -ruN a/rtl/sarabande_df.sv b/rtl/sarabande_df.sv
---- a/rtl/sarabande_df.sv	2026-12-27 15:35:55.378719665 +0000
-+++ b/rtl/sarabande_df.sv	2026-12-27 16:10:20.862861022 +0000
+--- a/rtl/sarabande_df.sv
++++ b/rtl/sarabande_df.sv
 @@ -135,6 +135,7 @@
    register_file u_register_file (
      .clk               (clk_cfg),
@@ -496,9 +496,65 @@ diff -ruN a/rtl/sarabande_df.sv b/rtl/sarabande_df.sv
      .core_reset        (core_reset),
      .s_axi_awaddr      (s_axi_awaddr),
      .s_axi_awvalid     (s_axi_awvalid),
+diff -ruN a/rtl/sequencer.sv b/rtl/sequencer.sv
+--- a/rtl/sequencer.sv
++++ b/rtl/sequencer.sv
+@@ -389,28 +389,38 @@
+   // At four groups every task of a pass lies in one block.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      task_active  <= '0;
+-      high_select  <= '0;
+-      group_column <= '0;
+-      column_upper <= '0;
++      task_active <= '0;
++      high_select <= '0;
+     end else begin
+-      column_upper <= {4{ref_element[2]}};
+       for (int g = 0; g < GROUPS; g++) begin
+         if (phase_mode) begin
+-          task_active[g]         <= g < WIDTH && !pass_element[g][3];
+-          high_select[g]         <= 1'b0;
+-          group_column[2*g +: 2] <= pass_element[g][1:0];
+-          if (g < WIDTH) begin
+-            column_upper[pass_element[g][1:0]] <= pass_element[g][2];
+-          end
++          task_active[g] <= g < WIDTH && !pass_element[g][3];
++          high_select[g] <= 1'b0;
+         end else begin
+-          task_active[g]         <= !task_index[g][7];
+-          high_select[g]         <= GROUPS != 4 && (task_index[g][2] ^ task_base[2]);
+-          group_column[2*g +: 2] <= ref_element[1:0];
++          task_active[g] <= !task_index[g][7];
++          high_select[g] <= GROUPS != 4 && (task_index[g][2] ^ task_base[2]);
+         end
+       end
+     end
+   end
++
++  // The column selects follow the pass setting on every edge and need no
++  // reset. Their loads lie along the snapshot channel, where the control
++  // domain's reset reached the farthest of them 2.8 ns after its recovery
++  // bound.
++  always_ff @(posedge clk) begin
++    column_upper <= {4{ref_element[2]}};
++    for (int g = 0; g < GROUPS; g++) begin
++      if (phase_mode) begin
++        group_column[2*g +: 2] <= pass_element[g][1:0];
++        if (g < WIDTH) begin
++          column_upper[pass_element[g][1:0]] <= pass_element[g][2];
++        end
++      end else begin
++        group_column[2*g +: 2] <= ref_element[1:0];
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     for (int g = 0; g < GROUPS; g++) begin
 diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
---- a/rtl/snapshot_read.sv	2026-12-27 15:35:55.378989780 +0000
-+++ b/rtl/snapshot_read.sv	2026-12-27 15:41:14.204897747 +0000
+--- a/rtl/snapshot_read.sv
++++ b/rtl/snapshot_read.sv
 @@ -49,6 +49,11 @@
    logic [63:0] ram_data [8];
    logic [23:0] column_data [4];
@@ -511,7 +567,7 @@ diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
    // ------------------------------------------------------------------------
    // Stall copy of the read pipeline
    // ------------------------------------------------------------------------
-@@ -147,31 +152,64 @@
+@@ -147,31 +152,62 @@
    end
  
    // ------------------------------------------------------------------------
@@ -520,7 +576,10 @@ diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
 +
 +  // The selection is the sequencer's pass setting. It settles at least a
 +  // cycle before a pass's first read, so a registered copy serves the SRAM
-+  // enables and clock gates beside the macros.
++  // enables and clock gates beside the macros. The copy has no reset, since
++  // it follows the selection on every edge and no read is issued in the
++  // cycles after a reset. On the read domain's reset it drew a recovery path
++  // of 10 to 20 ns through a buffer chain along the channel.
 +  always_comb begin
 +    column_select  = '0;
 +    element_select = '0;
@@ -533,14 +592,9 @@ diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
 +    end
 +  end
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      column_used  <= '0;
-+      element_used <= '0;
-+    end else begin
-+      column_used  <= column_select;
-+      element_used <= element_select;
-+    end
++  always_ff @(posedge clk) begin
++    column_used  <= column_select;
++    element_used <= element_select;
 +  end
 +
 +  // ------------------------------------------------------------------------
@@ -582,7 +636,7 @@ diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
        .test_mode (test_mode),
        .gated_clk (read_clk)
      );
-@@ -193,7 +231,7 @@
+@@ -193,7 +229,7 @@
  
      clock_gate u_column_gate (
        .clk       (clk),
@@ -591,7 +645,7 @@ diff -ruN a/rtl/snapshot_read.sv b/rtl/snapshot_read.sv
        .test_mode (test_mode),
        .gated_clk (column_clk)
      );
-@@ -219,4 +257,23 @@
+@@ -219,4 +255,23 @@
      end
    end
  

@@ -181,6 +181,10 @@ set clock_rule_min_span      200.0
 set post_cts_setup_margin    0.6
 set post_cts_hold_margin     0.15
 
+# The first setup repair behind the tree sizes every cell together, and the
+# second only the failing paths
+set post_cts_full_sizing     1
+
 # Extraction at sign-off gave more slew than the estimate of placed wires,
 # so repair behind the tree aims 40% below the flow's slew limit
 set post_cts_slew_margin     40

@@ -42,15 +42,15 @@ set spare_cells {
 }
 set spare_flop_clocks        {clk_cfg 3 clk_core 3}
 
-# A grid row runs through the snapshot channel. The columns stand half a
-# pitch off the column gaps, whose partial blockages take no fixed cell, so
-# that the channel has a cluster on each side of every gap. The lower ends
-# of the two outer gaps are the farthest from two clusters and set the reach.
+# The grid rows miss the snapshot band, whose channel holds the read
+# pipeline at high density. With a row of clusters there, global placement
+# spilled read cells over the upper SRAM row, and repair strung the read
+# domain's reset along them (recovery 2.4 ns short in runs L10 to L13).
 set spare_pitch              {149.6 150.0}
-set spare_offset             {0.0 75.0}
+set spare_offset             {0.0 26.2}
 set spare_cluster_rows       4
-set spare_cluster_count      187
-set spare_reach              560.0
+set spare_cluster_count      144
+set spare_reach              900.0
 set spare_change {
     clk_cfg          3
     sg13g2_inv_1     1
@@ -61,3 +61,12 @@ set spare_change {
     sg13g2_a21oi_1   1
     sg13g2_mux2_1    1
 }
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Repair of the failing paths alone. Sizing every cell together resized
+# 6,000 to 31,000 cells and took 5,000 to 11,000 buffers out, and global
+# routing then overflowed over the upper lanes band (runs L4 to L10)
+set post_cts_full_sizing     0

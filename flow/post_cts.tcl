@@ -43,7 +43,11 @@ leave_crosstalk_alone
 # The tree builder moved the clock gates to their registers, which left
 # long enable and test nets behind them
 repair_design -slew_margin $post_cts_slew_margin -cap_margin $post_cts_cap_margin
-repair_timing -setup -setup_margin $post_cts_setup_margin
+if {$post_cts_full_sizing} {
+    repair_timing -setup -setup_margin $post_cts_setup_margin
+} else {
+    repair_failing_setup $post_cts_setup_margin
+}
 repair_timing -hold -hold_margin $post_cts_hold_margin
 
 adopt_into_fences

@@ -48,11 +48,20 @@ set second_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
     if {![string match $synchroniser_first_stage [$inst getName]]} continue
-    set output [[$inst findITerm Q] getNet]
-    foreach load [$output getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_masters} {
-            dict set first_of [$load getInst] $inst
-            dict set second_of $inst [$load getInst]
+    # Placement can buffer the net between the stages, so buffers are
+    # followed to the second stage
+    set outputs [list [[$inst findITerm Q] getNet]]
+    while {[llength $outputs]} {
+        set output [lindex $outputs 0]
+        set outputs [lrange $outputs 1 end]
+        foreach load [$output getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[[$load getMTerm] getName] eq "D" && [$master getName] in $scan_masters} {
+                dict set first_of [$load getInst] $inst
+                dict set second_of $inst [$load getInst]
+            } elseif {[string match sg13g2_buf* [$master getName]] && [$load isInputSignal]} {
+                lappend outputs [[[$load getInst] findITerm X] getNet]
+            }
         }
     }
     if {![dict exists $second_of $inst]} { error "no second stage found for [$inst getName]" }
