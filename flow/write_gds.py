@@ -41,5 +41,10 @@ empty = sorted({layout.cell(index).name for index in top.each_child_cell() if la
 if empty:
     raise SystemExit("cells without a layout: " + " ".join(empty))
 
-layout.write(args.gds_file)
+# No dates in the records, so that the GDS and its checksum repeat from build
+# to build
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.gds_file, save)
 print("wrote %s: top %s, %d cells" % (args.gds_file, top.name, layout.cells()))

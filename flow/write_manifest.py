@@ -25,6 +25,26 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def dated(path):
+    """The dated record that a file carries, or None"""
+    with open(path, "rb") as handle:
+        head = handle.read(1 << 16)
+    if path.endswith(".gds"):
+        # BGNLIB, the record after HEADER, carries the modification and
+        # access times, zero if left out
+        offset = int.from_bytes(head[0:2], "big")
+        if len(head) > offset + 28 and head[offset + 2] == 0x01 and any(head[offset + 4:offset + 28]):
+            return "GDS BGNLIB dates"
+        return None
+    for line in head.decode("latin-1").splitlines()[:200]:
+        words = line.strip().split()
+        if words and words[0] == "*DATE":
+            return "SPEF *DATE"
+        if len(words) > 1 and words[0] == "date" and words[1].startswith(":"):
+            return "Liberty date"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off package manifest")
     parser.add_argument("folder")
@@ -60,6 +80,13 @@ def main():
         f"{'-' * width}  {'-' * 11}  {'-' * 64}",
     ]
     lines += [f"{name.ljust(width)}  {size:>11}  {digest}" for name, size, digest in rows]
+
+    # A file whose writer puts the date in it changes its checksum from build
+    # to build, so it is named here
+    stamped = [(name, dated(os.path.join(args.folder, name))) for name in names]
+    stamped = [(name, record) for name, record in stamped if record]
+    lines += ["", "Files that carry the date of their writing:" if stamped else "No file carries the date of its writing."]
+    lines += [f"  {name} ({record})" for name, record in stamped]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"{args.out}: {len(rows)} files, commit {commit[:12]}, {state}")
