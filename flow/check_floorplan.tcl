@@ -254,6 +254,20 @@ proc is_repeater {inst} {
 
 # The scan data pins and scan outputs that a net reaches through repeaters,
 # each as {flop INST} or {port NAME}
+# The net that drives a pin's net through buffers, which placement may put
+# between a synchroniser's two stages
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
 proc scan_loads {net} {
     set found {}
     if {$net eq "NULL"} { return {} }
@@ -315,7 +329,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     if {[llength $clocks] != 1} { lappend broken "chain $index on clocks $clocks" }
     if {[string match $synchroniser_first_stage [$last getName]]} { lappend broken "chain $index ends on [$last getName]" }
     foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
-        if {[string match $synchroniser_first_stage [$flop getName]] && [[$next findITerm D] getNet] ne [[$flop findITerm Q] getNet]} {
+        if {[string match $synchroniser_first_stage [$flop getName]] && [buffered_source [[$next findITerm D] getNet]] ne [[$flop findITerm Q] getNet]} {
             lappend broken "chain $index: [$flop getName] feeds another chain member than its second stage"
         }
     }
