@@ -273,10 +273,10 @@ INPUTS_global_place += flow/spares.tcl
 spare-check: $(SPARE_DB)
 	$(call run_spare_check,$(SPARE_DB),$(BUILD))
 
-# The spare cells (red) over the routed layout, and below it the snapshot
-# channel and the lanes band between the first two columns
+# The spare cells (red) over the routed layout, and below it the lanes band
+# between the first two columns
 $(BUILD)/reports/spares.png: $(LAYOUT)/$(FINAL_STAGE).odb $(call stamp,flow/eco_picture.py)
-	python3 flow/eco_picture.py --after $(LAYOUT)/final.def --marked 'spare_*' --zoom 600 150 1400 750 \
+	python3 flow/eco_picture.py --after $(LAYOUT)/final.def --marked 'spare_*' --zoom 600 560 1400 1160 \
 	    $(foreach lef,$(filter-out %tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) $@
 
 spare-picture: $(BUILD)/reports/spares.png
@@ -675,12 +675,13 @@ GRADE_SOURCE   := $(GRADE_DIR)/source
 RELEASE_GRADES := 140 lp
 
 # The low-power derivative carries its own RTL changes on top of release
-# 1.1's, ends with the timing ECO on the router's extraction as release 1.0
-# does, and has spare cells to check
+# 1.1's, ends with the first of the grade's timing ECO rounds on the sign-off
+# extraction (the second took setup from +0.219 to -1.635 ns in run L18),
+# and has spare cells to check
 GRADE_PATCHES_140 := eco/filled.patch
 GRADE_PATCHES_lp  := eco/filled.patch eco/lowpower.patch
 GRADE_FINAL_140   := eco_extracted_2
-GRADE_FINAL_lp    := eco
+GRADE_FINAL_lp    := eco_extracted
 GRADE_CHECKS_lp   := spare-check
 
 # The derivative's layout is pinned to 7 threads, so that CI can run it beside

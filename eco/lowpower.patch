@@ -221,7 +221,17 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
    input  logic                 begin_estimate,
    input  logic                 abort,
    input  logic [2:0]           ref_element,
-@@ -92,6 +93,11 @@
+@@ -54,6 +55,9 @@
+   logic                         running;
+   logic        [2:0]            segment;
+   logic        [2:0]            segment_base;
++  // Each group's values have a gated clock of their own, so the array is
++  // kept as registers: a memory with four write clocks cannot be mapped
++  (* mem2reg *)
+   logic        [63:0]           values [WIDTH];
+   logic        [GROUP_BITS-1:0] ref_group;
+   logic        [63:0]           ref_values;
+@@ -92,6 +96,11 @@
    logic                         azimuth_pending;
    logic                         azimuth_running;
    logic                         cordic_free;
@@ -233,7 +243,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
    logic                         next_found;
    logic        [GROUP_BITS-1:0] next_group;
  
-@@ -99,17 +105,32 @@
+@@ -99,17 +108,32 @@
    // Segment capture
    // ------------------------------------------------------------------------
  
@@ -274,7 +284,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
    assign ref_group  = GROUP_BITS'(ref_element - segment_base);
    assign ref_values = values[ref_group];
  
-@@ -148,7 +169,7 @@
+@@ -148,7 +172,7 @@
  
    // Operands are registered ahead of the multiplier, so every product
    // arrives two steps after its operands are chosen.
@@ -283,7 +293,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
      factor_a <= operand_a;
      factor_b <= operand_b;
      product  <= factor_a * factor_b;
-@@ -226,7 +247,7 @@
+@@ -226,7 +250,7 @@
    // Element sums
    // ------------------------------------------------------------------------
  
@@ -292,7 +302,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
      if (step == STEP_SELECT) begin
        apply_mode     <= mode_memory[segment];
        apply_negative <= negative_memory[segment];
-@@ -247,7 +268,7 @@
+@@ -247,7 +271,7 @@
      end
    end
  
@@ -301,7 +311,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
      if (step == STEP_APPLY) begin
        for (int g = 0; g < WIDTH; g++) begin
          sum_i[g] <= base_i[g] + term_i[g] + 19'(apply_negative);
-@@ -284,7 +305,6 @@
+@@ -284,7 +308,6 @@
        cordic_start    <= 1'b0;
        cordic_x        <= '0;
        cordic_y        <= '0;
@@ -309,7 +319,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
        azimuth         <= '0;
      end else begin
        cordic_start <= 1'b0;
-@@ -309,17 +329,9 @@
+@@ -309,17 +332,9 @@
            azimuth_pending <= 1'b1;
          end
  
@@ -327,7 +337,7 @@ diff -ruN a/rtl/phase_estimator.sv b/rtl/phase_estimator.sv
          end
  
          if (cordic_done && azimuth_running) begin
-@@ -349,11 +361,40 @@
+@@ -349,11 +364,40 @@
      end
    end
  
