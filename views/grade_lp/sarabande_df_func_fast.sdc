@@ -50,40 +50,40 @@ set_timing_derate -late  1.05 -net_delay
 
 # The routed trees. Each clock's reference pin below is the register
 # clock pin nearest its mean insertion delay at this corner
-# (clk_core 1.234 ns, clk_cfg 1.230 ns).
+# (clk_core 1.234 ns, clk_cfg 1.229 ns).
 set_propagated_clock [all_clocks]
 
 # Samples
-set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {smp_valid smp_data[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 3.1 [get_ports {smp_valid smp_data[*]}]
 
 # Result stream
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports res_ready]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 3.9 [get_ports res_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 3.9 [get_ports {res_valid res_data[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports res_ready]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 3.9 [get_ports res_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 3.9 [get_ports {res_valid res_data[*]}]
 
 # The scan ports carry no data in this mode, and the shift mode times them.
 # Their delays stand only so that every port is constrained. The outputs
 # are cut. The inputs keep a bound of one clk_core period instead, because
 # the chains of clk_cfg flops start at ports timed on clk_core, and a cut
 # would leave that crossing unbounded.
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 0.0 [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 0.0 [get_ports {scan_out[*]}]
 set_max_delay 7.843 -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Register bus
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == input"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == output"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == input"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {s_axi_*} -filter "direction == output"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -max 7.1 [get_ports {s_axi_*} -filter "direction == output"]
 
 # Interrupt
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -min 0.0 [get_ports irq]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}] -max 3.9 [get_ports irq]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports irq]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}] -max 3.9 [get_ports irq]
 
 # ============================================================================
 # Resets

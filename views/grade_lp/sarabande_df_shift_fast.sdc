@@ -46,27 +46,27 @@ set_timing_derate -late  1.05 -net_delay
 
 # The routed trees. Each clock's reference pin below is the register
 # clock pin nearest its mean insertion delay at this corner
-# (clk_core 1.234 ns, clk_cfg 1.230 ns).
+# (clk_core 1.234 ns, clk_cfg 1.229 ns).
 set_propagated_clock [all_clocks]
 
 # Scan chains, on clk_core, whose shift edge clk_cfg shares
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0  [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0  [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0  [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0  [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
 
 # The functional ports carry no data while the chains shift: every flop
 # takes its scan input and the tester holds these inputs still. Their
 # delays stand only so that every port is constrained, and the false paths
 # take them out of this mode's timing (the functional mode times them).
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_cordic.y[11]$_DFFE_PP_/CLK}] -max 0.0 [get_ports {res_valid res_data[*]}]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}]  -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}]  -max 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}]  -min 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {spare_79_clk_cfg_0/CLK}]  -max 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.u_snapshot_read.g_element[5].read_data[22]$_DFF_P_/CLK}] -max 0.0 [get_ports {res_valid res_data[*]}]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}]  -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}]  -max 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}]  -min 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.write_data[3]$_DFFE_PP_/CLK}]  -max 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
 set_false_path -from [get_ports {smp_valid smp_data[*] res_ready}]
 set_false_path -from [get_ports {s_axi_*} -filter "direction == input"]
 set_false_path -to   [get_ports {res_valid res_data[*]}]

@@ -50,23 +50,23 @@ set_timing_derate -late  1.05 -net_delay
 set_propagated_clock [all_clocks]
 
 # Scan chains, on clk_core, whose shift edge clk_cfg shares
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -min 0.0  [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -min 0.0  [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -min 0.0  [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_in[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -min 0.0  [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -max 10.0 [get_ports {scan_out[*]}]
 
 # The functional ports carry no data while the chains shift: every flop
 # takes its scan input and the tester holds these inputs still. Their
 # delays stand only so that every port is constrained, and the false paths
 # take them out of this mode's timing (the functional mode times them).
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
-set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -max 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[3].u_group.capture_lane[0]$_DFF_PN0_/CLK}] -max 0.0 [get_ports {res_valid res_data[*]}]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[21][27]$_DFFE_PN0P_/CLK}]  -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[21][27]$_DFFE_PN0P_/CLK}]  -max 0.0 [get_ports {s_axi_*} -filter "direction == input"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[21][27]$_DFFE_PN0P_/CLK}]  -min 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.ambiguity[21][27]$_DFFE_PN0P_/CLK}]  -max 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
+set_input_delay  -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -max 0.0 [get_ports {smp_valid smp_data[*] res_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_engine.g_group[2].u_group.seg_values[32]$_DFF_P_/CLK}] -max 0.0 [get_ports {res_valid res_data[*]}]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.s_axi_rdata[14]$_DFFE_PN0P_/CLK}]  -min 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_input_delay  -clock clk_cfg -reference_pin [get_pins {u_register_file.s_axi_rdata[14]$_DFFE_PN0P_/CLK}]  -max 0.0 [get_ports {s_axi_*} -filter "direction == input"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.s_axi_rdata[14]$_DFFE_PN0P_/CLK}]  -min 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_register_file.s_axi_rdata[14]$_DFFE_PN0P_/CLK}]  -max 0.0 [get_ports {s_axi_* irq} -filter "direction == output"]
 set_false_path -from [get_ports {smp_valid smp_data[*] res_ready}]
 set_false_path -from [get_ports {s_axi_*} -filter "direction == input"]
 set_false_path -to   [get_ports {res_valid res_data[*]}]
