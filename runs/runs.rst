@@ -43,6 +43,21 @@ layout is routed. Area is the placed design area with the ten SRAMs
    G9    a8cad6e  sign-off             func, shift   +0.086 (S)  0.000       +0.102 (S)   -         0      -
    G10   a8cad6e  detailed routing     func          -           -           -            -         -      stopped
    G11   2337282  sign-off, release    func, shift   +0.086 (S)  0.000       +0.100 (S)   -         0      -
+   L1    8f51f89  timing ECO           func          +0.603      -           +0.102       5,451     0      3,787,903 (71%)
+   L2    8f51f89  timing ECO           func          +0.580      -           +0.077       -         -      -
+   L4    8f51f89  detailed routing     func          -           -           -            98,723    -      stopped, 95,869 DRC
+   L5    8f51f89  global routing       func          -           -           -            150,468   -      stopped
+   L6    8f51f89  detailed routing     func          -2.094      -           -            59,544    -      stopped, 16,633 DRC
+   L8    8f51f89  post-CTS repair      func          -10.096     -860.3      -            -         -      stopped
+   L9    8f51f89  post-CTS repair      func          -3.039      -50.4       -            -         -      stopped
+   L10   8f51f89  detailed routing     func          -2.586      -221.3      -            -         -      stopped, 689,939 DRC
+   L11   8f51f89  timing ECO           func          -0.511      -           +0.098       -         0      -
+   L14   8f51f89  timing ECO           func          +0.234      -           +0.100       7,753     0      3,884,672 (73%)
+   L15   0fbd686  sign-off             func, shift   -0.066 (S)  -0.066      -0.035 (S)   7,753     0      -
+   L16   1017254  timing ECO           func          -3.157      -           +0.094       -         0      stopped
+   L17   1017254  post-CTS repair      func          -12.663     -886.8      -            -         -      stopped
+   L18   1017254  ECO rounds (2)       func          -1.635 (S)  -           +0.100 (S)   -         0      -
+   L19   c324b08  sign-off             func, shift   +0.220 (S)  0.000       +0.094 (S)   7,753     0      -
    ====  =======  ===================  ============  ==========  ==========  ===========  ========  =====  ====================
 
 Until P4 the hold figures are the snapshot SRAMs' data-input hold (0.94 ns
@@ -77,6 +92,16 @@ levels (SIGNOFF PASS, 32 passed; record grade-140.rst, section 8). Their figures
 the flow's after its timing ECO stages, on the router's extraction, unless
 marked (S) for the sign-off command's slack check on the same layout.
 
+Rows L1 to L19 are the low-power derivative (level sarabande_df_lp) at
+127.5 MHz, release 1.1's function with the RTL power changes and spare
+cells (record lowpower.rst, which lists every run from L1 to L19 and what
+each carried). L1 to L17 ran from working copies on top of the commit
+given; their WNS is the flow's at the stage reached, and for the runs
+stopped in post-CTS repair it is the worst recovery slack that started the
+repair. L18 ran two timing ECO rounds on the sign-off extraction, and the
+second took setup from +0.219 to -1.635 ns; L19 is L18's layout with the
+first round alone.
+
 .. table:: Records
 
    ===================================  ======================================================
@@ -98,4 +123,6 @@ marked (S) for the sign-off command's slack check on the same layout.
    eco-filled-bench.rst                 FILLED monitor in every run; runs for six review rows
    signoff-both.rst                     make signoff over both levels, clean clone: SIGNOFF PASS on both
    grade-140.rst                        140 MHz grade: SRAM read design, clock advance, ECO rounds, sign-off
+   power.rst                            Workload power of release 1.1 and the derivative, by unit and cause
+   lowpower.rst                         Low-power derivative: spare rows off the channel, reset recovery, repair
    ===================================  ======================================================

@@ -41,3 +41,17 @@ sarabande_df_140,setup_slack_ns,0.085695
 sarabande_df_140,synth_cells,122881
 sarabande_df_140,timed_endpoints,91120
 sarabande_df_140,wire_length_um,9.23582e+06
+sarabande_df_lp,bench_bearing_cycles,39361
+sarabande_df_lp,cell_area_um2,2.686e+06
+sarabande_df_lp,core_area_um2,5.33673e+06
+sarabande_df_lp,die_area_um2,5.70184e+06
+sarabande_df_lp,excepted_endpoints,8597
+sarabande_df_lp,exceptions,12
+sarabande_df_lp,hold_slack_ns,0.093606
+sarabande_df_lp,max_delays_ns,27.843
+sarabande_df_lp,period_ns,7.843
+sarabande_df_lp,power_mw,128.385
+sarabande_df_lp,setup_slack_ns,0.219996
+sarabande_df_lp,synth_cells,121232
+sarabande_df_lp,timed_endpoints,92764
+sarabande_df_lp,wire_length_um,1.00697e+07
