@@ -10,7 +10,10 @@ change (STATUS[11] FILLED and IRQ_ENABLE[3]) was made, its reset, crossing
 and same-cycle cases were worked through the interface text, which added
 rows E1 to E18. The plan of the 140 MHz speed grade (release 1.2) was
 reviewed against the grade's limits, the SDC, the clock check and the SRAM
-Liberty, which added rows G1 to G5. Each row gives the failing case, its
+Liberty, which added rows G1 to G5. The plan of the low-power derivative
+(release 1.3) was reviewed once, for faults in normal operation, at limits
+and mode changes, and against the budgets, which added rows L1 to L7. Each
+row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
 test or run that covers it.
 
@@ -238,3 +241,39 @@ test or run that covers it.
      - The periods stood as literals in design.json, sdc/func.sdc and the flow that releases 1.0 and 1.1 are built from
      - The grade's periods stand in flow/grade_140.tcl; its design file and SDC are written under build/grade_140, and the 127.5 MHz files keep their text
      - CI's release 1.0 checksum; release 1.0's and 1.1's routed DEFs rebuilt byte-equal (62e6044c... and e9b1e4ec...) after the grade's flow changes; their committed views in the release run's rebuilt check
+   * - L1
+     - serious
+     - A spare flop that has no clock of its own domain, or is not in a chain, cannot take a register change in the metal alone without losing the clock limits or full scan
+     - Spare flops are scan flops with reset (sg13g2_sdfrbp_1), clocked from the ungated net of clk_core or clk_cfg before the tree is built, so that the tree builder gives them leaves of their own domain within the fanout limit of 8, and stitched into the chains by location; the FILLED change is worked through spare by spare with its clock and scan connections (ECO notes, section 8.4)
+     - make spare-check GRADE=lp on the routed layout (kinds, domains, reach, ties, clock root, scan enable and chain of every spare flop; seen to fail on a copy with one spare clock pin open and on one with a cluster deleted); the scan shift through all 32 chains on the routed netlist of run L19
+   * - L2
+     - serious
+     - The release run over four levels, the kit's extra DRC rules on the new GDS and CI measured alone take about 8 hours together, more than a session can land
+     - The design work, the derivative's whole sign-off run and its project checks land first; the extra DRC rules and the CI measurement follow in a session of their own, and the release run is the only run of a session after that
+     - Open: the derivative's whole run and project checks on run L19 are recorded in the run record *Low-power derivative: layout runs*; the extra DRC rules, the CI measurement and the release run are not yet run (release notes, section 3)
+   * - L3
+     - minor
+     - A mutant of a power-saving enable can change nothing that a port sees, and a clock gate that runs under stall or while its data is unused wastes power without failing the bench
+     - The power intent stands as RTL assertions that every bench run evaluates: an SRAM is read only for a group that takes its element and once a word; the read-data and column gates are closed under stall, on a word's second half and while unused, and their registers hold; each new gate's registers hold while its unit is idle. Survivors are read and listed
+     - Every bench run on the RTL; hand-made faults in scratch copies (every SRAM read, the read gate without the stall term, the read gate on both halves, the column gate without the use term) each failed the bench on an assertion; the mutant check of the derivative's whole run on L19 (run record *Low-power derivative: layout runs*)
+   * - L4
+     - minor
+     - A power window or corner of the derivative's own would make 173 mW a figure of another run than release 1.1's 203.5 mW
+     - The derivative's configuration has no [power] section; the locked limits give mode func, corner typ_1p20V_25C and the workload run, as release 1.1's run used
+     - The derivative's whole run on L19: power_mw and workload_ns beside release 1.1's (1,581,007.6 ns) in the record *Workload power*
+   * - L5
+     - minor
+     - The SRAM access count alone does not reproduce the analysed SRAM power, so a change judged by counts would be misjudged
+     - The power record states how the analysis forms the SRAM figure (the product of the enable duties, read 13.5% low for release 1.1) and gives both the analysed figure and the reads at the Liberty energy; each change was judged by the same power analysis on a routed layout of the flow
+     - Record *Workload power*, sections 1 and 2
+   * - L6
+     - minor
+     - Spare clusters add area that the floorplan's utilisation bound may not hold
+     - 144 clusters of 4,464 cells and 91,707 um2 (1.7% of the core), with the power changes' few new cells
+     - make grade-check-floorplan GRADE=lp on the placed layout
+   * - L7
+     - minor
+     - A fourth layout in CI can oversubscribe the cores, fill the disk and leave the step count behind
+     - The derivative's layout is pinned to 7 threads and runs beside the macro's 8; the grade's follows the macro's ECOs; the disk guard asks for 40 GB; the step count is 46
+     - .ci/run; its measurement alone on a clean clone is left to a later session (README)
+

@@ -116,6 +116,66 @@ and no register reads the clock grade. The LEF and GDS cell is
 (``sarabande_df_manifest.txt``) names the source commit and the checksums
 of the files it was built from.
 
+1.3 The low-power derivative
+----------------------------
+
+Release 1.3 adds a low-power derivative of release 1.1 (level
+``sarabande_df_lp``): the same function at the same clocks, in the same
+outline and with the same pins, so that the chip can take it in place of
+release 1.1 without a change of floorplan, wiring or driver. Its RTL
+differs from release 1.1's only by ``eco/lowpower.patch``, which reads only
+the snapshot SRAMs that a pass uses, once a word, and stops the clocks of
+registers while their data holds (record *Workload power*). Its layout
+carries 144 clusters of spare cells for metal-only changes (*sarabande-df
+ECO notes*, section 8). ``make grade-handoff GRADE=lp`` writes its package
+to ``build/grade_lp/handoff/`` and ``make grade-views GRADE=lp`` copies its
+small views to ``views/grade_lp/``. Where it differs from release 1.1, the
+table below says so.
+
+.. table:: The low-power derivative against release 1.1
+
+   ==========================  ==============================================================
+   Item                        Low-power derivative
+   ==========================  ==============================================================
+   Clocks, port budgets        Release 1.1's: clk_core 7.843 ns, clk_cfg 15.686 ns from one
+                               source, shift at 25 MHz, the same budgets
+   Function, registers         Release 1.1's, FILLED included, bit-exact against the model;
+                               start to bearing 39,361 cycles as in release 1.1
+   Pins, abstract, pin table   Same pin names, layers, positions and order, same die, same
+                               TopMetal1 supply straps, TopMetal2 left to the chip; held by
+                               the sign-off's frozen check against release 1.1's routed DEF
+   Layout                      New: placed, clocked and routed anew, with spare cells
+   Timing views, constraints   New files for each mode and corner
+   Power, workload             128.4 mW against 203.5 mW (section 6)
+   Scan                        32 chains, 5 on clk_cfg of 599 and 600 flops and 27 on clk_core
+                               of 681 and 682, longest 682 (release 1.1: 642), because the
+                               864 spare flops join the chains; a full load takes 682 shift
+                               cycles (27.3 us)
+   Spare cells                 144 clusters above the snapshot band (section 1.4)
+   ==========================  ==============================================================
+
+Software cannot tell release 1.3 from release 1.1: both have the same
+registers, and no register reads the release. The package manifest
+(``sarabande_df_manifest.txt``) names the source commit and the checksums.
+
+1.4 Spare cells
+---------------
+
+The derivative's spare cells stand in 144 clusters on a grid of 149.6 um by
+150 um over the lanes and control bands. Each holds six scan flops with
+reset (three on clk_cfg, three on clk_core, already clocked by a leaf of
+their domain's tree and stitched into the scan chains), 18 gates (two-input
+NAND, NOR, AND and OR, AOI21, OAI21, XOR2, MUX2, inverters and buffers of
+two strengths) and the tie cells that hold their inputs. Their outputs are
+open. Every point of the placement rows has a spare of each kind within
+744 um, and within 900 um the spares for release 1.1's FILLED change twice.
+The snapshot band holds none, because a row of clusters in its channel
+crowded the read pipeline (record *Low-power derivative: layout runs*). A
+fix that the spares can take changes Metal1 to Metal5 and their vias only,
+so the chip's masks below Metal1 stay; the ECO notes, section 8, give the
+procedure. The spares add 91,707 um2 of cells and 3.6 mW of the workload
+power, most of it in the clocks of their flops.
+
 2. Hand-off package
 ===================
 
@@ -349,6 +409,35 @@ network 39.6, registers 93.6, logic 33.9 and SRAMs 61.5 mW). Its static IR
 drop is 0.072% on VDD (0.87 mV) and 0.058% on VSS, and the electromigration
 check on those currents reads 0.240 of the limit at worst (Metal1) and
 0.0095 on TopMetal1 at the same 150 um feed pitch.
+
+The low-power derivative draws 128.4 mW on the same workload, mode and
+corner (1,581,007.6 ns, as release 1.1), by its whole run with --record on
+layout L19 (record *Workload power*, section 3). The table below gives the
+parts. The SRAM figure is the analysis's, which weights a read by the
+product of the enable duties; at the Liberty read energy the snapshot reads
+cost 4.46 mW instead of 0.80 mW, which would make the total about 132.0 mW.
+The spare cells' share is counted in the registers.
+
+.. table:: Workload power of the derivative, func mode, typical corner
+
+   ==========================  ===========  ===========
+   Part                        Power (mW)   Release 1.1
+   ==========================  ===========  ===========
+   Internal                    90.8         158.0
+   Switching                   37.5         45.5
+   Leakage                     0.04         0.04
+   Total                       128.4        203.5
+   Of it, clock network        29.1         32.2
+   Of it, registers            70.1         85.2
+   Of it, logic                28.1         30.1
+   Of it, SRAMs                1.1          56.0
+   Of it, spare cell flops     3.6          -
+   ==========================  ===========  ===========
+
+Its static IR drop is 0.066% (0.79 mV) at worst, and the electromigration
+check on those currents reads 0.216 of the limit at worst (Metal1) and
+0.0061 on TopMetal1 at the same 150 um feed pitch. The supply straps and
+their feed pitch are release 1.1's.
 
 7. Clocks
 =========

@@ -11,7 +11,9 @@ release 1.1 from it.
 
 Release 1.2 adds the 140 MHz speed grade ``sarabande_df_140`` (section 0),
 a second macro with release 1.1's function, pins and outline. The release
-run over all three levels ended with every level signed off.
+run over all three levels ended with every level signed off. Release 1.3,
+the low-power derivative ``sarabande_df_lp``, is in progress and not signed
+off (section 3).
 
 0. Release 1.2
 ==============
@@ -410,3 +412,123 @@ GDS, the netlist and the SPEF files are built, not committed.
    sarabande_df_shift_slow.lib       339659  992664b5a1f150a2864aa2109312c0bd7d8d9af98fcd2e8b5258452f92f32aa5
    sarabande_df_shift_slow.sdc         5391  8d028cb350b0ecdb17e222ea4d3f061f1a57eb42abe7076c28cd5b61b20a91e3
    sarabande_df_slow.spef         178137337  ed6ff7c79104243950cd4b407c5d7787ecf7db2984f6f0c297c2c675af7c72ce
+
+3. Release 1.3 (in progress)
+============================
+
+Release 1.3 adds a low-power derivative of release 1.1 (level
+``sarabande_df_lp``): release 1.1's function at 127.5 MHz in release 1.1's
+outline and pins, with the RTL changes of ``eco/lowpower.patch``, which make
+applies after ``eco/filled.patch`` to a copy of the sources, and 144
+clusters of spare cells. ``make grade-gds GRADE=lp`` builds its layout in
+build/grade_lp at 7 threads, ``make grade-handoff GRADE=lp`` its package and
+``make grade-views GRADE=lp`` copies the small views into views/grade_lp/.
+It is not signed off: the release run has not been made, and the items
+below are open.
+
+.. table:: Release 1.3 additions
+
+   ======================  ==================================================================
+   Item                    Where
+   ======================  ==================================================================
+   RTL power changes       eco/lowpower.patch (snapshot reads, clock gates, power-intent
+                           assertions); record *Workload power*
+   Build settings          flow/grade_lp.tcl; the Makefile's GRADE_*_lp variables
+   Spare cells             flow/spares.tcl, flow/check_spares.tcl (make spare-check), ECO
+                           notes section 8, integration notes section 1.4
+   Sign-off                signoff/sarabande_df_lp.toml with the locked limits;
+                           runs/signoff.csv rows sarabande_df_lp
+   Record                  runs/lowpower.rst, runs/power.rst, runs/lowpower-spares.png, run
+                           table rows L1 to L19
+   Hand-off views          views/grade_lp/ (layout of run L19)
+   Integration notes       doc/integration.rst sections 1.3, 1.4 and 6
+   Review                  doc/design_review.rst rows L1 to L7
+   ======================  ==================================================================
+
+The figures below come from the whole sign-off run with ``--record`` on the
+layout of run L19 (code of commit c324b08) and the project's checks on it
+with that run's extraction.
+
+.. table:: Targets and derivative figures (L19)
+
+   ======================================  =====================  ========================================  ==========================
+   Target                                  Limit                  Measured                                  Source
+   ======================================  =====================  ========================================  ==========================
+   Start to last result word               40,000 cycles          39,361 cycles, as release 1.1             bench workload run
+   Results bit-exact against the model     all runs               16 of 16 bench items, gatesim 24 of 24    bench, gatesim
+   Setup, slow corner                      0 ns                   +0.220 ns                                 slack
+   Hold, fast corner                       0 ns                   +0.094 ns                                 slack
+   Slew, capacitance, fanout               Liberty's limits       15 of 19 items met: 3 surface SRAM        electrical
+                                                                  inputs over 0.595 ns (0.848 ns)
+   Clock skew, clk_core, slow              0.6 ns                 0.952 ns                                  make grade-clock-check
+   Insertion delay, slow                   3.0 ns                 clk_core 3.472 ns, clk_cfg 3.113 ns       make grade-clock-check
+   Pins, pin order, outline                release 1.1's          unchanged                                 frozen (6 of 6)
+   IR drop                                 3% per rail            0.066% (0.79 mV)                          ir
+   Electromigration                        LEF DC limits          0.216 of the limit (Metal1)               make grade-em-check
+   LVS                                     clean                  11 of 11 items                            lvs
+   DRC, main rules                         no marker              3 of 3 items, 0 markers                   drc
+   DRC, extra rules                        no marker              not run                                   -
+   Routing and antennas                    no violation           0 and 0                                   routing, antenna
+   Workload power, func, typical           173.0 mW               128.4 mW (203.5 mW in 1.1)                power, goals
+   Spare cells                             -                      144 clusters, 4,464 cells                 make spare-check
+   ======================================  =====================  ========================================  ==========================
+
+Open items of release 1.3:
+
+1. Not signed off. The whole run failed rtl (the phase estimator's values
+   array reads in the sign-off RTL reader as a memory of four write clocks),
+   electrical (three surface SRAM inputs over their slew limit) and, in its
+   side build folder only, frozen; the project's clock check misses the
+   skew and insertion delay limits at the slow corner. signoff/pending lists
+   the first two and the clock check (*Low-power derivative: layout runs*,
+   sections 6 and 7).
+2. The release run with ``--release`` over all four levels, the kit's extra
+   DRC rules on the derivative's GDS and CI measured alone with the new
+   lane have not been run.
+3. Avoidable power left: lanes idle in phase passes (about 4.4 mW), small
+   holding register groups (about 10 mW), the spare flops' clocks (3.6 mW)
+   (*Workload power*, section 3.4).
+4. Mutant survivors 9 and 100 are new draws of the derivative's RTL, beside
+   release 1.1's 5, 93 and 107; the locked bench gains no test.
+5. The items of release 1.1 (section 1.3) hold for the derivative too,
+   since its function and bench are release 1.1's.
+
+3.1 Manifest
+------------
+
+The derivative's package carries the checksums below
+(``views/grade_lp/sarabande_df_manifest.txt``). Its GDS is written without
+dates, so its checksum repeats from build to build. The two SPEF files carry
+the date of the sign-off extraction that wrote them.
+
+.. code-block:: text
+
+   # Generated by make handoff. Do not edit.
+
+   Commit      7f74db8cb4214f4b195b0c6c600640fc03aae326 (work tree with 3 uncommitted or untracked paths)
+   Layout      build/grade_lp/layout/final.odb
+   Parasitics  build/grade_lp/signoff/extraction/parasitics
+
+   File                               Bytes  SHA-256
+   ---------------------------  -----------  ----------------------------------------------------------------
+   sarabande_df.gds               190214744  18fe9027aec3a78f1cf47d98d397a86f9ff9d7a930e6bd627a4a03b4ac7ed3f0
+   sarabande_df.lef                  287678  0c5e4c1b13c01416317a24040f3d2d611e327ca4e03e0e51318a68d6ae781063
+   sarabande_df.v                  22908541  c207753bfedfb5def53cb364b5e0b4533e2ec353fe473716cbf8172e665cef55
+   sarabande_df_fast.spef         195310474  fd94b7f594e15abdd371052c7a805e4197a9e6737486d4d8f35555c7f3154d72
+   sarabande_df_func_fast.lib       1429902  ef5b859f7b1345c4c47300ba0c4f33a2894bd6ea2793da5896dda1733add7884
+   sarabande_df_func_fast.sdc          6159  9ce63df3e43e665ebdd2c060fc8d79af6bcfba90fb0111b8e6b8976cd01de611
+   sarabande_df_func_slow.lib       1418142  0f49ed4a438a35e26cbd2e56743d3d63566cee5999c421ae222618b5c5fbe075
+   sarabande_df_func_slow.sdc          6093  b6bcfaaa957c1737a4d57991d47b3a46a1c0fa0c270ad1b9b85764477b52acac
+   sarabande_df_paths.rpt              3397  abcd4c1386c5ec324afd12ca2d19a89048eeeff112f7dec3e4d33c59222b9f59
+   sarabande_df_pins.csv              24247  a74b57d6abe1109b455465e1efaa9d471d852f42936fd6bd0a7bbad1f60de5e6
+   sarabande_df_sdc_check.rpt           801  8d599f86209f6ba3bf5579f7e69df44e5be7b6b77173d337da4e9c7b7cbba3fe
+   sarabande_df_shift_fast.lib       342169  87b810578a4d4d0c9e5ebdd2a1b67c542fc318ffdf98cb30b04ab9228352b643
+   sarabande_df_shift_fast.sdc         5462  e11842674dedae088e773ebd872ca7ce92f59fb8911892475966f2ce98b0c923
+   sarabande_df_shift_slow.lib       335800  7cc67618c9627f290715bc41d9ddc8de0eca8b7bcae610a2592f461732e18511
+   sarabande_df_shift_slow.sdc         5406  e6cae0b6330ac66abf1119e3c669c4c429a54532b2c20e8b8a364eb044874828
+   sarabande_df_slow.spef         195310474  cecf45f940722b36424fd662b267676f9399b86f152e83bebe17f27d0449a491
+
+   Files that carry the date of their writing:
+     sarabande_df_fast.spef (SPEF *DATE)
+     sarabande_df_slow.spef (SPEF *DATE)
+

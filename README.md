@@ -35,7 +35,7 @@ release 1.1 GDS (`runs/drc-extra.rst`).
 
 ![FILLED ECO: cells added (red) and removed (blue)](runs/eco-filled.png)
 
-This is **release 1.2**, which adds a **140 MHz speed grade** (level
+**Release 1.2**, the last release signed off, adds a **140 MHz speed grade** (level
 `sarabande_df_140`): release 1.1's function built anew at clk_core 7.142 ns
 and clk_cfg 14.284 ns in release 1.1's outline and pins, so that it can
 replace release 1.1 on the chip (*sarabande-df plan*, section 9; `make grade-gds`, `make
@@ -53,6 +53,29 @@ that record).
 
 ![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
+**Release 1.3 is in progress and not signed off.** It adds a **low-power
+derivative** (level `sarabande_df_lp`): release 1.1's function at 127.5 MHz
+in release 1.1's outline and pins, with the RTL power changes of
+`eco/lowpower.patch` and 144 clusters of spare cells for metal-only ECOs
+(`make grade-gds GRADE=lp`, `make grade-signoff GRADE=lp`; integration
+notes, sections 1.3 and 1.4; ECO notes, section 8). On its layout (run L19,
+code of commit c324b08) the workload draws **128.4 mW** against 203.5 mW
+for release 1.1 and the limit of 173.0 mW, measured by the sign-off
+command's power check on the same run, mode and corner (record *Workload
+power*). The derivative's whole sign-off run with `--record` ended SIGNOFF FAIL with 27
+checks passed and three failed: rtl (the phase estimator's values array,
+written on four gated clocks, reads in the sign-off RTL reader as a memory
+that it cannot map), electrical (three input pins of a surface SRAM over
+their 0.595 ns slew limit) and frozen (its start DEF, release 1.1's routed
+DEF, was not in the side build folder of that run; frozen alone with it
+passed 6 of 6). Setup slack is +0.220 ns and hold +0.094 ns, and its
+project clock check misses the skew and insertion delay limits at the slow
+corner (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), which `signoff/pending` lists. The release run, the kit's
+extra DRC rules on its GDS and CI measured alone are left to later sessions
+(`runs/lowpower.rst`, sections 6 to 8).
+
+![Spare cells (red) of the low-power derivative, run L19, with the lanes band between the first two columns below](runs/lowpower-spares.png)
+
 ## Targets and results
 
 The figures come from the sign-off command's whole run with `--record` on
@@ -65,28 +88,32 @@ G11 in the release run of commit a7ac025 (SIGNOFF PASS, 32 passed, record
 run's extraction (`runs/grade-140.rst`, sections 4, 6, 7 and 8). The
 grade's record rows `sarabande_df_140` in `runs/signoff.csv` now come from a
 whole run with `--record` on the same layout in the same clone (section
-10).
+10). The low-power derivative's come from its whole run with `--record` on
+layout L19 and the project's checks on it (`runs/lowpower.rst`, section 6),
+and its record rows `sarabande_df_lp` from that run; figures in bold miss
+their limit or a check.
 
-| Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Source |
-|---|---|---|---|---|---|
-| Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | sign-off bench and gatesim |
-| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); slack 39 of 39 | sign-off slack |
-| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.100 ns | sign-off slack |
-| Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | sign-off electrical |
-| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | 0.555 ns, 2.524 ns (clk_core, slow); clk_cfg 0.067 ns | make eco-clock-check on the sign-off extraction |
-| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | 122,880 after synthesis, size 2 of 2 (cell area 2,570,700 um2) | sign-off size and placement |
-| ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | - | sign-off frozen and goals |
-| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | same, pins and pin order equal to release 1.1 (frozen) | sign-off goals and frozen |
-| Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
-| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.072% (0.87 mV, VDD) | sign-off ir |
-| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | make eco-em-check; make grade-em-check |
-| LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | sign-off lvs |
-| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); 862 rules with the extra ones, 0 markers | sign-off drc; make eco-drc-extra, make grade-drc-extra (`runs/drc-extra.rst`) |
-| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of a7ac025) | make eco-functional |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | sign-off mutants |
-| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | sign-off coverage |
-| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.5 mW (func, typical corner, at 140 MHz) | sign-off power and ir |
+| Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Low-power derivative, L19 | Source |
+|---|---|---|---|---|---|---|
+| Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | 39,361 cycles | bench workload run (`FIGURE bearing_cycles`) |
+| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | 16 of 16 bench items on the RTL, gatesim 24 of 24 | sign-off bench and gatesim |
+| Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); slack 39 of 39 | +0.220 ns; slack 39 of 39 | sign-off slack |
+| Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.100 ns | +0.094 ns | sign-off slack |
+| Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | **15 of 19**: 3 surface SRAM input pins over 0.595 ns at the slow corner (0.848 ns), listed in `signoff/pending` | sign-off electrical |
+| Skew, insertion delay | 0.6 ns, 3.0 ns | 0.410 ns, 2.162 ns (clk_core, slow corner); clk_cfg 0.117 ns | 0.392, 2.145; 0.102 | 0.555 ns, 2.524 ns (clk_core, slow); clk_cfg 0.067 ns | **0.952 ns, 3.472 ns** (clk_core, slow); clk_cfg 0.278 ns, **3.113 ns**; listed in `signoff/pending` | make eco-clock-check on the sign-off extraction |
+| Cells | about 104,000 | 123,027 in the ECO netlist, 154,015 placed | 122,372, 153,123 | 122,880 after synthesis, size 2 of 2 (cell area 2,570,700 um2) | 121,232 after synthesis, size 2 of 2 (cell area 2,686,000 um2), 4,464 of them spare cells placed | sign-off size and placement |
+| ECO size | at most 1% of cells added or removed, 3% of nets rerouted, no cell moved | 1,148 added, 256 removed, 3,636 nets rerouted, 0 moved | - | - | - | sign-off frozen and goals |
+| Outline | 2.5:1, fixed at RTL freeze | 3,775.60 x 1,510.18 um die, 35 um inset | same | same, pins and pin order equal to release 1.1 (frozen) | same, pins and pin order equal to release 1.1 (frozen 6 of 6) | sign-off goals and frozen |
+| Routing | no violation | 0 router violations, 0 antenna violations | 0, 0 | 0, 0 | 0, 0 | ECO route and antenna reports; sign-off routing and antenna |
+| IR drop | 3% per rail | 0.064% (0.77 mV) | 0.064% | 0.072% (0.87 mV, VDD) | 0.066% (0.79 mV) | sign-off ir |
+| Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | worst 0.216 of the limit (Metal1); TopMetal1 0.0061 | make eco-em-check; make grade-em-check |
+| LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | clean (lvs 11 of 11) | sign-off lvs |
+| DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); 862 rules with the extra ones, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run | sign-off drc; make eco-drc-extra, make grade-drc-extra (`runs/drc-extra.rst`) |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of a7ac025) | proved equal, spare cells included (scan_en, test_mode at 0); **rtl check failed** (memory of four write clocks), listed | make eco-functional |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | 99.2% lines, 98.7% branches | sign-off coverage |
+| Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.5 mW (func, typical corner, at 140 MHz) | 128.4 mW (func, typical corner), limit 173.0 mW | sign-off power and ir |
+| Spare cells | - | - | - | - | 144 clusters, 4,464 cells (864 flops), each kind within 744 um, release 1.1's FILLED change twice within 900 um | make spare-check GRADE=lp |
 
 ## Status
 
@@ -103,7 +130,11 @@ own sign-off configuration (`signoff/sarabande_df_filled.toml`), checks and
 package (`make eco-handoff`, `views/filled/`), and the 140 MHz speed grade
 with its own layout, sign-off configuration (`signoff/sarabande_df_140.toml`),
 checks and package (`make grade-handoff`, `views/grade_140/`), signed off
-in the release run of commit a7ac025. `signoff/pending` is empty.
+in the release run of commit a7ac025. The low-power derivative (release
+1.3) has its RTL power changes, spare cells, layout, sign-off
+configuration (`signoff/sarabande_df_lp.toml`), checks and package (`make
+grade-handoff GRADE=lp`, `views/grade_lp/`), but is not signed off:
+`signoff/pending` lists its open rows (section on left-out items below).
 
 The RTL changed after its first freeze (commit d5796ad) for review cases S5
 and S6 and for a finding of the layout, and is frozen at commit c6d8876 (the
@@ -120,6 +151,31 @@ passed, and with it the ECO level's coverage stayed at 99.2% and 98.7% and
 its mutants at 29 of 30 and 18 of 20 (`runs/eco-filled-bench.rst`).
 
 Left out or unmet, with the reason:
+
+- The low-power derivative misses the clock limits at the slow corner on
+  the sign-off extraction of its layout L19 (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), though the same
+  check on placement-estimated wires passes (clk_core 0.409 ns, 2.829 ns).
+  The latest clk_core sinks are the result words behind the derivative's
+  new result gate and the latest clk_cfg sinks the configuration registers
+  behind its new configuration gate, and clk_cfg's tree now spans the die
+  for the 432 spare flops of its domain (`runs/lowpower.rst`, section 7).
+  CI counts the derivative's clock check as a listed miss while
+  `signoff/pending` lists it.
+- The derivative's release run, the kit's extra DRC rules on its GDS and
+  CI measured alone with the derivative's lane have not been run; the
+  derivative's closing runs do not fit one session (review row L2).
+- The derivative's remaining avoidable costs are not fixed: lanes idle in
+  phase passes (about 4.4 mW, which needs a phase-pass input on the
+  frequency group, whose port list its own testbench fixes), registers that
+  hold while clocked in 357 smaller groups (about 10 mW), and the clocks of
+  the spare flops (3.6 mW), which are clocked so that a metal-only change
+  keeps its clock and scan (record *Workload power*, section 3).
+- The derivative's mutant survivors are those of release 1.1 (5, 93, 107)
+  and two new draws: 9 (the result word index without its reset, which is
+  loaded at every start before use) and 100 (the phase estimator's clear
+  of its conversion state at an abort or a new estimate, stuck off, which
+  no bench run shows at a port; it was not read further). The bench is
+  locked, so neither gains a test.
 
 - The whole sign-off runs leave the DRC deck's extra rules out (`[decks]
   extra_rules = false`), as the command's release run does for a block of
@@ -229,7 +285,20 @@ machine, CI passed all 33 steps in 25 minutes 3 seconds (14:24 to 14:49 on
 extractions of its ECO rounds, takes 16.6 minutes of that, and its routed
 sign-off checks 6.7 minutes after it. Before this order, CI took 44 minutes
 alone on commit 6715049, and 30 minutes on commit fbd2b54 with the kit's
-extra DRC rules running beside it.
+extra DRC rules running beside it. Those figures predate the low-power
+derivative's lane.
+
+The derivative's lane builds its layout at 7 threads beside the macro's 8,
+so that the layouts fit the machine's 15 cores; the grade's layout follows
+the macro's ECOs. The lane checks the derivative's routing, floorplan and
+spare cells, proves its synthesised and routed netlists, measures its read
+latency, runs the routed sign-off checks and `--early`, the lock, design,
+bench, coverage and mutants, and its clock check, which counts as a listed
+miss while `signoff/pending` lists it. CI also checks the routed DEFs of
+releases 1.1 and 1.2 by checksum (`runs/release-1.1.sha256`,
+`runs/release-1.2.sha256`), the disk guard asks for 40 GB, and the count is
+46 steps. CI with the new lane has not been measured alone; its time and
+peak memory are left to a later session.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -253,7 +322,7 @@ whole run and project checks.
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---|---|---|---|---|---|
 | `doc/plan.rst` | Specification: arithmetic, units, pipeline, planned size, floorplan, clocks, cycle budget, freeze, 140 MHz grade |
 | `doc/interface.rst` | Ports, registers, result framing, collisions and resets; release 1.1 marked |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
