@@ -357,12 +357,14 @@ design, on a regular grid of 149.6 um by 150.0 um over the core. A grid spot
 under an SRAM or its halo is skipped. A spot that would put a cluster under a
 placement blockage or across a fence edge moves by whole sites and rows, up
 to a fifth of the pitch. Otherwise the spot is skipped. Every spare cell is
-fixed on row sites, and a cluster inside the snapshot band or the lanes band
-belongs to that fence. The column gaps carry partial placement blockages,
-under which the placement check rejects fixed cells, so the gaps hold no
-clusters. The grid columns are therefore set half a pitch off the gap
-centres, so that the snapshot channel has a cluster on each side of every
-gap.
+fixed on row sites, and a cluster inside the lanes band belongs to its
+group's fence. The grid rows miss the snapshot band (the first row that
+holds clusters is at 664 um), so the SRAM rows, the column gaps and the
+channel between the rows hold none. A row of clusters in the channel
+crowded the read pipeline there, and placement and repair then strung the
+read domain's reset (record *Low-power derivative: layout runs*, section 3);
+the column gaps carry partial placement blockages, under which the
+placement check rejects fixed cells.
 
 The mix of a cluster is sized by the FILLED change of release 1.1
 (section 7.1), made by hand in section 8.4: three clk_cfg registers and 13
@@ -411,20 +413,20 @@ totals on the placed layout are listed below.
    ===========================================  ======================
    Figure                                       Value
    ===========================================  ======================
-   Clusters                                     187 of 42.72 x 15.12 um
-   Cells                                        5,797 (1,122 flops)
-   Area                                         119,092 um2
-   Reach                                        560 um
-   Nearest spare of every kind                  within 394 um
-   Longest scan chain                           670 flops (642 without)
+   Clusters                                     144 of 42.72 x 15.12 um
+   Cells                                        4,464 (864 flops)
+   Area                                         91,707 um2
+   Reach                                        900 um
+   Nearest spare of every kind                  within 744 um
+   Longest scan chain                           682 flops (642 in release 1.1)
    ===========================================  ======================
 
 The reach is measured along x and y, as a route runs, from every 5 um of
 every placement row, except under an SRAM and its halo or a hard blockage.
 Within the reach of every such point there are spares for the FILLED change
 twice, and at least one of every kind. The figure is set by the lower ends of
-the two outer column gaps, whose nearest clusters stand in the snapshot
-channel above the lower SRAM row. ``make spare-check`` measures the reach,
+the two outer column gaps, whose nearest clusters stand in the first row of
+the lanes band; the check fails at a reach of 840 um there. ``make spare-check`` measures the reach,
 the counts of each kind and clock domain, the ties, and the clock and scan
 connection of every spare flop on the final database (``CHECK_DB`` names
 another), and writes ``reports/spare_check.rpt``.
