@@ -273,8 +273,8 @@ the grade to its routed layout with its two ECO rounds on the sign-off
 extraction, checks its routing and floorplan, proves its synthesised and
 routed netlists, measures the snapshot read latency, runs the routed
 sign-off checks, the early check and the bench with coverage, and then its
-clock check. Before any step, the run stops with a failure if less than 30
-GB are free where build/ lies, since a whole run writes about 20 GB and a
+clock check. Before any step, the run stops with a failure if less than 40
+GB are free where build/ lies, since a whole run writes about 27 GB and a
 tool that meets a full disk stops without a clear message (seen to fail on
 a copy that asked for 900 GB). The grade's early check and bench run beside
 its make steps once its layout is built, and the ECO level's early check
@@ -315,20 +315,23 @@ ECO_PATCH=eco/filled.patch` builds its layout and package, `make eco-views`
 copies the small views into `views/filled/`, and `make eco-release` runs its
 whole sign-off and checks, as `make signoff` does after release 1.0's. Any
 target prefixed `grade-` runs for the 140 MHz grade in `build/grade_140`
-(for example `make grade-gds`, `make grade-handoff grade-views`), and `make
-signoff` ends with `make grade-signoff`, the grade's extraction, package,
+(for example `make grade-gds`, `make grade-handoff grade-views`), and with
+`GRADE=lp` for the low-power derivative in `build/grade_lp`; `make signoff`
+ends with `make grade-signoff` for each, the grade's extraction, package,
 whole run and project checks.
 
 ## Documents
 
 | Document | Contents |
-|---|---|---|---|---|---|---|
+|---|---|
 | `doc/plan.rst` | Specification: arithmetic, units, pipeline, planned size, floorplan, clocks, cycle budget, freeze, 140 MHz grade |
 | `doc/interface.rst` | Ports, registers, result framing, collisions and resets; release 1.1 marked |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/integration.rst` | Hand-off package, constraints and views by mode, pins, supplies, clocks, resets, scan and software set-up |
-| `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off |
-| `doc/release.rst` | Releases 1.2, 1.1 and 1.0: contents, figures, open items, checksums |
+| `doc/eco.rst` | Functional ECO on the routed layout: steps, layers, test, sign-off; metal-only ECO with the derivative's spare cells |
+| `doc/release.rst` | Releases 1.2, 1.1 and 1.0: contents, figures, open items, checksums; release 1.3 in progress |
 | `runs/runs.rst` | Table of runs and the records of each decision |
 | `runs/eco-filled.rst`, `runs/signoff-filled.rst` | The FILLED ECO and its sign-off |
 | `runs/grade-140.rst` | The 140 MHz grade: SRAM read design, clock advance, ECO rounds, skew, sign-off |
+| `runs/power.rst` | Workload power of release 1.1 and the low-power derivative by unit and cause, each change's gain |
+| `runs/lowpower.rst` | The low-power derivative's layout runs L1 to L19, its whole run and project checks, the clock miss |
