@@ -250,7 +250,7 @@ test or run that covers it.
      - serious
      - The release run over four levels, the kit's extra DRC rules on the new GDS and CI measured alone take about 8 hours together, more than a session can land
      - The design work, the derivative's whole sign-off run and its project checks land first; the extra DRC rules and the CI measurement follow in a session of their own, and the release run is the only run of a session after that
-     - Open: the derivative's whole run and project checks on run L19 are recorded in the run record *Low-power derivative: layout runs*; the extra DRC rules, the CI measurement and the release run are not yet run (release notes, section 3)
+     - Open: the derivative's whole run and project checks on run L19 are recorded in the run record *Low-power derivative: layout runs*, and CI was measured alone in the same session (README); the extra DRC rules and the release run are not yet run (release notes, section 3)
    * - L3
      - minor
      - A mutant of a power-saving enable can change nothing that a port sees, and a clock gate that runs under stall or while its data is unused wastes power without failing the bench
@@ -275,5 +275,5 @@ test or run that covers it.
      - minor
      - A fourth layout in CI can oversubscribe the cores, fill the disk and leave the step count behind
      - The derivative's layout is pinned to 7 threads and runs beside the macro's 8; the grade's follows the macro's ECOs; the disk guard asks for 40 GB; the step count is 46
-     - .ci/run; its measurement alone on a clean clone is left to a later session (README)
+     - CI alone on a clean clone of commit 830aa0a with an empty HOME: 45 passed, 1 listed miss (the derivative's clock check), 32 min 11 s, at most 22.7 GB of memory in use (README)
 

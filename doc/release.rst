@@ -482,9 +482,9 @@ Open items of release 1.3:
    skew and insertion delay limits at the slow corner. signoff/pending lists
    the first two and the clock check (*Low-power derivative: layout runs*,
    sections 6 and 7).
-2. The release run with ``--release`` over all four levels, the kit's extra
-   DRC rules on the derivative's GDS and CI measured alone with the new
-   lane have not been run.
+2. The release run with ``--release`` over all four levels and the kit's
+   extra DRC rules on the derivative's GDS have not been run. CI with the
+   new lane passed alone in 32 minutes 11 seconds (README).
 3. Avoidable power left: lanes idle in phase passes (about 4.4 mW), small
    holding register groups (about 10 mW), the spare flops' clocks (3.6 mW)
    (*Workload power*, section 3.4).

@@ -275,5 +275,7 @@ power: the result gate saves about 1.8 mW and the configuration gate about
 - The clock tree's depth was compared on the tree builder's reports and the
   estimated check, with two side runs to the tree stage at 4 threads; no
   layout with a changed clock plan was made.
-- The extra DRC rules, the release run and CI measured alone were not run
-  on the derivative.
+- The extra DRC rules and the release run were not run on the derivative.
+  CI rebuilt L19 from a clean clone of commit 830aa0a: its routed DEF is
+  0a2eeb69... and its GDS equal to the package's (18fe9027...), and its
+  clock check gave the figures of section 7.

@@ -70,9 +70,9 @@ their 0.595 ns slew limit) and frozen (its start DEF, release 1.1's routed
 DEF, was not in the side build folder of that run; frozen alone with it
 passed 6 of 6). Setup slack is +0.220 ns and hold +0.094 ns, and its
 project clock check misses the skew and insertion delay limits at the slow
-corner (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), which `signoff/pending` lists. The release run, the kit's
-extra DRC rules on its GDS and CI measured alone are left to later sessions
-(`runs/lowpower.rst`, sections 6 to 8).
+corner (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), which `signoff/pending` lists. The release run and the kit's
+extra DRC rules on its GDS are left to later sessions (`runs/lowpower.rst`,
+sections 6 to 8); CI with its lane passed alone in 32 minutes 11 seconds.
 
 ![Spare cells (red) of the low-power derivative, run L19, with the lanes band between the first two columns below](runs/lowpower-spares.png)
 
@@ -161,9 +161,9 @@ Left out or unmet, with the reason:
   for the 432 spare flops of its domain (`runs/lowpower.rst`, section 7).
   CI counts the derivative's clock check as a listed miss while
   `signoff/pending` lists it.
-- The derivative's release run, the kit's extra DRC rules on its GDS and
-  CI measured alone with the derivative's lane have not been run; the
-  derivative's closing runs do not fit one session (review row L2).
+- The derivative's release run and the kit's extra DRC rules on its GDS
+  have not been run; the derivative's closing runs do not fit one session
+  (review row L2).
 - The derivative's remaining avoidable costs are not fixed: lanes idle in
   phase passes (about 4.4 mW, which needs a phase-pass input on the
   frequency group, whose port list its own testbench fixes), registers that
@@ -297,8 +297,17 @@ bench, coverage and mutants, and its clock check, which counts as a listed
 miss while `signoff/pending` lists it. CI also checks the routed DEFs of
 releases 1.1 and 1.2 by checksum (`runs/release-1.1.sha256`,
 `runs/release-1.2.sha256`), the disk guard asks for 40 GB, and the count is
-46 steps. CI with the new lane has not been measured alone; its time and
-peak memory are left to a later session.
+46 steps. On a clean clone of commit 830aa0a with an empty HOME and no
+other job on the machine, CI passed 45 steps with one listed miss (the
+derivative's clock check) and no failure in 32 minutes 11 seconds (19:20
+to 19:52 on 2026-12-27), exit status 0, with at most 22.7 GB of memory in
+use on the machine (sampled every 10 s). It is 2 minutes over the 30-minute
+aim: the grade's layout (707 s, with two sign-off extractions) can start
+only after the macro's layout and its two ECOs (about 10 minutes), and its
+early and routed sign-off checks (242 s and 343 s) follow it. The
+derivative's layout took 496 s beside them, and its GDS came out
+byte-equal to the package of run L19 (18fe9027...), since the GDS carries
+no dates.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
