@@ -251,11 +251,16 @@ earlier.
    L19: all changes, spare cells                   2.23 to 2.62     2.42 to 2.83
    L19's RTL without spare cells (4 threads)       2.15 to 2.43     -
    L19's spare cells, capture registers ungated    2.19 to 2.49     -
+   L19 without the result and configuration gates  2.24 to 2.55     -
+   L19 without the fitter and phase gates          2.00 to 2.30     -
    ==============================================  ===============  ==============
 
 The spare cells and the capture gates account for about 0.1 to 0.2 ns of
-it. The rest comes with the other new gates: L1, with the result gate and
-the capture gates only, is already 0.35 to 0.42 ns deeper than release 1.0. The
+it, and the bearing fitter's and phase estimator's gates for about 0.3 ns;
+without the result and configuration gates the tree builder's figures hardly
+move. The last four rows are side runs to the tree stage only, each on a
+placement of its own, so the split is rough. L1, with the result gate and the capture
+gates only, is already 0.35 to 0.42 ns deeper than release 1.0. The
 latest clk_core sinks after extraction are the result words behind the new
 result gate, and the latest clk_cfg sinks the configuration registers
 behind the new configuration gate, whose subtree of 2,700 sinks the builder
