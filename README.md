@@ -155,10 +155,12 @@ Left out or unmet, with the reason:
 - The low-power derivative misses the clock limits at the slow corner on
   the sign-off extraction of its layout L19 (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), though the same
   check on placement-estimated wires passes (clk_core 0.409 ns, 2.829 ns).
-  The latest clk_core sinks are the result words behind the derivative's
-  new result gate and the latest clk_cfg sinks the configuration registers
-  behind its new configuration gate, and clk_cfg's tree now spans the die
-  for the 432 spare flops of its domain (`runs/lowpower.rst`, section 7).
+  The tree builder's clk_core tree is 0.7 to 0.8 ns deeper than release
+  1.0's; side runs put about 0.3 ns of it on the new fitter and phase
+  estimator gates and 0.1 to 0.2 ns on the spare cells and capture gates,
+  and the latest sinks after extraction are the result words and the
+  configuration registers behind the new result and configuration gates
+  (`runs/lowpower.rst`, section 7).
   CI counts the derivative's clock check as a listed miss while
   `signoff/pending` lists it.
 - The derivative's release run and the kit's extra DRC rules on its GDS
