@@ -401,29 +401,34 @@ signoff: $(LAYOUT)/final.gds
 # default patch is empty.
 ECO_PATCH   ?= eco/unchanged.patch
 ECO_NAME    := $(basename $(notdir $(ECO_PATCH)))
+
+# Later patches that make applies after an ECO's own, by ECO name. The stall
+# assertions' reset mend changes no netlist, so release 1.1 keeps its layout.
+ECO_FOLLOW_filled := eco/stall_reset.patch
+ECO_PATCHES := $(ECO_PATCH) $(ECO_FOLLOW_$(ECO_NAME))
 ECO_DIR     := $(BUILD)/eco/$(ECO_NAME)
 ECO_SOURCE  := $(ECO_DIR)/source
 ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 ECO_COPIED  := design.json rtl tb tests model
-ECO_INPUTS  := design.json $(RTL_FILES) $(wildcard tb/* tests/*.py tests/*/* model/*.py) $(ECO_PATCH)
+ECO_INPUTS  := design.json $(RTL_FILES) $(wildcard tb/* tests/*.py tests/*/* model/*.py) $(ECO_PATCHES)
 
 $(ECO_DIR)/source.sha256: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# $(1): folder of the copy, $(2): patch
+# $(1): folder of the copy, $(2): patches in the order of application
 define copy_patched
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r $(ECO_COPIED) $(1)/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2)
+	$(foreach patch,$(2),patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(patch) &&) true
 endef
 
 # The ECO's design file names the patched copy, for its own sign-off
 $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256 $(call stamp,flow/patched_design.py)
-	$(call copy_patched,$(ECO_SOURCE),$(ECO_PATCH))
+	$(call copy_patched,$(ECO_SOURCE),$(ECO_PATCHES))
 	python3 flow/patched_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
 
 $(ECO_NETLIST): private RTL_FILES := $(ECO_RTL)
@@ -665,7 +670,7 @@ eco-functional-unchanged: eco-functional $(LAYOUT)/final.gds flow/compare_gds.py
 # ============================================================================
 
 # make grade-TARGET makes TARGET for a speed grade in $(BUILD)/grade_NAME:
-# release 1.1's function (the sources with eco/filled.patch) built anew at
+# release 1.1's function (the sources with release 1.1's patches) built anew at
 # the periods of flow/grade_NAME.tcl, which its design file, SDC and flow
 # settings take from there. For example make grade-route, make grade-signoff.
 GRADE          ?= 140
@@ -674,11 +679,12 @@ GRADE_DIR      := $(BUILD)/grade_$(GRADE)
 GRADE_SOURCE   := $(GRADE_DIR)/source
 RELEASE_GRADES := 140 lp
 
-# The low-power derivative carries its own RTL changes on top of release
-# 1.1's, ends with the first of the grade's timing ECO rounds on the sign-off
-# extraction (the second took setup from +0.219 to -1.635 ns in run L18),
-# and has spare cells to check
-GRADE_PATCHES_140 := eco/filled.patch
+# The low-power derivative carries its own RTL changes on top of
+# eco/filled.patch, without the stall assertions' reset mend, ends with the
+# first of the grade's timing ECO rounds on the sign-off extraction (the
+# second took setup from +0.219 to -1.635 ns in run L18), and has spare cells
+# to check
+GRADE_PATCHES_140 := eco/filled.patch eco/stall_reset.patch
 GRADE_PATCHES_lp  := eco/filled.patch eco/lowpower.patch
 GRADE_FINAL_140   := eco_extracted_2
 GRADE_FINAL_lp    := eco_extracted
@@ -691,7 +697,7 @@ GRADE_THREADS_140 := 8
 GRADE_THREADS_lp  := 7
 
 GRADE_PATCHES  := $(GRADE_PATCHES_$(GRADE))
-GRADE_INPUTS   := $(ECO_INPUTS:$(ECO_PATCH)=) $(GRADE_PATCHES) $(GRADE_FILE)
+GRADE_INPUTS   := $(filter-out $(ECO_PATCHES),$(ECO_INPUTS)) $(GRADE_PATCHES) $(GRADE_FILE)
 
 grade_setting = $(shell echo 'source $(GRADE_FILE); puts $$$(1)' | tclsh)
 
@@ -710,8 +716,7 @@ $(GRADE_DIR)/source.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GRADE_DIR)/design.json: $(GRADE_DIR)/source.sha256 $(call grade_stamp,flow/patched_design.py)
-	$(call copy_patched,$(GRADE_SOURCE),$(firstword $(GRADE_PATCHES)))
-	$(foreach patch,$(wordlist 2,9,$(GRADE_PATCHES)),patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $(patch);)
+	$(call copy_patched,$(GRADE_SOURCE),$(GRADE_PATCHES))
 	python3 flow/patched_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) $@ \
 	    --period clk_core=$(call grade_setting,core_period) --period clk_cfg=$(call grade_setting,cfg_period)
 
