@@ -40,7 +40,7 @@ or repeat transfers.
    s_axi_bresp         out    2      clk_cfg   OKAY (0) or SLVERR (2)
    s_axi_bvalid        out    1      clk_cfg
    s_axi_bready        in     1      clk_cfg
-   s_axi_araddr        in     12     clk_cfg
+   s_axi_araddr        in     12     clk_cfg   Read address (byte address, bits [1:0] ignored)
    s_axi_arvalid       in     1      clk_cfg
    s_axi_arready       out    1      clk_cfg
    s_axi_rdata         out    32     clk_cfg
@@ -67,7 +67,9 @@ A completed search offers six words, in the order of the plan's result table
 each rising clk_core edge where res_valid and res_ready are both high.
 res_valid stays high and res_data stays unchanged until the word is taken.
 res_ready may toggle in any cycle, and the engine waits for it. A search stays
-BUSY until its last word is taken.
+BUSY until its last word is taken. BUSY clears, DONE is set and BANK changes
+within three clk_cfg cycles of the clk_core edge at which the last word is
+taken.
 
 Bit 63 of res_data is one in word 0 and zero in words 1 to 5. A receiver takes
 every word with bit 63 set as word 0 of a new message, and drops a partial
@@ -86,10 +88,12 @@ reset, modulo 128, so that a receiver can also tell when a message was lost.
 The slave handles one write and one read at a time. A write is performed once
 both its address and its data have been accepted. When a read and a write are
 accepted in the same cycle, the write is performed first and the read returns
-the register's value after the write. Otherwise accesses are performed in the order of their
-address handshakes. A write of CONTROL answers only after the engine has taken
-or refused the command. Every other access answers within four clk_cfg cycles
-of its last handshake. BVALID and RVALID stay high, and their payload
+the register's value after the write. Otherwise accesses are performed in the
+order of their address handshakes. A write of CONTROL answers only after the
+engine has taken or refused the command. Every other access answers within
+four clk_cfg cycles of its last handshake, or, for a read that waits for a
+write accepted before it or in the same cycle, within four clk_cfg cycles of
+that write's answer. BVALID and RVALID stay high, and their payload
 unchanged, until BREADY or RREADY.
 
 An access answers SLVERR, with no change and RDATA zero, in these cases:
@@ -98,7 +102,7 @@ An access answers SLVERR, with no change and RDATA zero, in these cases:
 * a write with s_axi_wstrb other than 4'b1111;
 * a write to a read-only register;
 * a write of configuration while the engine is busy;
-* a write of VEC_COUNT outside 1 to 64;
+* a write of VEC_COUNT whose bits [6:0] lie outside 1 to 64;
 * a CONTROL write with other than exactly one command bit set;
 * a command that the engine refuses;
 * a CONTROL write, a RESULT or CYCLES read or a SURFACE read while the engine
@@ -115,13 +119,17 @@ are ignored on writes. Configuration registers read back what was written.
    ================  ================  ======  ========  ==========================================
    Address           Name              Access  Reset     Contents
    ================  ================  ======  ========  ==========================================
-   0x000             CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME
+   0x000             CONTROL           W       -         [0] START, [1] FREEZE, [2] RESUME,
+                                                         reads zero
    0x004             STATUS            R/W1C   0x20      See below
    0x008             IRQ_ENABLE        RW      0         [0] DONE, [1] REFUSED, [2] NOT_READY,
                                                          [3] FILLED (release 1.1)
    0x00C             REF_ELEMENT       RW cfg  0         [2:0] reference element
    0x010             VEC_COUNT         RW cfg  1         [6:0] ambiguity vectors tested, 1 to 64
-   0x014             CYCLES            R       0         Cycles of the last completed search
+   0x014             CYCLES            R       0         clk_core cycles of the last completed
+                                                         search, from the edge at which the engine
+                                                         takes START to the edge at which the last
+                                                         word is taken, both counted
    0x020 + 4b        BIN_FREQ[b]       RW cfg  0         [23:0] frequency word of bin b, b = 0 to 3
    0x030             CODE_I_POLY       RW cfg  0         [23:0] I code feedback mask
    0x034             CODE_I_INIT       RW cfg  0         [23:0] I code initial state
@@ -218,6 +226,10 @@ SLVERR.
    FREEZE or RESUME during a search                    SLVERR, REFUSED set, capture unchanged
    Configuration write during a search                 SLVERR, no change; the search uses the values
                                                        at its START
+   START, FREEZE or RESUME at a search's last word     Taken as after the search, or refused as during
+                                                       it (the order is free)
+   Configuration write at a search's last word         Taken as after the search, or refused as during
+                                                       it (the order is free)
    IRQ_ENABLE or STATUS write during a search          Performed
    Host read of the surface                            Always the readable bank, never the bank that a
                                                        search writes. If a search completes while the
@@ -274,7 +286,8 @@ engine as in reset is served in full with the engine's values of that cycle.
 Every later one that needs the engine answers SLVERR. No access answers
 OKAY with a value that mixes the two. A command pulse reaches the engine
 whole or not at all. An AXI transfer that is in progress when the register
-file's own reset asserts is lost.
+file's own reset asserts is lost. A request none of whose handshakes has
+happened is accepted after the reset if it is still offered.
 
 .. table:: One domain's reset alone
 
@@ -300,7 +313,10 @@ file's own reset asserts is lost.
                   has not been offered is aborted: BUSY falls, ABORTED is set, no
                   word is sent and the banks do not swap. Capture keeps its state.
                   A search whose words have started completes, and all six words
-                  are sent once and in order
+                  are sent once and in order. A search that completes while the
+                  register file is in reset or leaving it may leave DONE clear,
+                  so after this reset a driver reads BUSY before it waits for
+                  DONE
    =============  ================================================================
 
 With both resets the outcome is that of rst_core_n alone, and a FULL that

@@ -39,7 +39,7 @@ Normal operation is a loop of capture, freeze and search.
    surface.
 4. The peak finder reads the surface and reports the best and the runner-up
    code phase.
-5. Two phase passes correlate every element at the best code phase and bin.
+5. The phase passes correlate every element at the best code phase and bin.
    Symbol decisions from the reference element remove the data, and a CORDIC
    gives each element its phase.
 6. The bearing fitter tests the ambiguity vectors against the phase
@@ -175,11 +175,13 @@ The best code phase h* and its bin b* drive the phase passes.
 3.7 Phase estimation
 --------------------
 
-Two phase passes correlate elements at code phase h* and bin b*, with every
-NCO started from phase zero at snapshot sample 0 so that the element phases
-compare. Phase pass k runs elements 4k to 4k + 3 on groups 0 to 3 (lane
-``h* mod 16`` of each group, block ``h* / 16``). The pass that holds the
-reference element r runs first. A fifth group idles.
+The phase passes correlate the elements at code phase h* and bin b*, with
+every NCO started from phase zero at snapshot sample 0 so that the element
+phases compare. With W = min(GROUPS, 4), they run W elements a pass in
+ceil(8 / W) passes. Phase pass k takes the elements Wk to Wk + W - 1 that
+exist, element Wk + g on group g (lane ``h* mod 16`` of each group, block
+``h* / 16``), and groups from W up idle. The pass that holds the reference
+element r runs first, and the others follow in increasing k, wrapping.
 
 For each element and segment k the lane gives the four values PI16, PQ16,
 MI16 and MQ16 of section 3.4. The reference element decides, at each segment::
