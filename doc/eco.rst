@@ -61,8 +61,12 @@ they are missing.
 
 The RTL, testbench, tests, model and design file are copied and the patch is
 applied with ``patch -p1`` and no fuzz, so a patch that does not apply
-exactly stops the ECO. The copy's design file names the patched files, for
-the ECO's own sign-off. Synthesis runs the project's script with its settings
+exactly stops the ECO. A later change to the same release is a patch of its
+own that the Makefile applies after the ECO's patch, in the same way
+(``ECO_FOLLOW_NAME``). Release 1.1 takes ``eco/stall_reset.patch`` after
+``eco/filled.patch``, which corrects the frequency group's stall assertions
+and adds a bench run but changes no netlist. The copy's design file names the
+patched files, for the ECO's own sign-off. Synthesis runs the project's script with its settings
 unchanged on the patched files.
 
 2.2 Clock gates

@@ -60,6 +60,9 @@ Release 1.1 was made as a functional ECO on the routed layout of release
    Timing views, constraints   New files: the slack and the reference pins of the port
                                budgets changed (section 3)
    Scan                        Three new scan flops in chains 2 and 3; longest chain 642
+   RTL assertions              The frequency group's stall assertions end at the group's
+                               reset, so an engine reset in a pass-end stall does not stop a
+                               chip simulation; release 1.0's RTL stops there
    ==========================  ==============================================================
 
 The macro carries no spare cells, so every functional ECO places new cells,

@@ -11,7 +11,14 @@ release 1.1 from it.
 
 Release 1.2 adds the 140 MHz speed grade ``sarabande_df_140`` (section 0),
 a second macro with release 1.1's function, pins and outline. The release
-run over all three levels ended with every level signed off. Release 1.3,
+run over all three levels ended with every level signed off. Releases 1.1
+and 1.2 also carry ``eco/stall_reset.patch``, which make applies after
+``eco/filled.patch``: the frequency group's stall assertions end at the
+group's reset, and the bench gains run stall_reset. It changes no netlist
+and no layout, and both levels were signed off again with it (*Stall
+assertions across an engine reset*). Release 1.0's frozen RTL keeps the
+old assertions, which stop a simulation when an engine reset lands in a
+pass-end stall after a completed search. Release 1.3,
 the low-power derivative ``sarabande_df_lp``, is in progress and not signed
 off (section 3).
 
@@ -61,6 +68,17 @@ clk_core skew of the grade is 0.555 ns against 0.6 ns, and the kit's extra
 DRC rules found no marker on its GDS (*DRC with the kit's extra rules*,
 section 4).
 
+The grade's sources now also carry ``eco/stall_reset.patch``. Its synthesis
+netlist came out byte-equal, and its layout, rebuilt from the floorplan on
+because the design file lists the new bench run, came out equal to G11's
+routed DEF (3d050cb5...), with the synthesised and routed netlists proved
+equal to the patched RTL. ``make grade-signoff SIGNOFF_FLAGS=--release`` on
+the working build of commit 2e597ef, with the locked limits compared, ended
+with **SIGNOFF PASS** (32 passed: lock 3 of 3, rebuilt 12 of 12, bench 16
+of 16, gatesim 24 of 24, frozen 6 of 6, record 16 of 16), and every project
+check passed (*Stall assertions across an engine reset*). The figures below
+are those of this run and equal those of the release run of a7ac025.
+
 .. table:: Targets and 140 MHz grade figures (G11)
 
    ======================================  =====================  ========================================  ==========================
@@ -85,15 +103,14 @@ section 4).
    Workload power, func, typical           -                      228.5 mW at 140 MHz (203.5 mW in 1.1)     power
    ======================================  =====================  ========================================  ==========================
 
-Open items of release 1.2 are listed below. Nothing is waived and
-signoff/pending is empty.
+Open items of release 1.2 are listed below. Nothing is waived, and
+signoff/pending holds no row of the grade.
 
 1. The clk_core skew of the grade leaves 45 ps to the limit, and its
    tightest SRAM read +0.083 ns.
-2. The release run held the grade to record rows of G9 (record 16 of 16,
-   within 2%). The rows were renewed from G11 after it, by a whole run with
-   --record on the release run's build (*Speed grade 140 MHz: SRAM read and
-   closure*, section 10).
+2. The grade's record rows in runs/signoff.csv come from a whole run with
+   --record on G11 (*Speed grade 140 MHz: SRAM read and closure*, section
+   10), and the run on commit 2e597ef matched them (record 16 of 16).
 3. The items of release 1.1 (section 1.3) hold for the grade too, since its
    function and bench are release 1.1's.
 
@@ -101,22 +118,22 @@ signoff/pending is empty.
 ------------
 
 The grade's package carries the checksums below
-(``views/grade_140/sarabande_df_manifest.txt``), from ``make grade-handoff``
-in the release run's clean clone of commit a7ac025. The GDS and SPEF
-checksums change with the dates in their headers from build to build.
+(``views/grade_140/sarabande_df_manifest.txt``), from ``make grade-signoff``
+on the working build of commit 2e597ef. The GDS carries no dates, and the
+SPEF checksums change with the dates in their headers from build to build.
 
 .. code-block:: text
 
-   Commit      a7ac02520b2aea9c34e28344d10678f05a420068 (clean work tree)
+   Commit      2e597ef19d24fa6957860f967ff0ade244fa0fc1 (clean work tree)
    Layout      build/grade_140/layout/final.odb
    Parasitics  build/grade_140/signoff/extraction/parasitics
    
    File                               Bytes  SHA-256
    ---------------------------  -----------  ----------------------------------------------------------------
-   sarabande_df.gds               178542654  72c1fec6625cf2f0736bdf45e3091680c268233ea0d91d745bd843928ac3324d
+   sarabande_df.gds               178542654  aabd16ad48cd7ca9477c4917a9415d5ccf69d41ee992a928520c6e138c53f802
    sarabande_df.lef                  299246  d72445b6a16f805073fe4f7b9ee060ae4f50cbbb9f9d81ea714c178ca1e4205b
    sarabande_df.v                  22229969  6242c493cffbf40a1716fd7e61e5bf30801ad39f1d11c78bec949403f1394cd1
-   sarabande_df_fast.spef         178235708  330f817bf450ac647a08a433129ca80de7a43a2b22d4e5dfa2ca24bffbe66c39
+   sarabande_df_fast.spef         178235708  cd40fdb791af528d00d079442d278e853d685088a4fadd1d4c36f32d46cf2500
    sarabande_df_func_fast.lib       1432458  689b298df3c1c109953c075c331390b9e4f3c086a0efa462efc1d68b571f210e
    sarabande_df_func_fast.sdc          6156  9dd17788708dc80ac3ff72ca14cd8acebbf36779e1cade3a2563978c5e36159f
    sarabande_df_func_slow.lib       1430287  5b41983bcc627742400ffe66c90ccdbbfc183b4c0281ae14cbc46f94c1c810fc
@@ -128,7 +145,11 @@ checksums change with the dates in their headers from build to build.
    sarabande_df_shift_fast.sdc         5455  2ed9e931de337387160ecc7615299b12b071bf6919040d137a57f3a34fedf86e
    sarabande_df_shift_slow.lib       337949  313a1e465eeb85cc6dfd889e0d3f68f5d7667f5dc5f8479779dc068491385ef7
    sarabande_df_shift_slow.sdc         5359  f82e5809f31f0a5c13fdcb32fbf127a6198ba68aa81663407477a1c07d127527
-   sarabande_df_slow.spef         178235708  070eb03500fbbba561ca57e52b71a8a09e8a96013bef62c08634f01ed36d5e31
+   sarabande_df_slow.spef         178235708  00629440f6bc0ef70419a0a1fffa9e45e81841e7f0031b2934c20c980b788969
+   
+   Files that carry the date of their writing:
+     sarabande_df_fast.spef (SPEF *DATE)
+     sarabande_df_slow.spef (SPEF *DATE)
 
 1. Release 1.1
 ==============
@@ -141,8 +162,18 @@ clean clone of commit 84f3de6, with the locked limits compared: it rebuilt
 both layouts byte-equal and ended with **SIGNOFF PASS** on release 1.0 (31
 passed) and on release 1.1 (32 passed, record 16 of 16 equal, frozen 10 of
 10, goals 8 of 8), with every project check passed (*make signoff over both
-levels*). Later commits change documents only. The kit's extra DRC rules
-found no marker on its GDS (*DRC with the kit's extra rules*, section 3).
+levels*). The kit's extra DRC rules found no marker on its GDS (*DRC with
+the kit's extra rules*, section 3).
+
+Its sources now also carry ``eco/stall_reset.patch`` (commit ff0347e). The
+ECO rebuilt the same synthesis netlist, edits, ECO netlist and routed DEF
+(e9b1e4ec...), both proved equal to the patched RTL, and ``make eco-release
+ECO_PATCH=eco/filled.patch SIGNOFF_FLAGS=--release`` on the working build
+of commit 2e597ef, with the locked limits compared, ended with **SIGNOFF
+PASS** (32 passed: lock 2 of 2, rebuilt 12 of 12, bench 16 of 16, gatesim
+24 of 24, frozen 10 of 10, goals 8 of 8, record 16 of 16) and ECO CHECKS
+PASSED (*Stall assertions across an engine reset*). The figures of section
+1.2 are those of this run and equal the earlier ones.
 
 1.1 Contents
 ------------
@@ -157,6 +188,8 @@ below.
    ======================  ==================================================================
    Change                  eco/filled.patch: RTL (register file), model, bench run filled,
                            model checks, existing runs following release 1.1
+   Assertion mend          eco/stall_reset.patch: stall assertions of the frequency group
+                           disabled in the group's reset, bench run stall_reset
    Specification           doc/interface.rst (marked release 1.1), doc/design_review.rst
                            rows E1 to E18
    ECO procedure           doc/eco.rst, flow/functional_eco.tcl, flow/eco_edits.tcl,
@@ -171,9 +204,8 @@ below.
 1.2 Figures
 -----------
 
-The figures below come from the ECO level's whole run with --record and its
-project checks (*Sign-off of release 1.1*), unless the source says
-otherwise.
+The figures below come from the ECO level's whole run with --release on
+commit 2e597ef and its project checks, unless the source says otherwise.
 
 .. table:: Targets and release 1.1 figures
 
@@ -207,9 +239,9 @@ otherwise.
 1.3 Skipped, waived and unmet
 -----------------------------
 
-Nothing is waived and signoff/pending is empty. The items of release 1.0
-(section 2.3) still hold, but for item 7, since the ECO procedure has now
-run on a real change. The items below are new.
+Nothing is waived, and signoff/pending holds no row of release 1.1. The
+items of release 1.0 (section 2.3) still hold, but for item 7, since the
+ECO procedure has now run on a real change. The items below are new.
 
 1. The ECO's sign-off compares the layout with the ECO netlist, not with a
    resynthesis of the patched RTL, whose rebuilt multiplier left 22
@@ -225,33 +257,38 @@ run on a real change. The items below are new.
    rise two clk_core edges after the 1,024th sample set, a delay that the
    interface document does not state (*FILLED monitor and runs of the ECO
    bench*, section 5).
-5. Runs power_up, filled, fill_in_cfg_reset and meeting share the twelfth
-   entry of the run list, since the sign-off command takes twelve runs at
-   most, so run filled starts after run power_up. The bench's runs took
-   37.2 s to 39.0 s together, close to the 40 s that the sign-off command
-   asks for.
+5. Runs power_up, filled, fill_in_cfg_reset, meeting and stall_reset share
+   the twelfth entry of the run list, since the sign-off command takes
+   twelve runs at most, so run filled starts after run power_up. The
+   bench's runs took 57.5 s together alone and 77 s in the whole run, over
+   the 40 s that the sign-off command asks for; stall_reset's sweep of 20
+   reset offsets, each with a whole search, takes 20.7 s of it, and a sweep
+   of one offset for each engine edge in the stall still took 43.8 s.
+6. rst_core_n reaches the engine through the clk_cfg synchroniser, so the
+   engine's reset lands on every other clk_core edge of the pass-end stall
+   (edges 2,223 to 2,241 after the START handshake), not on the edges
+   between.
 
 1.4 Manifest
 ------------
 
 The package of release 1.1 carries the checksums below
-(``views/filled/sarabande_df_manifest.txt``), from ``make eco-handoff`` in a
-clean clone of commit 946832a. Later commits changed no input of the layout
-or the package. The GDS and SPEF checksums change with the dates in their
-headers from build to build.
+(``views/filled/sarabande_df_manifest.txt``), from ``make eco-release`` on
+the working build of commit 2e597ef. The GDS carries no dates, and the SPEF
+checksums change with the dates in their headers from build to build.
 
 .. code-block:: text
 
-   Commit      946832a4e271a3bb1eccb7899c43bf2c47720973 (clean work tree)
+   Commit      2e597ef19d24fa6957860f967ff0ade244fa0fc1 (clean work tree)
    Layout      build/eco/filled/layout/final.odb
    Parasitics  build/eco/filled/signoff/extraction/parasitics
    
    File                               Bytes  SHA-256
    ---------------------------  -----------  ----------------------------------------------------------------
-   sarabande_df.gds               181449242  b9d2db2f001cfba66f98b176f6797bc8516263c601cf436808ab698f972fb329
+   sarabande_df.gds               181449242  bbc2e77a40e99ffc93fc321f3bf0f6f3e86f7e1b26cd4bd5360495d322c8a2a6
    sarabande_df.lef                  298142  29b7362e372a3001a6f5eabe28480b085abef461bd548b96458f57bf1adc7c5b
    sarabande_df.v                  22311476  071fa643cc6e1a8c0a4ed660729e89172961227ee5a36ed592254cffc0a15361
-   sarabande_df_fast.spef         181848253  d9409f2be5fa274c533ac76de11ac9973e9f0fbbc9c124fd4ec4be2b32e7ddf5
+   sarabande_df_fast.spef         181848251  9ace874eb3535a12469ad41937fe7fe38d0411b58d0f551e693c656f86b432d4
    sarabande_df_func_fast.lib       1424089  c90abfbc871b72c84ea1f71b33dea44ec0964f979151f30ca4b5968623e8d2c1
    sarabande_df_func_fast.sdc          5831  5c84fb1e36181a7c4f548f7c3aa2578bea280941ea3201bd9ec21fb8d6c42875
    sarabande_df_func_slow.lib       1426279  1ad789bbcd084463b4506451de51d220f736949e69329a28e38e961d8b511463
@@ -263,7 +300,11 @@ headers from build to build.
    sarabande_df_shift_fast.sdc         5423  71310c2457ea3e2840383d22c7088c85ba9e6c910d188ab6d9bd69a96448f5e9
    sarabande_df_shift_slow.lib       339774  bb26e93d8509280b7f90de0f831593ecfcc9cd06512f59a2e99548d39ff61fec
    sarabande_df_shift_slow.sdc         5367  001d35d20703b919b69ba22e0c5c1bfbd9530ac4d4f2734dd1c64782c416633c
-   sarabande_df_slow.spef         181848253  a15c99a1170c51230dc7a2c972cd544b5be30b8059b648d8077bfb0ab359b2c7
+   sarabande_df_slow.spef         181848251  7e202e43f6f9715917155d1392c9e3b39ff005af5d665a391b3f4eb2daf2d66b
+   
+   Files that carry the date of their writing:
+     sarabande_df_fast.spef (SPEF *DATE)
+     sarabande_df_slow.spef (SPEF *DATE)
 
 2. Release 1.0
 ==============
@@ -340,8 +381,8 @@ compared with.
 2.3 Skipped, waived and unmet
 -----------------------------
 
-Nothing is waived and signoff/pending is empty. The items below are left
-out or were not met, each with its reason.
+Nothing is waived, and signoff/pending holds no row of release 1.0. The
+items below are left out or were not met, each with its reason.
 
 1. The whole sign-off runs leave the DRC deck's extra rules out (``[decks]
    extra_rules = false``), as the command's release run does for a block of

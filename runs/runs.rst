@@ -77,7 +77,9 @@ compared with it. Row E1 is release 1.1, the FILLED ECO on the layout of R8,
 made without a new run of the flow; its own rows in runs/signoff.csv
 (sarabande_df-filled) come from its whole run. ``make signoff`` at commit
 84f3de6 rebuilt both layouts byte-equal and repeated the figures of rows R8
-and E1 in its release runs (signoff-both.rst).
+and E1 in its release runs (signoff-both.rst). With eco/stall_reset.patch,
+the ECO rebuilt E1 byte-equal at commit ff0347e, and its whole run with
+--release at commit 2e597ef repeated its figures (stall-reset.rst).
 
 Rows G1 to G11 are the 140 MHz speed grade (level sarabande_df_140) at
 clk_core 7.142 ns, built from release 1.1's function in its outline. G1 to
@@ -88,7 +90,9 @@ left after 39 passes. G9 missed the clock skew (0.738 ns); G11 feeds the
 surface SRAMs' clock from higher up the tree and meets it (0.555 ns). G11's
 (S) figures come from the sign-off command's whole run with --release on
 its routed layout in the release run of commit a7ac025 over all three
-levels (SIGNOFF PASS, 32 passed; record grade-140.rst, section 8). Their figures are
+levels (SIGNOFF PASS, 32 passed; record grade-140.rst, section 8), and
+the grade's whole run with --release at commit 2e597ef repeated them on the
+layout rebuilt equal with eco/stall_reset.patch (stall-reset.rst). Their figures are
 the flow's after its timing ECO stages, on the router's extraction, unless
 marked (S) for the sign-off command's slack check on the same layout.
 
@@ -125,4 +129,5 @@ first round alone.
    grade-140.rst                        140 MHz grade: SRAM read design, clock advance, ECO rounds, sign-off
    power.rst                            Workload power of release 1.1 and the derivative, by unit and cause
    lowpower.rst                         Low-power derivative: spare rows off the channel, reset recovery, repair
+   stall-reset.rst                      Stall assertions end at the group's reset; E1 and G11 signed off again
    ===================================  ======================================================

@@ -19,9 +19,17 @@ frozen RTL, testbench and flow untouched, and its level `sarabande_df-filled`
 is signed off: the sign-off command's release run of that level
 (`signoff run signoff/sarabande_df_filled.toml --release`) on a clean clone
 of commit 3d97ada ended with **SIGNOFF PASS** (31 passed, record 16 of 16
-equal), and the project's checks passed on the same layout. The ECO's record is
-`runs/eco-filled.rst`, its sign-off `runs/signoff-filled.rst`, and the
-release notes are `doc/release.rst`.
+equal), and the project's checks passed on the same layout. Its sources
+now also carry `eco/stall_reset.patch`, which make applies after
+`eco/filled.patch`: the frequency group's stall assertions end at the
+group's reset, so that an engine reset in a pass-end stall no longer stops
+a simulation, and the bench gains run stall_reset. The netlists and the
+routed DEF came out byte-equal, and `make eco-release
+ECO_PATCH=eco/filled.patch SIGNOFF_FLAGS=--release` on commit 2e597ef
+ended with **SIGNOFF PASS** (32 passed) and every ECO check passed
+(`runs/stall-reset.rst`). The ECO's record is `runs/eco-filled.rst`, its
+sign-off `runs/signoff-filled.rst`, and the release notes are
+`doc/release.rst`.
 
 Release 1.0 (commit 79a5410, layout of run R8) stays named and buildable:
 `make gds` on this commit rebuilds its routed DEF byte for byte
@@ -49,7 +57,11 @@ equal to the working builds and ended **SIGNOFF PASS** on release 1.0,
 release 1.1 and the grade (31, 32 and 32 checks passed), with every project
 check passed, in 3 hours 25 minutes (`runs/grade-140.rst`, section 8).
 The kit's extra DRC rules found no marker on the grade's GDS (section 9 of
-that record).
+that record). With `eco/stall_reset.patch` the grade's synthesis netlist
+came out byte-equal and its layout, rebuilt from the floorplan on, equal
+to G11's routed DEF (3d050cb5...), and `make grade-signoff
+SIGNOFF_FLAGS=--release` on commit 2e597ef ended with **SIGNOFF PASS** (32
+passed) and every project check passed (`runs/stall-reset.rst`).
 
 ![Routed layout of the 140 MHz grade, run G11](runs/grade-140.png)
 
@@ -78,14 +90,16 @@ sections 6 to 8); CI with its lane passed alone in 32 minutes 11 seconds.
 
 ## Targets and results
 
-The figures come from the sign-off command's whole run with `--record` on
-the ECO layout (`runs/signoff-filled.rst`, record rows `sarabande_df-filled`
-in `runs/signoff.csv`) and the project's checks on it, unless the source
-says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
+Release 1.1's figures come from the sign-off command's whole run with
+`--release` on the ECO layout at commit 2e597ef and the project's checks on
+it (`runs/stall-reset.rst`), which repeated those of its whole run with
+`--record` (`runs/signoff-filled.rst`, record rows `sarabande_df-filled` in
+`runs/signoff.csv`), unless the source says otherwise. Release 1.0's figures are in `runs/release-r8.rst`. The 140
 MHz grade's come from its whole run with `--release` on the layout of run
-G11 in the release run of commit a7ac025 (SIGNOFF PASS, 32 passed, record
-16 of 16 against G9's rows) and from the project's checks on it with that
-run's extraction (`runs/grade-140.rst`, sections 4, 6, 7 and 8). The
+G11 in `make grade-signoff` on commit 2e597ef (SIGNOFF PASS, 32 passed,
+record 16 of 16) and from the project's checks on it with that run's
+extraction (`runs/stall-reset.rst`), which repeated those of the release
+run of commit a7ac025 (`runs/grade-140.rst`, sections 4, 6, 7 and 8). The
 grade's record rows `sarabande_df_140` in `runs/signoff.csv` now come from a
 whole run with `--record` on the same layout in the same clone (section
 10). The low-power derivative's come from its whole run with `--record` on
@@ -96,7 +110,7 @@ their limit or a check.
 | Target | Limit | Release 1.1 | Release 1.0 | 140 MHz grade, G11 | Low-power derivative, L19 | Source |
 |---|---|---|---|---|---|---|
 | Start to last result word | 40,000 cycles | 39,361 cycles | 39,361 | 39,361 cycles at 7.142 ns | 39,361 cycles | bench workload run (`FIGURE bearing_cycles`) |
-| Results bit-exact against the model | all runs | 12 of 12 entries (15 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | 16 of 16 bench items on the RTL, gatesim 24 of 24 | sign-off bench and gatesim |
+| Results bit-exact against the model | all runs | 12 of 12 entries (16 runs) on RTL and on both netlists | 11 of 11 | 16 of 16 bench items on the RTL, gatesim 24 of 24, at 7.142 ns | 16 of 16 bench items on the RTL, gatesim 24 of 24 | sign-off bench and gatesim |
 | Setup, clk_core 7.843 ns and clk_cfg 15.686 ns | 0 ns, all corners | +0.506 ns (func), +11.170 ns (shift) | +0.521, +11.342 | +0.086 ns, all modes (clk_core 7.142 ns, clk_cfg 14.284 ns); slack 39 of 39 | +0.220 ns; slack 39 of 39 | sign-off slack |
 | Hold | 0 ns, all corners | +0.0595 ns (func), +0.0735 ns (shift) | +0.059, +0.072 | +0.100 ns | +0.094 ns | sign-off slack |
 | Slew, capacitance, fanout | Liberty's limits | 19 of 19 | 19 of 19 | 19 of 19 | **15 of 19**: 3 surface SRAM input pins over 0.595 ns at the slow corner (0.848 ns), listed in `signoff/pending` | sign-off electrical |
@@ -109,7 +123,7 @@ their limit or a check.
 | Electromigration | technology LEF DC limits | worst 0.1845 of the limit (Metal1); TopMetal1 0.0087 at a 150 um feed pitch | 0.185, 0.0087 | worst 0.240 of the limit (Metal1); TopMetal1 0.0095 | worst 0.216 of the limit (Metal1); TopMetal1 0.0061 | make eco-em-check; make grade-em-check |
 | LVS | clean | clean, 278,482 instances | 278,235 | clean (lvs 11 of 11) | clean (lvs 11 of 11) | sign-off lvs |
 | DRC | clean, no waiver | 0 markers on the 590 main rules; 862 rules with the extra ones, 0 markers | 0; 862 rules, 0 markers | 0 markers on the main rules (drc 3 of 3); 862 rules with the extra ones, 0 markers | 0 markers on the main rules (drc 3 of 3); extra rules not run | sign-off drc; make eco-drc-extra, make grade-drc-extra (`runs/drc-extra.rst`) |
-| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal (release run's clone of a7ac025) | proved equal, spare cells included (scan_en, test_mode at 0); **rtl check failed** (memory of four write clocks), listed | make eco-functional |
+| Routed netlist against RTL | equal | proved equal to the patched RTL, as is the ECO netlist | proved | proved equal to the patched RTL (commit 2e597ef) | proved equal, spare cells included (scan_en, test_mode at 0); **rtl check failed** (memory of four write clocks), listed | make eco-functional |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 29 of 30, 18 of 20 (the whole run's draw on release 1.1's RTL) | 28 of 30, 17 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 99.2% lines, 98.7% branches | 99.2%, 98.7% | 99.2% lines, 98.7% branches | 99.2% lines, 98.7% branches | sign-off coverage |
 | Workload power | - | 203.5 mW (func, typical corner) | 203.4 mW | 228.5 mW (func, typical corner, at 140 MHz) | 128.4 mW (func, typical corner), limit 173.0 mW | sign-off power and ir |
@@ -161,8 +175,9 @@ Left out or unmet, with the reason:
   and the latest sinks after extraction are the result words and the
   configuration registers behind the new result and configuration gates
   (`runs/lowpower.rst`, section 7).
-  CI counts the derivative's clock check as a listed miss while
-  `signoff/pending` lists it.
+  CI counts a failure of the derivative's clock check as this listed miss
+  only while the failing figures are those that `signoff/pending` records,
+  no worse.
 - The derivative's release run and the kit's extra DRC rules on its GDS
   have not been run; the derivative's closing runs do not fit one session
   (review row L2).
@@ -229,10 +244,22 @@ Left out or unmet, with the reason:
   charge a rise of irq to FILLED while IRQ_ENABLE[2:0] may be set, and it
   takes FULL's delay from the sample pins, which the interface does not
   state (`runs/eco-filled-bench.rst`). Runs power_up, filled,
-  fill_in_cfg_reset and meeting share the twelfth entry of the run list,
-  since the sign-off takes twelve runs at most. The bench's runs took 37.2 s
-  to 39.0 s of simulation together, close to the 40 s that the sign-off
-  command asks for.
+  fill_in_cfg_reset, meeting and stall_reset share the twelfth entry of the
+  run list, since the sign-off takes twelve runs at most.
+- The bench's runs take 57.5 s of simulation together (77 s in the whole
+  run of release 1.1), over the 40 s that the sign-off command asks for,
+  which makes its gate-level and mutant checks slower. Run stall_reset takes
+  20.7 s of it: it sweeps the fall of rst_core_n over the pass-end stall in
+  20 one-cycle steps, each with a whole search after it, and a sweep of one
+  step for each engine edge in the stall still took 43.8 s. Through the
+  clk_cfg synchroniser the engine's reset lands on every other clk_core edge
+  of the stall (`runs/stall-reset.rst`).
+- Release 1.0's frozen RTL keeps the stall assertions without the reset
+  term, which stop a simulation when an engine reset lands in a pass-end
+  stall after a completed search; releases 1.1 and 1.2 carry the mend. The
+  low-power derivative's sources (`eco/filled.patch` and
+  `eco/lowpower.patch`) do not carry it yet, and the stall assertions that
+  its patch adds to the snapshot read have the same form.
 - The grade's skew, 0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns,
   45 ps inside the limit; its tightest SRAM read is +0.083 ns.
 - The planned clock trunk of review row R10 did not lower the insertion
@@ -295,8 +322,7 @@ so that the layouts fit the machine's 15 cores; the grade's layout follows
 the macro's ECOs. The lane checks the derivative's routing, floorplan and
 spare cells, proves its synthesised and routed netlists, measures its read
 latency, runs the routed sign-off checks and `--early`, the lock, design,
-bench, coverage and mutants, and its clock check, which counts as a listed
-miss while `signoff/pending` lists it. CI also checks the routed DEFs of
+bench, coverage and mutants, and its clock check. CI also checks the routed DEFs of
 releases 1.1 and 1.2 by checksum (`runs/release-1.1.sha256`,
 `runs/release-1.2.sha256`), the disk guard asks for 40 GB, and the count is
 46 steps. On a clean clone of commit 830aa0a with an empty HOME and no
@@ -310,6 +336,23 @@ early and routed sign-off checks (242 s and 343 s) follow it. The
 derivative's layout took 496 s beside them, and its GDS came out
 byte-equal to the package of run L19 (18fe9027...), since the GDS carries
 no dates.
+
+CI counts a step as a listed miss, not as a pass, only where the figures
+that fail are those that `signoff/pending` records, no worse. A failing
+project check under a key without a colon (the derivative's clock check)
+is judged by `.ci/clock_miss.py`: the check's table must hold every corner,
+mode and clock, no session may print an error, and every failing row must
+be a skew or insertion delay that the row records for that corner, mode
+and clock. A sign-off step that ends with items open under
+`signoff/pending` is judged by `.ci/open_items.py` on the run's report: each
+open item's figures (for slew, the pins over and the worst slew) must be
+within those that its row opens with, and an open item of another kind, or
+a check open as a whole, fails the step. Anything else fails. On the
+derivative's layout L19 the clock step and the routed sign-off step count
+as listed misses; the clock step failed with the extraction removed (no
+table) and with the row recording a skew of 0.900 ns against the measured
+0.952 ns, and the slew judge failed on a report with the worst slew raised
+to 0.901 ns.
 
 `make gds` builds the layout into `build/`. `make handoff` builds the
 hand-off package into `build/handoff/` (GDS, LEF, netlist, SPEF, SDC and
@@ -345,4 +388,5 @@ whole run and project checks.
 | `runs/eco-filled.rst`, `runs/signoff-filled.rst` | The FILLED ECO and its sign-off |
 | `runs/grade-140.rst` | The 140 MHz grade: SRAM read design, clock advance, ECO rounds, skew, sign-off |
 | `runs/power.rst` | Workload power of release 1.1 and the low-power derivative by unit and cause, each change's gain |
+| `runs/stall-reset.rst` | The stall assertions' reset mend, its bench run, and releases 1.1 and 1.2 signed off again |
 | `runs/lowpower.rst` | The low-power derivative's layout runs L1 to L19, its whole run and project checks, the clock miss |
