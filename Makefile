@@ -368,14 +368,20 @@ drc-extra: $(LAYOUT)/final.gds
 # ECO on its own layout, then each released speed grade in its own build.
 # The whole run compares the committed views with the package, so the
 # package comes first, on an extraction of its own. SIGNOFF_FLAGS passes
-# options to the whole run, for example --release --record.
+# options to the whole run, for example --release --record. A run that ends
+# in SIGNOFF OPEN exits 0 with the items of signoff/pending still failing,
+# so only a report whose verdict is PASS counts as signed off.
 SIGNOFF_FLAGS ?=
+
+# $(1): folder of a whole run
+signed_off = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json')).get('verdict') != 'PASS')"
 
 signoff: $(LAYOUT)/final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only parasitics --out $(BUILD)/signoff/extraction || failed="$$failed extraction"; \
 	$(MAKE) handoff SIGNOFF_OUT=$(BUILD)/signoff/extraction || failed="$$failed handoff"; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call signed_off,$(SIGNOFF_OUT)) || failed="$$failed not-signed-off"; \
 	for check in route-check "clock-check CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             tm2-check "critical-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
 	             "sram-read-report CHECK_STAGE=$(FINAL_STAGE) CHECK_PARASITICS=$(SIGNOFF_OUT)/parasitics" \
@@ -648,6 +654,7 @@ eco-release: $(ECO_DIR)/layout/final.gds $(ECO_DIR)/eco_netlist/routed/$(ECO_PRO
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed handoff"; \
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_WHOLE_OUT) || failed="$$failed sign-off"; \
+	$(call signed_off,$(ECO_WHOLE_OUT)) || failed="$$failed not-signed-off"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "ECO $(ECO_NAME) FAILED:$$failed"; exit 1; fi
 
