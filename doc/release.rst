@@ -525,7 +525,9 @@ Open items of release 1.3:
    sections 6 and 7).
 2. The release run with ``--release`` over all four levels and the kit's
    extra DRC rules on the derivative's GDS have not been run. CI with the
-   new lane passed alone in 32 minutes 11 seconds (README).
+   derivative's lane passed alone in 48 minutes 23 seconds on commit
+   807cbe2, with the derivative's routed and clock steps as its two listed
+   misses (README).
 3. Avoidable power left: lanes idle in phase passes (about 4.4 mW), small
    holding register groups (about 10 mW), the spare flops' clocks (3.6 mW)
    (*Workload power*, section 3.4).

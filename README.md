@@ -84,7 +84,7 @@ passed 6 of 6). Setup slack is +0.220 ns and hold +0.094 ns, and its
 project clock check misses the skew and insertion delay limits at the slow
 corner (clk_core skew 0.952 ns and insertion delay 3.472 ns, clk_cfg insertion delay 3.113 ns, against 0.6 ns and 3.0 ns), which `signoff/pending` lists. The release run and the kit's
 extra DRC rules on its GDS are left to later sessions (`runs/lowpower.rst`,
-sections 6 to 8); CI with its lane passed alone in 32 minutes 11 seconds.
+sections 6 to 8); CI with its lane passed alone in 48 minutes 23 seconds.
 
 ![Spare cells (red) of the low-power derivative, run L19, with the lanes band between the first two columns below](runs/lowpower-spares.png)
 
@@ -260,6 +260,8 @@ Left out or unmet, with the reason:
   low-power derivative's sources (`eco/filled.patch` and
   `eco/lowpower.patch`) do not carry it yet, and the stall assertions that
   its patch adds to the snapshot read have the same form.
+- CI takes 48 minutes alone, over its 30-minute aim; the grade's lane is
+  the long path, and it slowed with the longer bench runs beside it.
 - The grade's skew, 0.738 ns on G9, is 0.555 ns on G11 against 0.6 ns,
   45 ps inside the limit; its tightest SRAM read is +0.083 ns.
 - The planned clock trunk of review row R10 did not lower the insertion
@@ -325,17 +327,19 @@ latency, runs the routed sign-off checks and `--early`, the lock, design,
 bench, coverage and mutants, and its clock check. CI also checks the routed DEFs of
 releases 1.1 and 1.2 by checksum (`runs/release-1.1.sha256`,
 `runs/release-1.2.sha256`), the disk guard asks for 40 GB, and the count is
-46 steps. On a clean clone of commit 830aa0a with an empty HOME and no
-other job on the machine, CI passed 45 steps with one listed miss (the
-derivative's clock check) and no failure in 32 minutes 11 seconds (19:20
-to 19:52 on 2026-12-27), exit status 0, with at most 22.7 GB of memory in
-use on the machine (sampled every 10 s). It is 2 minutes over the 30-minute
-aim: the grade's layout (707 s, with two sign-off extractions) can start
-only after the macro's layout and its two ECOs (about 10 minutes), and its
-early and routed sign-off checks (242 s and 343 s) follow it. The
-derivative's layout took 496 s beside them, and its GDS came out
-byte-equal to the package of run L19 (18fe9027...), since the GDS carries
-no dates.
+46 steps. On a clean clone of commit 807cbe2 with an empty HOME and no
+other job on the machine, CI passed 44 steps with two listed misses (the
+derivative's routed sign-off step, with its open slew items, and its clock
+check) and no failure in 48 minutes 23 seconds (07:26 to 08:15 on
+2026-12-28), exit status 0, with at most 26.7 GB of memory in use on the
+machine (sampled every 10 s). It is 18 minutes over the 30-minute aim. The
+grade's layout (1,117 s) can start only after the macro's layout and its two
+ECOs (about 14 minutes), and its routed and early sign-off checks (537 s and
+362 s) follow it; beside them the bench runs of the macro, ECO and grade
+levels, with coverage and mutants, now take longer with run stall_reset,
+and the grade's layout and routed checks took 410 s and 194 s more than on
+commit 830aa0a (32 minutes 11 seconds before run stall_reset). The
+derivative's layout took 732 s beside them.
 
 CI counts a step as a listed miss, not as a pass, only where the figures
 that fail are those that `signoff/pending` records, no worse. A failing
@@ -360,8 +364,10 @@ Liberty for each mode and corner, the stall and broadcast path report, the
 pin table and a manifest), and `make views` copies its small views into
 `views/`. `make signoff` builds the package on an extraction of its own,
 runs the whole sign-off, which compares the committed views with the
-package, and then the project's own checks; `make signoff
-SIGNOFF_FLAGS=--release` applies the release bars. `make drc-extra` runs
+package, and then the project's own checks, and it fails unless every
+whole run ends in SIGNOFF PASS (a run left SIGNOFF OPEN by the rows of
+`signoff/pending` fails it too); `make signoff SIGNOFF_FLAGS=--release`
+applies the release bars. `make drc-extra` runs
 the kit's extra DRC rules alone. `make eco-functional
 ECO_PATCH=eco/NAME.patch` carries an RTL patch into the routed layout
 (`doc/eco.rst`); for release 1.1, `make eco-functional eco-handoff
